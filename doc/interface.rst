@@ -1,0 +1,412 @@
+Kintail-TSEQ interface
+======================
+
+This page gives what can be seen at the ports and registers of the sequencer top (``tseq_top``) and of its tile (``tseq_tile``).
+A testbench can be written from it alone. The sizes are those of the RTL package at ``NUM_STATES = 16``.
+Cycle numbers count rising edges of ``clk``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 909 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously
+   * - ``smp_data``
+     - in
+     - 1024
+     - clk
+     - Group of 32 samples. Sample ``s`` is ``smp_data[32s+31:32s]``, channel ``c`` of it is bit ``32s+c``
+   * - ``smp_valid``
+     - in
+     - 8
+     - clk
+     - ``smp_valid[k]`` qualifies samples ``4k`` to ``4k+3``
+   * - ``xtr_arm``
+     - in
+     - 1
+     - clk
+     - Arm request from the trigger-distribution block
+   * - ``xtr_trig``
+     - out
+     - 1
+     - clk
+     - One-cycle trigger pulse
+   * - ``xtr_trig_pos``
+     - out
+     - 5
+     - clk
+     - Sample index of the trigger inside its group, loaded with each trigger and held
+   * - ``xtr_state``
+     - out
+     - 4
+     - clk
+     - Current sequencer state
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 2.5 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - AHB-Lite reset, active low, synchronous to ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite subordinate inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite subordinate outputs
+   * - ``rec_valid``, ``rec_data[63:0]``
+     - out
+     - 1, 64
+     - clk
+     - Record stream to the capture controller
+   * - ``rec_ready``
+     - in
+     - 1
+     - clk
+     - Record stream back-pressure
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable. Also opens every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode. Reset synchronizers pass ``rst_n`` straight through
+   * - ``scan_in[16:0]``
+     - in
+     - 17
+     -
+     - Scan chain inputs
+   * - ``scan_out[16:0]``
+     - out
+     - 17
+     -
+     - Scan chain outputs, low until the chains are stitched
+
+Chains 0 to 15 run through the tiles (chain ``2k+j`` through chain ``j`` of tile ``k``) and carry the top's own ``clk`` registers as well.
+Chain 16 holds the ``hclk`` registers.
+In functional use ``scan_en`` and ``test_mode`` are held low.
+
+Sequencer
+---------
+
+Each sample passes through eight pattern units.
+Pattern unit ``p`` has three 32-bit registers, ``MASK``, ``VALUE`` and ``EDGE``.
+It matches sample ``x`` with previous sample ``y`` when every channel ``c`` with ``MASK[c] = 1`` has ``x[c] = VALUE[c]``, and also ``x[c] != y[c]`` where ``EDGE[c] = 1``.
+So ``VALUE[c] = 1, EDGE[c] = 1`` asks for a rising edge, and ``VALUE[c] = 0, EDGE[c] = 1`` for a falling one.
+A pattern with ``MASK = 0`` always matches.
+
+The previous sample of sample ``s > 0`` is sample ``s-1`` of the same group.
+The previous sample of sample 0 is the last sample of the last valid group (sample 31, or sample 7 in two-tile mode), or zero if no valid group has arrived since the core reset.
+A group is valid when every fed ``smp_valid`` bit is high.
+
+The eight match bits form a byte ``m`` (bit ``p`` from pattern ``p``), and the code table gives the event code ``CODE[m]`` (4 bits).
+The transition table gives the next state ``NEXT[q][e]`` for state ``q`` and event ``e``.
+``TRIGGER_MASK[q] = 1`` marks ``q`` as a trigger state.
+
+The sequencer runs only while armed.
+The first live group after each arm enters in ``INIT_STATE``.
+For each sample of a live group in order, the state becomes ``NEXT[state][event]``.
+The sequencer triggers at the first sample after which the state is a trigger state.
+The trigger position is that sample's index in the group (0 to 31, or 0 to 7 in two-tile mode).
+The rest of that group is still applied, so ``xtr_state`` then shows the state after the group's last sample.
+One arm gives at most one trigger. After it the sequencer halts and ignores later groups until ``xtr_arm`` or ``ENABLE`` has been low and the sequencer is armed again.
+
+Arming
+~~~~~~
+
+The arm request is ``xtr_arm AND CTRL.ENABLE``. ``xtr_arm`` is registered at the port.
+If ``xtr_arm`` is seen high at edge ``a``, the sequencer is armed from edge ``a+1`` and the first live group is the one captured at edge ``a+2``, provided that:
+
+* the core has left reset (see Resets),
+* no configuration write is in the broadcast pipeline,
+* the memory BIST is not running,
+* the arm request has been low since the last trigger.
+
+Otherwise the arm waits until these hold.
+If ``xtr_arm`` is seen low at edge ``d``, the group captured at edge ``d+1`` is the last live one.
+A group is live when the sequencer was armed at its capture and the group is valid.
+Groups already in the pipeline at a disarm are still resolved, so a trigger can follow a disarm by up to ten cycles.
+
+Groups whose fed ``smp_valid`` bits disagree are dropped whole and counted in ``DROP_COUNT``, armed or not.
+Invalid and dropped groups leave the state alone.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A group is captured at edge ``t`` when its samples and valids are on the pins before that edge.
+Its trigger raises ``xtr_trig`` from edge ``t+10`` for one cycle, with ``xtr_trig_pos``, so the trigger latency is 11 cycles.
+``xtr_state`` shows the state after that group from the same edge.
+One group is taken every cycle. Nothing stalls the samples.
+
+Modes
+~~~~~
+
+``MODE.TWOTILE = 0`` is func mode: all eight tiles, 32 samples a group.
+``MODE.TWOTILE = 1`` is two-tile mode: only ``smp_data[255:0]`` and ``smp_valid[1:0]`` are used, 8 samples a group.
+The latency is the same in both modes.
+
+Records
+-------
+
+A record is written for a live group that changes the state or triggers.
+The record of the trigger group is the last one of its arm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - ``TIMESTAMP``
+     - The timestamp counter at the group's capture edge
+   * - 51:48
+     - ``OLD_STATE``
+     - State before the group (``INIT_STATE`` for the first group of an arm)
+   * - 55:52
+     - ``NEW_STATE``
+     - State after the group
+   * - 56
+     - ``HIT``
+     - The group triggered
+   * - 61:57
+     - ``POSITION``
+     - Trigger position when ``HIT`` is set, else 0
+   * - 62
+     - ``OVERFLOW``
+     - At least one record was lost since the previous record written
+   * - 63
+     -
+     - Zero
+
+The timestamp counter is 48 bits wide. It is 0 at the edge on which the core leaves reset and counts every ``clk`` edge after it.
+
+Records queue in a 128-entry memory. When the queue is full, new records are dropped and counted in ``LOST_COUNT``, and the next record written has ``OVERFLOW`` set.
+Records leave in the order written, either on the stream (``DRAIN.AHB = 0``) or by AHB-Lite reads (``DRAIN.AHB = 1``).
+A record can leave no earlier than the cycle after it is written, so the queue never reads an entry in the cycle that writes it.
+
+The stream follows the usual valid and ready rules. A record moves at an edge where ``rec_valid`` and ``rec_ready`` are both high.
+While ``rec_valid`` is high and ``rec_ready`` low, ``rec_data`` holds still.
+With ``rec_ready`` held high the stream moves one record every cycle, so the queue never fills while the writes are at most one a cycle.
+In AHB-Lite drain ``rec_valid`` stays low.
+
+AHB-Lite
+--------
+
+The subordinate takes 32-bit word accesses only. ``haddr[11:0]`` is a byte address.
+A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high.
+A transfer with ``hsize`` other than word, or with ``haddr[1:0]`` not zero, ends with ERROR.
+Accesses to the core take several ``hclk`` cycles with ``hreadyout`` low.
+ERROR is the usual two-cycle response (``hresp`` high with ``hreadyout`` low, then both high).
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000 to 0x07C
+     - ``CODE``
+     - W, quiescent
+     - Word ``w`` holds ``CODE[8w+n]`` in bits ``4n+3:4n``
+   * - 0x080 to 0x0FC
+     - ``NEXT``
+     - W, quiescent
+     - Word ``2q+h`` holds ``NEXT[q][8h+n]`` in bits ``4n+3:4n``
+   * - 0x100 to 0x15C
+     - ``PATTERN``
+     - W, quiescent
+     - Pattern ``p`` at ``0x100 + 12p``: ``MASK``, then ``VALUE`` at +4, then ``EDGE`` at +8
+   * - 0x160
+     - ``TRIGGER_MASK``
+     - W, quiescent
+     - Bit ``q`` marks state ``q`` as a trigger state, bits 15:0
+   * - 0x200
+     - ``CTRL``
+     - RW
+     - Bit 0 ``ENABLE``, reset 0
+   * - 0x204
+     - ``MODE``
+     - RW, quiescent
+     - Bit 0 ``TWOTILE``, reset 0
+   * - 0x208
+     - ``DRAIN``
+     - RW, quiescent and held record
+     - Bit 0 ``AHB``, reset 0
+   * - 0x20C
+     - ``INIT_STATE``
+     - RW, quiescent
+     - Bits 3:0, reset 0
+   * - 0x210
+     - ``BIST``
+     - RW, quiescent and held record
+     - Write bit 0 = 1 starts the memory BIST. Read: bit 0 ``BUSY``, bit 1 ``DONE``, bit 2 ``FAIL``, reset 0
+   * - 0x214
+     - ``STATUS``
+     - R
+     - Bit 0 ``ARMED``, bit 1 ``TRIGGERED``, bit 2 ``QUIESCENT``, bit 3 ``EMPTY``, bit 4 ``FULL``, bits 11:8 ``STATE``, bits 23:16 ``COUNT`` (records queued, 0 to 128)
+   * - 0x218
+     - ``LOST_COUNT``
+     - R, write clears
+     - Records dropped on a full queue, 16 bits, saturating
+   * - 0x21C
+     - ``DROP_COUNT``
+     - R, write clears
+     - Groups dropped for disagreeing valids, 16 bits, saturating
+   * - 0x220
+     - ``REC_LO``
+     - R
+     - Bits 31:0 of the head record
+   * - 0x224
+     - ``REC_HI``
+     - R
+     - Bits 63:32 of the head record. The read removes the head record
+
+Tile configuration (0x000 to 0x160) is write-only and reads return zero with OKAY.
+Writes to ``STATUS``, ``REC_LO`` and ``REC_HI`` end with ERROR.
+Every other address (0x164 to 0x1FC, 0x228 and up) ends with ERROR, read or write.
+Bits not named read as zero and are ignored on write.
+At ``NUM_STATES`` below 16 only the low state bits of ``NEXT`` and ``INIT_STATE`` are kept, and rows and mask bits of states above the last are ignored.
+
+``REC_LO`` and ``REC_HI`` read the head record only in AHB-Lite drain with a record queued. Otherwise they read zero and remove nothing.
+Software reads ``REC_LO`` first and then ``REC_HI``.
+
+The tables, patterns and trigger mask have no reset. They are undefined after power-up and keep their contents over a core reset, so software writes all of them before the first arm.
+
+Accepted writes
+~~~~~~~~~~~~~~~
+
+A write marked quiescent is accepted only while the sequencer is quiescent: not armed, arm request low, no live group in the pipeline, no record being written, no BIST running and no earlier configuration write in flight.
+``STATUS.QUIESCENT`` shows this.
+A write marked held record also needs ``rec_valid`` low.
+A write that is not accepted ends with ERROR and changes nothing.
+Since the arm needs a low arm request for the write and an empty broadcast pipeline for the arm, a write and an arm never meet in one cycle.
+
+A tile configuration write ends with OKAY only after all eight tiles have stored it.
+The next live group after OKAY sees the new value.
+
+The memory BIST runs a March test over every entry and then leaves the queue empty.
+While it runs the queue holds no records, and the sequencer cannot be armed.
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` clears the core asynchronously and is released through a reset synchronizer.
+The core leaves reset at the eighth rising ``clk`` edge after ``rst_n`` rises.
+From that edge the core takes groups, arms and register accesses, and the timestamp counter counts from 0.
+The extra cycles after the synchronizer let the release reach every tile register before the tile clocks may stop.
+
+A core reset empties the record queue, clears the state to 0, clears ``CTRL``, ``MODE``, ``DRAIN``, ``INIT_STATE``, ``BIST``, both counters and the arm, and drives ``xtr_trig``, ``xtr_trig_pos``, ``xtr_state`` and ``rec_valid`` low.
+It leaves the tables, patterns and trigger mask as they are.
+While the core is in reset the sample and cross-trigger inputs are ignored, the stream holds ``rec_valid`` low, and AHB-Lite accesses to every address end with ERROR at once.
+
+The AHB-Lite side learns of a core reset through a reset synchronizer that ``rst_n`` clears asynchronously, so even a short pulse ends any access waiting on the core with ERROR.
+An access that meets a core reset ends with ERROR.
+If it was a tile configuration write, the addressed word may or may not have been stored, so software writes it again.
+An access that starts after the core has left reset and the release has crossed to ``hclk`` (three ``hclk`` cycles) is served normally.
+
+AHB-Lite reset
+~~~~~~~~~~~~~~
+
+``hresetn`` is synchronous to ``hclk`` and is used directly. While it is low ``hreadyout`` is high and ``hresp`` low.
+The core keeps running, and no core register changes.
+A transfer may start in the first cycle after ``hresetn`` rises and is served normally.
+A write to a core register that meets ``hresetn`` may or may not take effect.
+The crossing between the domains returns to zero, so after either reset neither side starts a new request before it has seen the other side's line low.
+
+Tile ports
+----------
+
+The tile is hardened once and placed eight times. Tile ``k`` takes samples ``4k`` to ``4k+3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Tile clock, gated in the top
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, registered at the tile edge
+   * - ``smp_data``
+     - in
+     - 128
+     - Four samples, sample ``i`` in bits ``32i+31:32i``
+   * - ``smp_prev``
+     - in
+     - 32
+     - Previous sample of sample 0
+   * - ``smp_valid``
+     - in
+     - 1
+     - The four samples are valid
+   * - ``map_out``
+     - out
+     - 112
+     - Tile map, from registers
+   * - ``cfg_valid``
+     - in
+     - 1
+     - Configuration write
+   * - ``cfg_addr``
+     - in
+     - 7
+     - Word address, ``haddr[8:2]`` of the register map
+   * - ``cfg_data``
+     - in
+     - 32
+     - Word to write
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - Scan chains, outputs low until stitched
+
+Every input is registered at the tile edge, and ``map_out`` leaves from registers.
+A group captured at edge ``t`` gives its map on ``map_out`` from edge ``t+5`` until the next valid group replaces it.
+An invalid group leaves ``map_out`` as it was.
+Entry ``e`` of the map takes bits ``7e+6:7e``: the exit state in ``7e+3:7e``, the hit bit in ``7e+4`` and the index of the first hitting sample (0 to 3) in ``7e+6:7e+5``.
+The exit is the state after all four samples from entry state ``e``, and the index is 0 when the hit bit is clear.
+A configuration word with ``cfg_valid`` high before edge ``c`` is stored at edge ``c+1``.
+``rst_n`` clears the tile's valid pipeline and nothing else.
