@@ -30,10 +30,10 @@ package tseq_pkg;
   // Configuration broadcast, word address inside the tile region
   localparam int CFG_ADDR_BITS = 7;
   localparam int CFG_DATA_BITS = 32;
-  localparam int CFG_CODE_BASE = 7'h00;
-  localparam int CFG_TRANSITION_BASE = 7'h20;
-  localparam int CFG_PATTERN_BASE = 7'h40;
-  localparam int CFG_TRIGGER_MASK = 7'h58;
+  localparam int CFG_CODE_BASE = 'h00;
+  localparam int CFG_TRANSITION_BASE = 'h20;
+  localparam int CFG_PATTERN_BASE = 'h40;
+  localparam int CFG_TRIGGER_MASK = 'h58;
 
   // Scan chains
   localparam int TILE_SCAN_CHAINS = 2;
