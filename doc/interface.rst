@@ -296,6 +296,7 @@ Writes to ``STATUS``, ``REC_LO`` and ``REC_HI`` end with ERROR.
 Every other address (0x164 to 0x1FC, 0x228 and up) ends with ERROR, read or write.
 Bits not named read as zero and are ignored on write.
 At ``NUM_STATES`` below 16 only the low state bits of ``NEXT`` and ``INIT_STATE`` are kept, and rows and mask bits of states above the last are ignored.
+Software writes no ``NEXT`` or ``INIT_STATE`` value at or above ``NUM_STATES``, because the sequencer's behaviour after one is undefined.
 
 ``REC_LO`` and ``REC_HI`` read the head record only in AHB-Lite drain with a record queued. Otherwise they read zero and remove nothing.
 Software reads ``REC_LO`` first and then ``REC_HI``.
