@@ -1,0 +1,144 @@
+Kintail-TSEQ design review
+==========================
+
+The plan was reviewed twice by working concrete cases through it and recomputing its budgets.
+The first review took the architecture against the requirements, and the second took the revised plan.
+Each row below is a fault that was shown with a failing case.
+The fixes are now part of the Kintail-TSEQ specification and the Kintail-TSEQ interface.
+The last column names the testbench run (``test=NAME``) or the flow result that must show the fix, and the results of those runs are kept with the run records.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A disarm at cycle D stops the clocks of the tile and composer stages while they still hold valid groups.
+       After a re-arm at cycle A the resolve steps through those held groups in cycles A+1 to A+9, can trigger on them and records them with fresh timestamps.
+     - serious
+     - A live bit travels beside each group in the top, set when all fed valids are high and the sequencer was armed at capture.
+       The resolve steps, triggers and records only on live groups.
+       A tile's clock gate opens when the arm reaches stage 1 and closes after the last live group has left.
+     - ``test=rearm``, which disarms in mid-traffic, idles and re-arms on a pattern that would trigger on the old data
+   * - 2
+     - ``smp_valid`` is 0xFF, 0x00 and 0xFF on three groups.
+       The valid-gated tile map register keeps the first map and the resolve applies it twice, so a sequencer counting two edges triggers one group early and writes a false record.
+       With one tile's valid low, that tile's map alone is repeated.
+     - serious
+     - The live bit also carries the AND of the fed valids, and an invalid group acts as the identity map.
+       A group whose fed valids disagree is dropped whole and counted.
+       Tile 0's previous-sample register loads only on valid groups and is not gated with the tiles.
+     - ``test=valid_gaps``, with gaps and disagreeing valids against the reference model, edges across a gap included
+   * - 3
+     - The spine was 20 um high, with the level-2 composers in the channels and the timestamp counter at the middle.
+       The cut between columns 2 and 3 then carried about 418 long east-west nets against about 364 usable M4 and M6 tracks.
+     - serious
+     - The level-2 composers sit beside the level-1 composers of columns 1 and 2, and the timestamp counter sits with the record builder at the east end.
+       Only about 16 record bits travel east, and the busiest cut falls to about 230 nets.
+     - the top's first global route record in ``runs/``, with overflow and track use per layer along the spine
+   * - 4
+     - ``hresetn`` is released on an ``hclk`` edge and the manager starts a write in the next cycle.
+       A two-flop reset synchronizer keeps the subordinate in reset for two more edges, and the write completes with OKAY and is lost.
+     - serious
+     - The subordinate uses ``hresetn`` directly as a synchronous reset, timed against ``hclk`` at 40% like the other AHB-Lite inputs.
+     - ``test=ahb_reset`` (write and read in the first cycle after ``hresetn`` rises), and ``test=core_reset`` for the first cycle after the core leaves reset
+   * - 5
+     - With the clock root on the west edge, 285 ps of insertion delay plus clock to output and 105 um of wire were counted against the 288 ps left by the 65% north output budget.
+     - moderate
+     - Not a fault as stated, because port budgets count from the mean clock arrival at the top's registers and the insertion delay cancels.
+       The clock root was still moved to the middle of the north edge, which halves the longest branch and its variation, and the cross-trigger registers sit near the mean arrival.
+     - sign-off timing of the top, port budgets and slack on the ``xtr_`` ports in func and twotile
+   * - 6
+     - With the tile's M5 and M6 straps about 12 um apart, the tile dropped about 3.5 mV, the whole 0.5% share that the first plan gave it, before the hot spots of the copies' selects.
+     - moderate
+     - The drop is split as 0.8% for the tile and 1.6% for the top, 2.4% at full load and 3% at 1.25 times full load.
+       The tile's straps are set from its share (about 6 um apart), and the top's M8 and M9 straps are wide because those layers carry only power.
+     - sign-off static IR drop at each level with bump sources, and the sum of the two levels' worst drops against 2.4%
+   * - 7
+     - A 3 ns core reset meets a write handshake.
+       The AHB-Lite side sees the reset, answers ERROR and drops its request, but the core side leaves reset while the request is still high and performs the write.
+       A late acknowledge can then complete the next transfer.
+     - moderate
+     - The handshake returns to zero, and after its own reset or a withdrawn transfer neither side starts a new request before it sees the other side's line low.
+       A write that meets a core reset ends with ERROR (row 16 gives its effect on the tiles).
+     - ``test=core_reset`` and ``test=ahb_reset``, each reset alone in mid-traffic with a handshake in flight and the registers checked afterwards
+   * - 8
+     - Five records are queued, ``rec_valid`` is high on the head record and ``rec_ready`` is low.
+       Software switches the drain to AHB-Lite or starts the BIST.
+       The head record is withdrawn, lost without a count, or delivered after a later record.
+     - moderate
+     - ``DRAIN`` and ``BIST`` writes are accepted only while the sequencer is quiescent and ``rec_valid`` is low, and otherwise end with ERROR.
+     - ``test=stream`` and ``test=bist``, which try both writes while a record is held and check the response and the record order
+   * - 9
+     - A configuration write still on its way to the west tiles meets ``xtr_arm``.
+       The first live groups see the new table in the east tiles and the old one in the west.
+     - minor
+     - An arm takes effect only once the broadcast pipeline is empty.
+     - a testbench assertion, active in all runs, that no live group enters stage 1 while a broadcast is in flight, and ``test=quiescent``
+   * - 10
+     - An AHB-Lite read of a code-table address has no source, because the tables exist only in the tiles and the tiles have no read port.
+     - minor
+     - The tile configuration is write-only and its reads return zero with OKAY.
+       The top's registers can be read back.
+     - ``test=ahb``, with a read of each configuration region
+
+Revised plan
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - Writes that needed only a disarmed sequencer were accepted while live groups of the last arm were still in the pipeline, and also in the cycle in which an arm request arrived.
+       Those groups, or the first groups of the new arm, then met a half-written table or a changed mode.
+     - serious
+     - Such writes need quiescence: not armed, arm request low, no live group, no record being written, no BIST and no configuration write in flight.
+       A write is refused in any cycle that could take an arm, because it needs the arm request low, and the arm needs an empty broadcast pipeline.
+     - ``test=quiescent``
+   * - 12
+     - The SRAM (8.36 x 33.6 um) was to be laid on its side to fit the 20 um spine.
+       A FinFET process cannot rotate a macro by 90 degrees, so that layout could not be built.
+     - serious
+     - The SRAM stands upright in a strip about 12 um wide east of column 3, at the spine's height, with its pins toward the spine.
+       The outline and the spine were recomputed from that (Kintail-TSEQ specification, section "Floorplan").
+     - the floorplan check (macro orientation and placement), and the top's global route record in ``runs/`` for access to the SRAM's pins
+   * - 13
+     - A core reset of a few nanoseconds arrives while an AHB-Lite access waits on the core.
+       The core side drops its half of the handshake, the ``hclk`` side does not learn of the reset, and the access waits with ``hreadyout`` low, which hangs the bus.
+     - serious
+     - The core reset reaches ``hclk`` through a reset synchronizer that ``rst_n`` clears asynchronously, so even a short pulse is seen.
+       The waiting access ends with ERROR.
+     - ``test=core_reset``
+   * - 14
+     - A new arm continued from the state that the last arm left.
+       A sequencer that had stopped in a trigger state could trigger again on the first group of the new arm.
+     - serious
+     - An ``INIT_STATE`` register sets the entry state.
+       A start bit travels with the first live group of each arm and makes the resolve enter it in ``INIT_STATE``, and one arm gives at most one trigger.
+     - ``test=rearm``
+   * - 15
+     - The core left reset at the synchronizer's second edge, and a disarmed tile's clock gate could close before the registered reset had reached the tile.
+       The tile then stayed with its valid pipeline out of reset.
+     - moderate
+     - The core leaves reset only at the eighth ``clk`` edge after ``rst_n`` rises, and the tile clock gates stay open until then.
+     - ``test=core_reset``
+   * - 16
+     - A tile configuration write ended with ERROR because of a core reset, yet some tiles had already stored the word.
+       Software that took ERROR to mean no effect kept tiles with different tables.
+     - moderate
+     - A tile write ends with OKAY only after all tiles have stored it.
+       After an ERROR caused by a core reset the addressed word is undefined and must be written again (Kintail-TSEQ interface, section "Core reset").
+     - ``test=core_reset`` and ``test=ahb``

@@ -1,0 +1,609 @@
+Kintail-TSEQ specification
+==========================
+
+Kintail-TSEQ is the trigger sequencer of a 35.2 GS/s logic-analyzer acquisition ASIC, built in ASAP7 and clocked at 1.1 GHz (909 ps).
+Each core cycle it takes a group of 32 consecutive samples of 32 channels, steps a trigger state machine of up to 16 states through all 32 samples, and reports the new state, the trigger and the trigger's position in the group.
+Each change of state is written as a record with a 48-bit timestamp into a queue, which is read over AHB-Lite or streamed to the capture controller.
+It takes one group each cycle and does not stall its input.
+
+The ports and registers, and what can be seen at them, are given in the Kintail-TSEQ interface, which the RTL, the testbench and the constraints all follow.
+This specification explains how the design produces that behaviour and derives its main sizes and margins.
+Figures that only a run can give are marked as estimates from the plan until that run has been made.
+
+Splitting the sequencer
+-----------------------
+
+A sequencer that steps one sample at a time would need 32 dependent table lookups within one 909 ps cycle.
+We run it speculatively instead.
+The group is cut into eight slices of four samples, and each slice goes to a tile.
+The tile runs sixteen copies of the sequencer side by side, one for each state the sequencer could be in when the slice starts, which spares it from knowing the real state.
+Its result is a map that gives, for each entry state, the exit state after the four samples and the first sample (if any) after which a trigger state was reached.
+The top joins the eight maps into one map for the whole group and then looks up the real entry state, which is the state after the previous group.
+
+Inside a tile each sample goes through eight pattern units, which compare it with the previous sample and give eight match bits.
+The match byte indexes the code table (256 entries of 4 bits) and gives an event code.
+The event code selects one column of the transition table (16 states by 16 events, 4 bits each), and that column is the sample's next-state function.
+The trigger mask marks the trigger states, and a copy hits at the first sample after which its state is a trigger state.
+
+At 16 states a map entry has 7 bits: the exit state (4 bits), a hit bit and the index of the first hitting sample (2 bits).
+The tile map has 16 x 7 = 112 bits.
+
+Joining two maps
+~~~~~~~~~~~~~~~~
+
+Let A be the map of the earlier samples and B the map of the later ones.
+For entry state ``e`` the earlier samples end in ``m = A.exit[e]``, and the joined entry is:
+
+* exit ``B.exit[m]``,
+* hit ``A.hit[e] or B.hit[m]``,
+* index taken from A with a 0 in front when A hit, otherwise from B with a 1 in front when B hit, and 0 when neither hit.
+
+Because joining is associative, the eight tile maps are combined in a tree of seven composers in three levels, which pipelines like any other logic.
+Only the final lookup by the real state is a loop.
+The index grows by one bit per level, from 2 bits in the tile to 3, 4 and 5 bits in the top.
+The entries are then 8, 9 and 10 bits wide, and the group map has 160 bits.
+One composer module (``tseq_compose``, with the index width as its parameter) serves both levels.
+Inside the tile it joins the four one-sample functions, first in two pairs and then into the tile map.
+
+Example
+~~~~~~~
+
+Take a three-state sequencer that triggers on event Y after event X, where O stands for any other event.
+State 2 is the only trigger state.
+
+=====  ===  ===  ===
+State  X    Y    O
+=====  ===  ===  ===
+0      1    0    0
+1      1    2    0
+2      1    0    0
+=====  ===  ===  ===
+
+A four-sample group with events Y, X, Y, O is cut into two halves.
+The first half (Y, X) gives map A and the second half (Y, O) gives map B.
+Indexes are local to each half, and the joined index counts from the first sample of the group.
+
+=====  =====================  =====================  =====================
+Entry  A: exit, hit, index    B at A's exit          Joined
+=====  =====================  =====================  =====================
+0      1, no, 0               0, yes, 0              0, yes, 2
+1      1, yes, 0              0, yes, 0              0, yes, 0
+2      1, no, 0               0, yes, 0              0, yes, 2
+=====  =====================  =====================  =====================
+
+If the previous group ended in state 0, the lookup takes row 0 and the sequencer triggers at sample 2.
+Stepping one sample at a time gives the same answer.
+From state 0 the sequencer stays in 0 after Y, moves to 1 after X and to 2 after the second Y, which is the trigger, and returns to 0 after O.
+The whole group is applied, and the state after the group is 0 although the group triggered.
+
+Units
+-----
+
+=====  ==================  ==================================================================================
+Level  Unit                Contents
+=====  ==================  ==================================================================================
+tile   sample input        registers for the four samples, the previous sample and the valid
+tile   pattern match       eight pattern units for each of the four samples
+tile   code table          256 x 4 flop array and four 256:1 lookups
+tile   transition table    16 x 16 x 4 flop array and four column selects
+tile   tile compose        joins the four one-sample functions into the tile map, with the trigger index
+tile   tile configuration  decode of the broadcast write, one clock gate per configuration word,
+                           pattern and trigger-mask registers
+top    compose tree        seven composers in three levels
+top    resolve             state register, lookup of the group map, arm and trigger qualification,
+                           cross-trigger outputs
+top    timestamp           48-bit counter of core cycles
+top    record              record builder, queue control, loss count and stream port
+top    record RAM          wrapper of the 128 x 64 two-port SRAM (``fakeregfile_128x64``)
+top    memory BIST         March test of the SRAM through its wrapper
+top    AHB-Lite            subordinate on ``hclk`` and its half of the clock-domain crossing
+top    registers           control and status in the core domain, and the broadcast pipeline to the tiles
+both   wrappers            clock gate, synchronizer and reset synchronizer
+                           (``tseq_clock_gate``, ``tseq_sync``, ``tseq_reset_sync``)
+=====  ==================  ==================================================================================
+
+SRAMs, clock gates and synchronizers are used only through these wrappers.
+
+Pipeline
+--------
+
+Each stage is one core cycle.
+A group is captured at edge ``t`` at the tile inputs, as in the Kintail-TSEQ interface, and stage ``n`` is loaded at edge ``t+n-1``.
+
+=====  ======  =====  ==========================================================
+Stage  Edge    Where  Work
+=====  ======  =====  ==========================================================
+1      t       tile   sample input registers
+2      t+1     tile   pattern units, 32 match bits
+3      t+2     tile   code lookups, four event codes
+4      t+3     tile   column selects, four next-state functions
+5      t+4     tile   two pairwise joins
+6      t+5     tile   tile map register (``map_out``)
+7      t+6     spine  level 1, the two tiles of a column (8 samples)
+8      t+7     spine  level 2, two columns (16 samples)
+9      t+8     spine  level 3, the whole group (32 samples)
+10     t+9     spine  resolve loop
+11     t+10    spine  cross-trigger output registers
+=====  ======  =====  ==========================================================
+
+The trigger leaves at edge ``t+10``, 11 cycles after its group reached the south pins.
+The limit is 14 cycles from the south pins to the trigger output, which leaves three stages for timing repair.
+We keep them in reserve for the north row's sample wires, the compose tree or the ports, wherever the first routed timing shows the need.
+The resolve loop must stay within one cycle.
+It runs from the state register through the lookup of the group map by that state and the arm and trigger qualification back to the state register.
+
+A live bit travels in the top beside each group, from stage 1 to the resolve.
+It is set when all fed ``smp_valid`` bits of the group are high and the sequencer was armed when the group was captured.
+The resolve steps the state, triggers and writes a record only for a live group.
+An invalid group, or a stale map held in a clock-gated stage, thus acts as the identity map.
+A group whose fed valid bits disagree is dropped whole and counted.
+A start bit travels with the first live group of each arm and makes the resolve enter that group in ``INIT_STATE`` instead of the state register.
+
+The previous sample of tile 0 is the last sample of the last valid group (sample 31, or sample 7 in two-tile mode).
+It is held in a top register that loads only on valid groups and is not gated with the tiles.
+Any other tile ``k`` takes sample ``4k-1`` straight from the pins.
+
+The timestamp counter starts from 0 at the edge on which the core leaves reset.
+The record builder stamps each record with the counter value less the fixed number of cycles from capture to the resolve, and no timestamp travels down the pipeline.
+
+Modes
+-----
+
+=======  ======================  ===========================================================
+Mode     What runs               Notes
+=======  ======================  ===========================================================
+func     all eight tiles         one 32-sample group a cycle (35.2 GS/s)
+twotile  tiles 0 and 1           one 8-sample group a cycle (8.8 GS/s), the other tiles and
+                                 their composers clock-gated
+shift    scan shift at 100 MHz   both clocks at 10 ns
+=======  ======================  ===========================================================
+
+In two-tile mode only ``smp_data[255:0]`` and ``smp_valid[1:0]`` are used.
+The level-2 and level-3 composers take the identity map (exit equal to entry, no hit) in place of their unfed operand.
+The latency is the same as in func mode, and the 5-bit trigger index takes values 0 to 7.
+``MODE`` can be written only while the sequencer is quiescent, which keeps the mode steady under a live group.
+The tile does not see the mode and has only the func and shift modes.
+
+Clocks and resets
+-----------------
+
+=======  =======================================  =====  =====  =====================================================
+Clock    Period                                   Setup  Hold   Enters at
+=======  =======================================  =====  =====  =====================================================
+clk      909 ps (func, twotile), 10 ns (shift)    30 ps  8 ps   north edge, above the channel between columns 1 and 2
+hclk     2.5 ns (func, twotile), 10 ns (shift)    75 ps  75 ps  east edge, at the spine's height
+=======  =======================================  =====  =====  =====================================================
+
+The setup and hold columns are the clock uncertainties.
+Setup is timed at the slow corner (SS, 0.63 V, 100 C), and hold at both the slow and the fast corners.
+The two clocks are asynchronous.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` comes down the channel between columns 1 and 2 to the spine and spreads east and west along it.
+The tree is symmetric about the tiles, and its longest branch is half the die.
+Each tile's clock passes through a gate in the spine and enters the tile at the middle of its west edge, and both rows see the same wire length from the spine.
+The cross-trigger registers sit near the mean clock arrival.
+Port budgets are counted from the mean clock arrival at the top's registers, which takes the insertion delay of the tree out of them.
+``hclk`` enters at the east edge and feeds only the AHB-Lite subordinate and its half of the crossing at the east end.
+
+Clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+All configuration lives in the core domain, and each register access crosses between the domains once, through a four-phase request and acknowledge handshake.
+The subordinate holds the address, the direction and the write data in ``hclk`` registers and raises the request.
+The core side sees the request through a two-flop synchronizer (``tseq_sync``), performs the access, holds the read data and the response in ``clk`` registers and raises the acknowledge.
+The subordinate sees the acknowledge through a second synchronizer, ends the transfer and drops the request, and the core drops the acknowledge once it sees the request low.
+The handshake returns to zero, and after a reset or a withdrawn transfer neither side starts a new request before it has seen the other side's line low.
+A late acknowledge cannot then complete a later transfer.
+
+Paths between the domains are constrained with a maximum delay of one ``clk`` period, and their hold checks are cut.
+The bundle is held stable from the request until the acknowledge has been seen, which is at least two destination edges after the request.
+The bound keeps the bundle's skew well inside that window.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously and released through ``tseq_reset_sync``, which lets go on the second ``clk`` edge.
+The release is then delayed further, and the core leaves reset at the eighth rising ``clk`` edge after ``rst_n`` rises.
+While the core is in reset all tile clock gates are open, and the registered reset reaches each tile's edge register and valid pipeline before any tile clock can stop.
+In silicon the first synchronizer stage can add one edge when ``rst_n`` rises close to a ``clk`` edge.
+
+A core reset alone leaves the ``hclk`` domain running.
+The subordinate sees the core as in reset from the moment ``rst_n`` falls, because a second reset synchronizer on ``hclk`` is cleared asynchronously by ``rst_n``.
+Even a pulse shorter than an ``hclk`` period is caught in this way.
+The subordinate keeps that view until the core's release has crossed back through a two-flop synchronizer, up to three ``hclk`` cycles after the core leaves reset.
+Meanwhile any AHB-Lite access ends with ERROR at once, and an access that was waiting on the core ends with ERROR.
+The stream holds ``rec_valid`` low, and the sample and cross-trigger inputs are ignored.
+The tables, patterns and trigger mask have no reset and keep their contents.
+A tile configuration write cut by a core reset may or may not have been stored, and software must write that word again.
+The Kintail-TSEQ interface, section "Core reset", lists what the reset clears.
+
+AHB-Lite reset
+~~~~~~~~~~~~~~
+
+The fabric releases ``hresetn`` on an ``hclk`` edge, and a manager may start a transfer in the next cycle.
+The subordinate uses ``hresetn`` directly as its synchronous reset, because a synchronizer would hold it in reset for two more edges and lose that transfer.
+The port is timed against ``hclk`` like the other AHB-Lite inputs.
+An AHB-Lite reset alone leaves the core running with all its registers.
+While ``hresetn`` is low the subordinate drives ``hreadyout`` high and ``hresp`` low.
+A core register write that meets ``hresetn`` may or may not take effect.
+
+In test mode ``test_mode`` makes the reset synchronizers pass ``rst_n`` straight through, and ``scan_en`` opens all clock gates.
+
+Clock gating and power
+----------------------
+
+Two power ratios are required, both for standard-cell power at the typical corner with activity from the testbench.
+
+=========  =================================================  ==================  =====
+Workload   Activity                                           Run                 Limit
+=========  =================================================  ==================  =====
+full load  random samples, all pattern units live, tables     ``test=workload``   100%
+           that change state nearly every sample
+idle       disarmed, samples still streaming                  ``test=idle``       15%
+two-tile   two-tile mode, tiles 0 and 1 fed                   ``test=twotile``    35%
+=========  =================================================  ==================  =====
+
+The power is saved by these gates:
+
+* The top gates the clock of each tile.
+  A tile's gate opens when an arm reaches stage 1 in a mode that feeds the tile and closes once the last live group has left the tile.
+  It is also open while a configuration write is on its way to the tiles and while the core is in reset, to avoid losing a broadcast or a synchronous reset.
+* The top gates each composer branch in the same way, a level-1 composer with its column and the level-2 and level-3 composers with the columns that feed them.
+* Inside the tile each configuration word has a clock gate driven by its write enable, and each pipeline stage is gated by the valid bit that travels with it.
+* The SRAM is enabled only on an access.
+
+In idle all tile and composer clocks are stopped.
+What still switches is the clock trunk up to the gates, the top's ungated registers (valid and live bits, tile 0's previous sample, the timestamp, the arm and the control registers) and the sample wires from the pins to the tiles' input registers, which keep toggling with the streaming samples.
+Leakage counts as well.
+In two-tile mode the two fed tiles run at full activity, together with the level-1 composer of column 0, the fed halves of the level-2 and level-3 composers, the resolve and the record logic.
+
+The table below is our estimate from the plan, to be replaced by the power analysis of the three runs.
+It assumes that the tiles take about 85% of full-load power, since they hold 91% of the cells and nearly all the clocked registers.
+
+==============================================================  ========  =========
+Part (share of full-load standard-cell power)                   Idle      Two-tile
+==============================================================  ========  =========
+fed tiles (two of eight)                                        0         21%
+active composers, resolve and records                           0         5%
+clock trunk and the top's ungated registers                     3%        3%
+sample wires and their buffers (unfed tiles in two-tile mode)   4%        up to 3%
+leakage                                                         1 to 4%   1 to 3%
+total                                                           8 to 11%  30 to 35%
+==============================================================  ========  =========
+
+The idle ratio has a comfortable margin.
+The two-tile ratio has very little, because two tiles at full activity already take about 21%.
+It is met only if the unfed operands of the level-2 and level-3 composers are constant, the unfed columns stay gated and the stopped tiles leak little, which is the main reason to keep SLVT out of the tiles.
+The share of the unfed sample wires depends on what the front end drives on those pins in two-tile mode.
+
+Records and control
+-------------------
+
+Records
+~~~~~~~
+
+The resolve sends only the old and new state, the hit bit and the position east along the spine (about 16 bits).
+The record builder at the east end adds the timestamp and the overflow flag and writes the record into the SRAM, which has one write port and one read port.
+The queue control keeps a write pointer, a read pointer and a count from 0 to 128.
+A record can be read no earlier than the cycle after it was written, to avoid reading an SRAM entry in the cycle that writes it.
+The queue does not stall the samples.
+When it is full, new records are dropped and counted in ``LOST_COUNT``, and the next record written carries the overflow flag.
+
+The queue drains to the stream or to AHB-Lite reads, as ``DRAIN`` selects.
+With ``rec_ready`` held high the stream moves one record a cycle, and the queue cannot fill while records are written at most once a cycle.
+In AHB-Lite drain software reads ``REC_LO`` and then ``REC_HI``, and the read of ``REC_HI`` removes the head record.
+The record format and the stream rules are given in the Kintail-TSEQ interface, section "Records".
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+Table, pattern, trigger-mask, ``MODE`` and ``INIT_STATE`` writes are accepted only while the sequencer is quiescent.
+Quiescent means not armed, arm request low, no live group in the pipeline, no record being written, no BIST running and no earlier configuration write in flight.
+``DRAIN`` and ``BIST`` writes also need ``rec_valid`` low, because the head record on the stream would otherwise have no owner.
+A write that is not accepted ends with ERROR and changes nothing.
+Because a write needs the arm request low and an arm needs an empty broadcast pipeline, a write and an arm cannot meet in one cycle.
+
+Registers of the top are written in the core domain directly.
+Tile words go down the broadcast pipeline along the spine to all eight tiles at once, as ``cfg_valid``, ``cfg_addr`` and ``cfg_data``.
+The core acknowledges a tile write only after the broadcast has reached all eight tiles and they have stored it.
+OKAY then means that all tiles hold the new word, and the next live group sees it.
+The tiles have no read port, which makes the tile configuration write-only, and reads of it return zero with OKAY.
+The top's registers can be read back.
+
+Arming and BIST
+~~~~~~~~~~~~~~~
+
+The arm request is the AND of ``xtr_arm`` and ``CTRL.ENABLE``, with ``xtr_arm`` registered at the port.
+An arm takes effect only once the core has left reset, the broadcast pipeline is empty, the BIST is idle and the arm request has been low since the last trigger.
+No live group can then meet a half-written table.
+One arm gives at most one trigger, after which the sequencer halts until the arm request has been low.
+The exact cycles are given in the Kintail-TSEQ interface, section "Arming".
+
+The memory BIST runs a March test over all SRAM entries through the wrapper.
+While it runs the queue holds no records and the sequencer cannot be armed, and when it ends the queue is empty.
+
+Partitions
+----------
+
+The design has two sign-off levels.
+The tile is hardened once and placed eight times as a macro.
+The top holds the spine logic (an estimated 28,000 cells), the SRAM and the eight tiles.
+Each level alone fits the sign-off capacity of about 110,000 cells on ASAP7, and a project script times the whole design flat.
+The tile is instantiated without a parameter override, because sign-off reads the tile's RTL as the top instantiates it.
+
+=============  ===========================================================================
+Name           Value
+=============  ===========================================================================
+levels         ``tseq_tile``, ``tseq_top`` (also the top modules)
+modes          func, twotile and shift at the top, func and shift at the tile
+clocks         ``clk``, ``hclk``
+power nets     ``VDD``, ``VSS``
+SRAM macro     ``fakeregfile_128x64``
+bench runs     ``test=workload`` (full load), ``test=idle``, ``test=twotile``
+bench figures  ``FIGURE groups_per_cycle``, ``FIGURE trigger_latency_cycles`` (workload run)
+=============  ===========================================================================
+
+Floorplan
+---------
+
+The die is about 1.9 times as wide as it is high.
+The tiles stand in two rows of four, south and north of a horizontal spine that holds the top's logic.
+Column ``c`` (0 to 3 from the west) holds tile ``2c`` in the south row and tile ``2c+1`` in the north row.
+The level-1 composer of a column then joins two tiles that face each other across the spine, two-tile mode uses only column 0, and each tile's previous sample lies on the pins beside its samples.
+The SRAM stands upright in a strip east of column 3.
+
+::
+
+                          clk, rst_n, xtr_*
+                                  |
+           +--------+  +--------+  +--------+  +--------+
+           | tile 1 |  | tile 3 |  | tile 5 |  | tile 7 |  +--+
+           +--------+  +--------+  +--------+  +--------+  |  |
+      test     A         A   B    C    B   A       A  D    |S |  AHB-Lite,
+      ports                                                |  |  stream
+           +--------+  +--------+  +--------+  +--------+  +--+
+           | tile 0 |  | tile 2 |  | tile 4 |  | tile 6 |
+           +--------+  +--------+  +--------+  +--------+
+            0 to 7      8 to 15     16 to 23    24 to 31
+                            samples (south edge)
+
+      A  level-1 composer          B  level-2 composer
+      C  level-3 composer, resolve and cross-trigger registers
+      D  record builder, timestamp, queue, BIST, AHB-Lite, registers
+      S  SRAM
+
+Tile side
+~~~~~~~~~
+
+The tile is square and sized so that its standard cells and taps fill 62% of it, because the copies' selects are mux-heavy and bound by wiring.
+We take the plan's estimate of 34,000 cells and assume an average cell of 10 sites of 0.054 um on one 0.27 um row, that is 0.146 um².
+The assumption rests on the mix that the units give, with about one cell in nine a scan flop of 25 sites and the rest mostly gates and AOI muxes of 4 to 9 sites.
+Taps add about 1%.
+
+::
+
+   cells        34,000 x 0.146 um2 x 1.01  =  5,007 um2
+   tile area    5,007 um2 / 0.62           =  8,075 um2
+   side         sqrt(8,075 um2)            =  89.9 um  ->  333 rows of 0.27 um = 89.91 um
+
+The side is an estimate from the plan.
+Once synthesis has counted the tile's cells and area, the same three lines give the real side.
+Each 0.01 um² on the average cell moves the side by about 3 um, and at 8 states, with a third fewer cells, the side would be about 73 um.
+
+Outline
+~~~~~~~
+
+The channels between tiles are 10 um wide, the edges keep 5 um for pins and their wiring, and the SRAM strip is 12 um wide.
+With the tile side ``T`` and the spine height ``S``:
+
+::
+
+   width    W = 5 + 4T + 3 x 10 + 12 + 5  =  4T + 52      =  411.6 um
+   height   H = W / 1.9                                   =  216.7 um
+   spine    S = H - 2T - 2 x 5                            =  26.8 um  ->  27.0 um (100 rows)
+   die      411.6 um x 216.8 um, ratio 1.90, 0.089 mm2
+
+=============  ====================  ====================
+Region         x (um)                y (um)
+=============  ====================  ====================
+column 0       5.0 to 94.9
+column 1       104.9 to 194.8
+column 2       204.8 to 294.7
+column 3       304.7 to 394.6
+SRAM strip     394.6 to 406.6
+south row                            5.0 to 94.9
+spine                                94.9 to 121.9
+north row                            121.9 to 211.8
+=============  ====================  ====================
+
+The spine alone has about 10,500 um², against about 4,100 um² of spine cells at the same average cell.
+Its height is set by the outline and its wiring, not by its cells.
+
+SRAM
+~~~~
+
+The SRAM (``fakeregfile_128x64``, 8.36 um wide and 33.6 um high) must stand upright, because the fins of a FinFET process all run one way and a rotated macro cannot be built.
+It is placed at R0 in the strip east of column 3, which leaves about 1.8 um of halo on each side.
+All its pins lie on its west edge on M4 and face the east end of the spine, where the record logic sits.
+Its lower edge is level with the spine's lower edge.
+The data and address pins (the lowest 21.4 um of the edge) then face the spine directly.
+The write mask, which is tied because records are written whole, and the four enable and clock pins stand up to 5 um above the spine beside tile 7 and reach it through the strip.
+The macro's abstract also allows R90, and the floorplan check accepts only R0 and MX.
+The macro blocks M1 to M4, and the east-edge signals cross the strip above it on M6.
+
+Placement along the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level-1 composer of each column lies above that column.
+The level-2 composers lie beside the level-1 composers of columns 1 and 2, and the level-3 composer, the resolve loop and the cross-trigger registers sit at the middle, under the clock entry.
+The east end holds the record builder with the timestamp counter, the queue control, the BIST, the stream port, the AHB-Lite subordinate, the registers and the root of the configuration broadcast.
+Tile 0's previous-sample register lies above column 0.
+
+Pins
+~~~~
+
+=====  ==========================================================================================
+Edge   Pins
+=====  ==========================================================================================
+south  ``smp_data`` and ``smp_valid``, the 256 sample bits of column ``c`` under column ``c`` in
+       sample order
+north  ``clk``, ``rst_n`` and the cross-trigger ports, above the channel between columns 1 and 2
+east   AHB-Lite and the record stream, at the spine's height
+west   test ports, at the spine's height
+=====  ==========================================================================================
+
+All tiles stand in the same orientation.
+The tile has its sample pins on its south edge, its map and configuration pins on its north edge and its clock pin at the middle of its west edge.
+Each tile spreads its 161 sample pins over its south edge, and the wires from the die pins jog sideways by up to about 45 um, the south row's in the south margin and the north row's in the spine below the tile.
+The north row's samples cross the south row and the spine on M7 to reach their tile's south edge, and the north row's maps and configuration cross that tile on M7 back to the spine.
+Over a tile these take about 160 of its 1,400 M7 tracks, beside the top's M7 power straps.
+
+Spine wiring
+~~~~~~~~~~~~
+
+Long wires along the spine are the scarce resource, because only M2, M4 and M6 run east and west and M2 serves the cells.
+A spine of 27.0 um holds 562 M4 tracks and 421 M6 tracks.
+The busiest cut lies between columns 2 and 3 and carries about 230 long nets:
+
+* column 3's level-1 map into the level-2 composer beside column 2 (128),
+* the configuration broadcast (about 45),
+* the last sample of the group on its way to tile 0's previous-sample register (32),
+* the record fields from the resolve (about 16) and a few controls.
+
+If local wiring and the power vias leave half of the M4 and M6 tracks for long nets, the cut uses about 230 of 490.
+The spine's grid reaches the cell rails through stacked vias from its M7 straps and puts no straps on M4 or M6.
+The track use is counted again at the first global route of the top.
+
+Timing budgets
+--------------
+
+The external delays are the limits at the ports.
+For the wires inside we plan with 80 ps from clock to output and 15 ps of setup for a register, and 0.6 ps per um for a buffered wire on M6 or M7 with a buffer every 100 um.
+These come from the kit's slow-corner Liberty and the layer resistance and capacitance of the flow.
+
+Top ports
+~~~~~~~~~
+
+================  ==============  ========  ==================================================================
+Ports             Outside         Inside    What must fit inside, less the clock uncertainty
+================  ==============  ========  ==================================================================
+south samples     409 ps (45%)    500 ps    north-row samples over about 125 um of M7 (75 ps), and the last
+                                            sample of the group over about 400 um to tile 0's previous-sample
+                                            register (about 255 ps)
+cross-trigger     591 ps (65%)    318 ps    about 288 ps to the spine, where the cross-trigger registers
+                                            need about 80 ps in and 180 ps out
+record stream     455 ps (50%)    455 ps    output registers about 20 um from the pins, and about 400 ps of
+                                            logic behind ``rec_ready``
+AHB-Lite          1,000 ps (40%)  1,500 ps  the subordinate's decode, and the fan-out of ``hresetn``
+================  ==============  ========  ==================================================================
+
+Tile ports
+~~~~~~~~~~
+
+The tile's port budgets follow from the top's wires and are written into the tile's constraints.
+The figures below come from the wire lengths of the floorplan above and are replaced by the delays of the placed top's wires once it has been placed.
+
+===========================================  =====  ==============  =====================================================
+Tile ports                                   Dir    Budget          Derivation
+===========================================  =====  ==============  =====================================================
+``smp_data``, ``smp_prev``, ``smp_valid``    in     490 ps (54%)    409 ps outside the die, and up to 75 ps of top wire
+                                                                    to the north row
+``cfg_valid``, ``cfg_addr``, ``cfg_data``,   in     200 ps (22%)    broadcast register in the spine (80 ps), up to
+``rst_n``                                                           100 um to the north row's far edge (60 ps) and
+                                                                    buffering
+``map_out``                                  out    500 ps (55%)    up to 100 um back to the spine (60 ps), setup and
+                                                                    uncertainty, leaving about 390 ps for the level-1 join
+scan ports                                   both   50% of 10 ns    shift mode only
+===========================================  =====  ==============  =====================================================
+
+The tile registers its inputs at its edge and sends its map from registers, which leaves only a wire and a register on the tile side of each budget.
+``scan_en`` and ``test_mode`` are held low in func mode.
+
+Power grid and IR drop
+----------------------
+
+Tiles route on M1 to M6 and the top on M1 to M7, while M8 and M9 carry power only.
+The tile's grid runs from its M1 and M2 rails through M5 and M6 straps, and its M6 straps are its power pins.
+The top adds M7 straps, which land on the tiles' M6 pins, and M8 and M9 meshes under the bumps.
+The SRAM's M4 supply rails are reached by M5 straps across the strip.
+
+Drop budget
+~~~~~~~~~~~
+
+The static drop may be at most 3% per rail at 1.25 times full-load power.
+The drop grows linearly with the current, and at full load the limit is 2.4%.
+A cell in a tile sees the top's drop down to the tile's pins plus the drop inside the tile, and the two levels share the 2.4%.
+
+=====  =====  ===================  =======================
+Level  Share  At 0.7 V, full load  At 1.25 times full load
+=====  =====  ===================  =======================
+tile   0.8%   5.6 mV               1.0%
+top    1.6%   11.2 mV              2.0%
+sum    2.4%   16.8 mV              3.0%
+=====  =====  ===================  =======================
+
+The top takes the larger share because its mesh carries the current of all eight tiles from the bumps.
+The SRAM counts at 2.5 mW.
+
+Tile strap pitch
+~~~~~~~~~~~~~~~~
+
+The rail and strap parts of the drop grow with the square of the strap pitch, because each segment between two straps is fed from both ends and carries a current in proportion to its length.
+The plan estimated about 3.5 mV for the tile at the tile's average current density with M5 and M6 straps every 12 um.
+The copies' selects are denser than the average, and at a hot spot of twice the average density the same grid would drop about 7 mV, more than the 5.6 mV share.
+With straps every 6 um the drop falls by four, to about 1.8 mV at such a hot spot, which leaves most of the share for the vias, the tile's pins and the error of the estimate.
+A VDD and VSS pair every 6 um, with straps 0.12 um wide on M5 and 0.288 um wide on M6, takes about 6% of the M5 tracks and 12% of the M6 tracks.
+The tile's 62% utilization was chosen with those tracks already taken.
+
+Bumps
+~~~~~
+
+The bumps form a 50 um array over the whole die, alternating VDD and VSS in both directions, and land on M9.
+On 411.6 um by 216.8 um the array has 8 columns and 4 rows (32 bumps, 16 of each net), centred with about 31 um and 33 um to the edges.
+Each net thus has one bump for about 5,600 um² of die.
+A point inside the array lies within 50 um of a bump of each net, and the die corners lie up to about 89 um from the nearest bump of one net.
+
+We model each bump as a 20 um landing pad, and the sources for the drop analysis are the M9 strap points of its net under the pad.
+M9 carries VDD and VSS straps in alternation at a pitch of at most 6 um per pair, which puts at least three straps of each net under each pad.
+M8 and M9 carry nothing else, and their straps are wide, sized from the current of one bump, which is the full-load current divided by 16.
+That current comes from the power analysis of the workload run.
+
+Threshold voltages
+------------------
+
+LVT cells may be used freely, and SLVT cells may make up at most 35% of the cells of each level.
+At the typical corner an SLVT cell leaks about ten times as much as the same LVT cell (24 nW against 2.4 nW for ``BUFx4`` in the kit's Liberty).
+Leakage counts in the idle and two-tile ratios, where stopped tiles still leak.
+SLVT is used only where a path needs it, first in the resolve loop, the compose tree and the tile's code lookups.
+The share is checked at each level after timing repair.
+
+Scan
+----
+
+The top has 17 scan chains.
+Chains 0 to 15 run through the tiles, two per tile, with chain ``2k+j`` through chain ``j`` of tile ``k``, and each also carries a sixteenth of the top's ``clk`` registers.
+Chain 16 holds the ``hclk`` registers.
+Keeping the two clocks in separate chains avoids any lockup element between them.
+The scan ports stand at the west edge at the spine's height.
+
+The chain lengths are estimates from the plan.
+A tile at 16 states holds about 3,650 registers, of which 2,832 are configuration bits (code table 1,024, transition table 1,024, patterns 768, trigger mask 16) and about 820 are pipeline and edge registers.
+With about 1,500 ``clk`` registers in the top, each of chains 0 to 15 holds about 1,920 registers, and one load takes about 19 us at 100 MHz.
+Chain 16 holds about 100 registers.
+
+Sizing parameter
+----------------
+
+``NUM_STATES`` in ``tseq_pkg`` sets the number of sequencer states.
+It is 16 as planned, and 8 to 16 are accepted.
+The state width, the map width and the transition table follow from it.
+At 8 states a tile loses about a third of its cells and the sample rate is unchanged.
+
+.. admonition:: Open decision on NUM_STATES
+
+   When synthesis has counted the tile's cells, ``NUM_STATES`` is set to the value that comes nearest the tile's 34,000 cells, within 8 to 16.
+   The value and the cell count that decided it are then recorded here.
+   Until then the design and this specification use 16.
