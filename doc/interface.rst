@@ -121,7 +121,7 @@ So ``VALUE[c] = 1, EDGE[c] = 1`` asks for a rising edge, and ``VALUE[c] = 0, EDG
 A pattern with ``MASK = 0`` always matches.
 
 The previous sample of sample ``s > 0`` is sample ``s-1`` of the same group.
-The previous sample of sample 0 is the last sample of the last valid group (sample 31, or sample 7 in two-tile mode), or zero if no valid group has arrived since the core reset.
+The previous sample of sample 0 is the last sample of the last valid group (sample 31, or sample 7 in two-tile mode, as the mode was when that group arrived), or zero if no valid group has arrived since the core reset.
 A group is valid when every fed ``smp_valid`` bit is high.
 
 The eight match bits form a byte ``m`` (bit ``p`` from pattern ``p``), and the code table gives the event code ``CODE[m]`` (4 bits).
@@ -209,6 +209,7 @@ The timestamp counter is 48 bits wide. It is 0 at the edge on which the core lea
 Records queue in a 128-entry memory. When the queue is full, new records are dropped and counted in ``LOST_COUNT``, and the next record written has ``OVERFLOW`` set.
 Records leave in the order written, either on the stream (``DRAIN.AHB = 0``) or by AHB-Lite reads (``DRAIN.AHB = 1``).
 A record can leave no earlier than the cycle after it is written, so the queue never reads an entry in the cycle that writes it.
+The record of a group captured at edge ``t`` is written to the queue at edge ``t+11``. With the queue empty and the stream drain selected, ``rec_valid`` rises at edge ``t+13``.
 
 The stream follows the usual valid and ready rules. A record moves at an edge where ``rec_valid`` and ``rec_ready`` are both high.
 While ``rec_valid`` is high and ``rec_ready`` low, ``rec_data`` holds still.
@@ -299,6 +300,11 @@ At ``NUM_STATES`` below 16 only the low state bits of ``NEXT`` and ``INIT_STATE`
 Software writes no ``NEXT`` or ``INIT_STATE`` value at or above ``NUM_STATES``, because the sequencer's behaviour after one is undefined.
 
 ``REC_LO`` and ``REC_HI`` read the head record only in AHB-Lite drain with a record queued. Otherwise they read zero and remove nothing.
+``STATUS.TRIGGERED`` is set by the trigger of the current arm and cleared when the next arm is taken.
+``STATUS.STATE`` is the resolved state one cycle before ``xtr_state`` shows it.
+A counter cleared by a write in the same cycle as a new event reads 1 afterwards.
+The ``OVERFLOW`` mark of the next record survives a ``LOST_COUNT`` clear and the memory BIST.
+Addresses that end with ERROR for their own sake (unmapped, write to a read-only register) are answered after the crossing to the core, like every other access.
 Software reads ``REC_LO`` first and then ``REC_HI``.
 
 The tables, patterns and trigger mask have no reset. They are undefined after power-up and keep their contents over a core reset, so software writes all of them before the first arm.
@@ -327,7 +333,8 @@ Core reset
 ``rst_n`` clears the core asynchronously and is released through a reset synchronizer.
 The core leaves reset at the eighth rising ``clk`` edge after ``rst_n`` rises.
 From that edge the core takes groups, arms and register accesses, and the timestamp counter counts from 0.
-The extra cycles after the synchronizer let the release reach every tile register before the tile clocks may stop.
+The synchronizer releases after edge 2. The tiles leave reset after edge 3, and their clock gates stay open until edge 8, so the release reaches every tile register before a tile clock may stop.
+The group captured at edge 8 is the first that the core takes, with timestamp 0, and edge 8 is also the first that samples ``xtr_arm``.
 
 A core reset empties the record queue, clears the state to 0, clears ``CTRL``, ``MODE``, ``DRAIN``, ``INIT_STATE``, ``BIST``, both counters and the arm, and drives ``xtr_trig``, ``xtr_trig_pos``, ``xtr_state`` and ``rec_valid`` low.
 It leaves the tables, patterns and trigger mask as they are.
@@ -336,7 +343,7 @@ While the core is in reset the sample and cross-trigger inputs are ignored, the 
 The AHB-Lite side learns of a core reset through a reset synchronizer that ``rst_n`` clears asynchronously, so even a short pulse ends any access waiting on the core with ERROR.
 An access that meets a core reset ends with ERROR.
 If it was a tile configuration write, the addressed word may or may not have been stored, so software writes it again.
-An access that starts after the core has left reset and the release has crossed to ``hclk`` (three ``hclk`` cycles) is served normally.
+An access whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7 or later is served normally, and an earlier one ends with ERROR at once.
 
 AHB-Lite reset
 ~~~~~~~~~~~~~~
