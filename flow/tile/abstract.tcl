@@ -1,0 +1,18 @@
+# Tile abstract at one corner
+
+# Each corner runs in a session of its own. With several corners loaded, the fast view would get
+# the slow clock to output, which hides hold misses at the top.
+
+source flow/tile/settings.tcl
+source flow/common/read_views.tcl
+
+read_db $build/$abstract_source.odb
+read_sdc constraints/tseq_tile_views.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $build/abstract
+write_timing_model -library_name tseq_tile_$corner $build/abstract/tseq_tile_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/tseq_tile.lef
+}

@@ -1,0 +1,47 @@
+# Tile flow settings, by stage
+
+set design tseq_tile
+set build build/tseq_tile
+set platform $::env(PLATFORM_DIR)
+
+# Views
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* ICG* *_ASAP7_75t_R}
+
+# Floorplan
+# The core is square and sized so that the scan netlist, what placement repair adds to it and the
+# taps fill 62% of it. The growth comes from the last placed run.
+set utilization 0.62
+set repair_growth 1.04
+set core_margin 1.08
+set side_step 0.54
+set site asap7sc7p5t
+
+# Pins
+set pin_layer_south_north M5
+set pin_layer_west M4
+set pin_edge_margin 2.0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+# Straps every 6 um, so that the tile keeps to its 0.8% share of the drop
+set strap_pitch 6.0
+set m5_strap {0.12 0.072}
+set m6_strap {0.288 0.096}
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Scan chains, walked in columns of this width
+set scan_column 5.0
+
+# Placement
+set place_density 0.70
+
+# Abstract
+# The views come from the latest stage that the flow reaches, now the placement, so they have ideal clocks
+set abstract_source place
