@@ -1,0 +1,5 @@
+# Functional mode: eight tiles at 1.1 GHz and the AHB-Lite fabric at 400 MHz
+set clk_period 909
+set hclk_period 2500
+set test_level 0
+source [file join [file dirname [info script]] tseq_top_common.sdc]

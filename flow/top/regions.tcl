@@ -1,0 +1,70 @@
+# Placement regions along the spine
+# Level 1 of each column sits above that column, level 2 beside level 1 of columns 1 and 2, and
+# level 3 with the resolve loop at the middle. A box holds its own cells and keeps every other
+# cell out, so the east half of column 3 is left without one. The record, SRAM control, BIST,
+# AHB-Lite and register logic settle there, drawn by the SRAM and the east pins. A box for them
+# too left the spine's glue logic no room and broke setup at placement.
+
+proc module_cells {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp "^${pattern}\[./\]" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc hold_in_region {name box modules} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set count 0
+  foreach module $modules {
+    foreach inst [module_cells $module] {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {!$count} {
+    error "region $name: no cells of $modules"
+  }
+  lassign $box x1 y1 x2 y2
+  puts [format "Region %-10s %5d cells in x %.1f..%.1f, y %.1f..%.1f" $name $count $x1 $x2 $y1 $y2]
+}
+
+# Spans along the spine
+# The middle box is twice the area of level 3 and the resolve loop, and no narrower than a channel.
+set middle [expr {($column_east(1) + $column_west(2)) / 2}]
+set middle_area 0
+foreach inst [concat [module_cells u_compose_3] [module_cells u_resolve]] {
+  set master [$inst getMaster]
+  set middle_area [expr {$middle_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set middle_half [expr {max($tile_channel, 2 * $middle_area / $spine_height) / 2}]
+foreach column {0 1 2 3} {
+  set column_middle($column) [expr {($column_west($column) + $column_east($column)) / 2}]
+}
+
+hold_in_region level1_0 [list $column_west(0) $spine_bottom $column_east(0) $spine_top] {u_compose_1_0 u_compose_gate_1_0}
+hold_in_region level1_1 [list $column_west(1) $spine_bottom $column_middle(1) $spine_top] {u_compose_1_1 u_compose_gate_1_1}
+hold_in_region level2_0 [list $column_middle(1) $spine_bottom [expr {$middle - $middle_half}] $spine_top] {u_compose_2_0 u_compose_gate_2_0}
+hold_in_region middle [list [expr {$middle - $middle_half}] $spine_bottom [expr {$middle + $middle_half}] $spine_top] {u_compose_3 u_compose_gate_3 u_resolve}
+hold_in_region level2_1 [list [expr {$middle + $middle_half}] $spine_bottom $column_middle(2) $spine_top] {u_compose_2_1 u_compose_gate_2_1}
+hold_in_region level1_2 [list $column_middle(2) $spine_bottom $column_east(2) $spine_top] {u_compose_1_2 u_compose_gate_1_2}
+hold_in_region level1_3 [list $column_west(3) $spine_bottom $column_middle(3) $spine_top] {u_compose_1_3 u_compose_gate_1_3}
+
+# Tile clock gates
+# Each gate stands in the channel west of its tile, level with the tile's clock pin.
+foreach inst $tiles {
+  regexp {([0-7])$} [$inst getName] -> index
+  set column [expr {$index / 2}]
+  set clock_box [[$inst findITerm clk] getBBox]
+  set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / $dbu}]
+  set west [expr {$column ? $column_east([expr {$column - 1}]) + $tile_halo : 0}]
+  set east [expr {$column_west($column) - $tile_halo}]
+  hold_in_region gate_$index [list $west [expr {$clock_y - 3}] $east [expr {$clock_y + 3}]] u_tile_gate_$index
+}
