@@ -25,11 +25,16 @@ TILE_SDC := $(sort $(wildcard constraints/tseq_tile_*.sdc))
 TILE_FLOW := flow/tile/settings.tcl $(sort $(wildcard flow/common/*.tcl))
 TILE_CORNERS := SS TT FF
 
-.PHONY: synth-tile floorplan-tile place-tile abstract-tile early-tile signoff-tile clean-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile picture-tile abstract-tile \
+  early-tile signoff-tile clean-tile
 
 synth-tile: $(TILE)/synth.v
 floorplan-tile: $(TILE)/floorplan.def
 place-tile: $(TILE)/place.def
+cts-tile: $(TILE)/cts.odb
+route-tile: $(TILE)/final.def
+gds-tile: $(TILE)/final.gds
+picture-tile: $(TILE)/tseq_tile.png
 abstract-tile: $(TILE)/abstract/tseq_tile.lef $(TILE_CORNERS:%=$(TILE)/abstract/tseq_tile_%.lib)
 
 $(TILE)/synth.stamp: $(TILE_RTL) constraints/tseq_tile_func.sdc constraints/tseq_tile_ports.sdc \
@@ -52,7 +57,50 @@ $(TILE)/place.stamp: $(TILE)/floorplan.odb flow/tile/place.tcl $(TILE_FLOW) $(TI
 $(TILE)/place.odb $(TILE)/place.def &: $(TILE)/place.stamp
 	$(call layout,flow/tile/place.tcl,$(TILE)/place.log)
 
-$(TILE)/abstract.stamp: $(TILE)/place.odb flow/tile/abstract.tcl $(TILE_FLOW) $(TILE_SDC) tools/tools.mk FORCE
+# Clock tree and its repair
+$(TILE)/cts.stamp: $(TILE)/place.odb flow/tile/cts.tcl $(TILE_FLOW) $(TILE_SDC) \
+    tools/hooks/cts_skew.tcl tools/tools.mk FORCE
+	$(call stamp)
+
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	$(call layout,flow/tile/cts.tcl,$(TILE)/cts.log)
+
+# Global route and its repair, then the detailed route
+$(TILE)/grt.stamp: $(TILE)/cts.odb flow/tile/global_route.tcl $(TILE_FLOW) $(TILE_SDC) tools/tools.mk FORCE
+	$(call stamp)
+
+$(TILE)/grt.odb: $(TILE)/grt.stamp
+	$(call layout,flow/tile/global_route.tcl,$(TILE)/grt.log)
+
+$(TILE)/route.stamp: $(TILE)/grt.odb flow/tile/detail_route.tcl $(TILE_FLOW) $(TILE_SDC) tools/tools.mk FORCE
+	$(call stamp)
+
+$(TILE)/route.odb: $(TILE)/route.stamp
+	$(call layout,flow/tile/detail_route.tcl,$(TILE)/route.log)
+
+# Fill, checks and the final database
+$(TILE)/final.stamp: $(TILE)/route.odb flow/tile/final.tcl $(TILE_FLOW) $(TILE_SDC) tools/tools.mk FORCE
+	$(call stamp)
+
+$(TILE)/final.odb $(TILE)/final.def &: $(TILE)/final.stamp
+	$(call layout,flow/tile/final.tcl,$(TILE)/final.log)
+
+# GDS, the kit's cell layouts merged into the routed DEF
+PYTHON_EXE ?= python3
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE)/final.gds: $(TILE)/final.def flow/common/stream_gds.py
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --top tseq_tile --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(KIT_LEF) --gds $(KIT_GDS) --out $@ > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; exit 1; }
+
+$(TILE)/tseq_tile.png: $(TILE)/final.def flow/tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/tile/picture.tcl > $(TILE)/picture.log 2>&1 \
+	  || { tail -20 $(TILE)/picture.log; exit 1; }
+
+# Abstract from the routed tile
+$(TILE)/abstract.stamp: $(TILE)/final.odb flow/tile/abstract.tcl $(TILE_FLOW) $(TILE_SDC) tools/tools.mk FORCE
 	$(call stamp)
 
 # One session a corner, the slow one writing the LEF too
@@ -65,8 +113,8 @@ $(TILE)/abstract/tseq_tile_%.lib: $(TILE)/abstract.stamp
 early-tile: $(TILE)/place.def
 	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff_early --early $(TILE)/place.def
 
-# The whole run needs the routed tile, which the flow does not make yet
-signoff-tile: $(TILE)/final.def
+# Whole sign-off of the routed tile
+signoff-tile: $(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds
 	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff
 
 clean-tile:
@@ -78,10 +126,10 @@ clean-tile:
 # Checks on every landing; the top's make file adds its own to CI_TARGETS
 CI_TARGETS += ci-tile
 .PHONY: ci-tile
-ci-tile: place-tile abstract-tile
+ci-tile: route-tile abstract-tile
 	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff_bench --only lock,design,bench
 	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff_early --early $(TILE)/place.def
 
-all: abstract-tile
+all: abstract-tile gds-tile
 ci: $(CI_TARGETS)
 signoff: signoff-tile

@@ -1,6 +1,6 @@
-# Layout part of the tile configuration: files, modes and views
+# Layout part of the tile configuration: files, modes, views and power
 
-# The final stage is routing, which the flow does not reach yet
+# The routed tile, written before extraction, and its stream with the kit's cells
 [files]
 synth = "build/tseq_tile/synth.v"
 def = "build/tseq_tile/final.def"
@@ -41,9 +41,31 @@ name = ["scan_in", "scan_out"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# The top's record SRAM, which the top's bench instantiates around the tile. Only its model is
+# needed here, since the tile's layout holds no macro.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# Every tile keeps the top's test_mode port, but its clock gates take the scan enable as their
+# test enable, so nothing inside the tile reads it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is a port of every tile for the top's scan ports, and the tile's clock gates are opened by scan_en alone"
+
 # Scan flops replace the plain flops at the floorplan, and the chains are stitched by location
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout, and the RTL has only the ports with scan_out tied low"
+
+# The tile has no bench of its own. Its activity comes from the top's workload run, in which
+# every copy of the tile is tested where it stands, over the window of sustained samples that the
+# run prints. The drop is judged over the tile's M6 supply pins, on which the top's M7 straps land.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -7,9 +7,13 @@ source flow/tile/settings.tcl
 source flow/common/read_views.tcl
 
 read_db $build/$abstract_source.odb
+
+# The clocks are propagated, so that every arc carries the tile's own insertion delay
+set ::clock_tree_built 1
 read_sdc constraints/tseq_tile_views.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 file mkdir $build/abstract
 write_timing_model -library_name tseq_tile_$corner $build/abstract/tseq_tile_$corner.lib

@@ -42,6 +42,30 @@ set scan_column 5.0
 # Placement
 set place_density 0.70
 
+# Clock tree
+# Leaf buffers drive at most 24 registers, which keeps the clock slew at the registers near 33 ps
+# at SS. Skew is bounded, so that the port registers stay near the mean arrival that the port
+# budgets count from.
+set clock_leaf_fanout 24
+set clock_skew_limit 25
+set clock_wire_layer M5
+
+# Repair
+# Setup and hold are repaired together at both corners. The hold margin covers the few
+# picoseconds by which flat timing across the top reads hold inside a block worse.
+set repair_corners {SS FF}
+set hold_margin 10
+
+# Global route
+set layer_adjustment 0.25
+# Detailed routing starts only from a global route with at least this setup slack, in ps
+set route_least_slack -20
+
+# Fill
+# Every row is filled in each threshold's own implant, after the detailed route
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # Abstract
-# The views come from the latest stage that the flow reaches, now the placement, so they have ideal clocks
-set abstract_source place
+# The views come from the routed tile, with its clock tree propagated
+set abstract_source final
