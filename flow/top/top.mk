@@ -24,7 +24,7 @@ grid-top: $(TOP)/grid.def
 place-top: $(TOP)/place.def
 
 # Synthesis, with tiles and SRAM as boxes and the composer stages kept whole for their regions
-$(TOP)/synth.stamp: $(TOP_RTL) constraints/tseq_top_func.sdc constraints/tseq_top_common.sdc $(TOP_MACRO_LIBS) \
+$(TOP)/synth.stamp: $(TOP_RTL) constraints/tseq_top_func.sdc constraints/tseq_top_common.sdc $(TOP_MACRO_LIBS) flow/top/top.mk \
     tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_VT) $(SYNTH_EFFORT))
 
