@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ps at the slow corner (SS) unless a column says otherwise, with 5% OCV and the specification's uncertainty.
+Placement rows use ideal clocks, so their hold figures are before any repair.
+Area is standard-cell area without macros, fill or taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `First synthesis <first_synthesis.rst>`_
+     - de7f117
+     - tile, top
+     - synthesis
+     - +125 (tile), -5.5 (top)
+     - 0, -9.6
+     -
+     -
+     -
+     - 2,493 (tile), 1,898 (top's own)
+   * - `Tile placement <tile_place.rst>`_
+     - de7f117
+     - tile
+     - placement
+     - +136.0
+     - 0
+     - -1.9
+     -
+     -
+     - 2,899
+   * - `Top placement <top_place.rst>`_
+     - 25a103e
+     - top
+     - placement
+     - +58.7
+     - 0
+     - -40.5
+     - 0 (trial route)
+     -
+     - 3,125
+   * - `Tile routing <tile_route.rst>`_
+     - d8ccbbb
+     - tile
+     - detailed route, GDS
+     - +85.8 (flow), +100.5 (sign-off)
+     - 0
+     - +9.0 (FF, flow), +8.5 (FF, sign-off)
+     - 0
+     - 0
+     - 3,080
+   * - `Tile sign-off <tile_signoff.rst>`_
+     - d8ccbbb
+     - tile
+     - whole sign-off
+     - +100.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 3,057
