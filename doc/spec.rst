@@ -144,7 +144,7 @@ It is held in a top register that loads only on valid groups and is not gated wi
 Any other tile ``k`` takes sample ``4k-1`` straight from the pins.
 
 The timestamp counter starts from 0 at the edge on which the core leaves reset.
-The record builder stamps each record with the counter value less the fixed number of cycles from capture to the resolve, and no timestamp travels down the pipeline.
+The counter is reset to minus the fixed number of cycles from capture to the record builder, so its value at the builder is already the group's timestamp, and no timestamp travels down the pipeline.
 
 Modes
 -----
@@ -330,7 +330,7 @@ Partitions
 
 The design has two sign-off levels.
 The tile is hardened once and placed eight times as a macro.
-The top holds the spine logic (an estimated 28,000 cells), the SRAM and the eight tiles.
+The top holds the spine logic (14,542 cells at the first synthesis, against the plan's estimate of 28,000), the SRAM and the eight tiles.
 Each level alone fits the sign-off capacity of about 110,000 cells on ASAP7, and a project script times the whole design flat.
 The tile is instantiated without a parameter override, because sign-off reads the tile's RTL as the top instantiates it.
 
@@ -379,59 +379,58 @@ Tile side
 ~~~~~~~~~
 
 The tile is square and sized so that its standard cells and taps fill 62% of it, because the copies' selects are mux-heavy and bound by wiring.
-We take the plan's estimate of 34,000 cells and assume an average cell of 10 sites of 0.054 um on one 0.27 um row, that is 0.146 um².
-The assumption rests on the mix that the units give, with about one cell in nine a scan flop of 25 sites and the rest mostly gates and AOI muxes of 4 to 9 sites.
-Taps add about 1%.
+The plan estimated 34,000 cells at about 0.146 um² each, which gave a side of about 90 um.
+The first synthesis at 16 states gave 15,511 cells and 2,493 um² (see the run records, "First synthesis and the sizing parameter").
+The floorplan adds the scan flops and about 4% for the buffers that placement repair adds, and sizes the core from that area:
 
 ::
 
-   cells        34,000 x 0.146 um2 x 1.01  =  5,007 um2
-   tile area    5,007 um2 / 0.62           =  8,075 um2
-   side         sqrt(8,075 um2)            =  89.9 um  ->  333 rows of 0.27 um = 89.91 um
+   cells        2,493 um2 synthesized, with scan flops and repair  =  about 2,900 um2 placed
+   tile area    2,900 um2 / 0.62                                   =  about 4,700 um2
+   core side    68.58 um, die side 70.74 um with the edge for pins
 
-The side is an estimate from the plan.
-Once synthesis has counted the tile's cells and area, the same three lines give the real side.
-Each 0.01 um² on the average cell moves the side by about 3 um, and at 8 states, with a third fewer cells, the side would be about 73 um.
+The placed tile fills 61.6% of its core, and 65.5% after the clock tree and hold repair.
 
 Outline
 ~~~~~~~
 
-The channels between tiles are 10 um wide, the edges keep 5 um for pins and their wiring, and the SRAM strip is 12 um wide.
-With the tile side ``T`` and the spine height ``S``:
+The channels between tiles are at most 10 um wide, the edges keep about 5 um for pins and their wiring, and the SRAM strip is 12 um wide.
+Columns are placed on a 0.576 um grid, which makes the channel 9.90 um and the column pitch 80.64 um.
 
 ::
 
-   width    W = 5 + 4T + 3 x 10 + 12 + 5  =  4T + 52      =  411.6 um
-   height   H = W / 1.9                                   =  216.7 um
-   spine    S = H - 2T - 2 x 5                            =  26.8 um  ->  27.0 um (100 rows)
-   die      411.6 um x 216.8 um, ratio 1.90, 0.089 mm2
+   width    W = 5.18 + 3 x 80.64 + 70.74 + 12 + 5  =  334.85 um
+   height   H = W / 1.9, to a pair of rows          =  176.04 um  (ratio 1.902)
+   spine    S = 24.30 um, between y = 75.92 and 100.22 um
+   die      334.85 um x 176.04 um, 0.059 mm2
 
 =============  ====================  ====================
 Region         x (um)                y (um)
 =============  ====================  ====================
-column 0       5.0 to 94.9
-column 1       104.9 to 194.8
-column 2       204.8 to 294.7
-column 3       304.7 to 394.6
-SRAM strip     394.6 to 406.6
-south row                            5.0 to 94.9
-spine                                94.9 to 121.9
-north row                            121.9 to 211.8
+column 0       5.18 to 75.92
+column 1       85.82 to 156.56
+column 2       166.46 to 237.20
+column 3       247.10 to 317.84
+SRAM strip     317.84 to 329.85
+south row                            5.18 to 75.92
+spine                                75.92 to 100.22
+north row                            100.22 to 170.96
 =============  ====================  ====================
 
-The spine alone has about 10,500 um², against about 4,100 um² of spine cells at the same average cell.
+With the plan's 90 um tile the same rules gave 411.2 x 216.5 um and a spine of 26.4 um.
+
+The spine has about 7,800 um² between the columns, against about 3,100 um² of the top's placed cells.
 Its height is set by the outline and its wiring, not by its cells.
 
 SRAM
 ~~~~
 
 The SRAM (``fakeregfile_128x64``, 8.36 um wide and 33.6 um high) must stand upright, because the fins of a FinFET process all run one way and a rotated macro cannot be built.
-It is placed at R0 in the strip east of column 3, which leaves about 1.8 um of halo on each side.
+It is placed at R0 in the strip east of column 3, 3.56 um from the column, with its lower left corner at (321.41, 71.23) um.
 All its pins lie on its west edge on M4 and face the east end of the spine, where the record logic sits.
-Its lower edge is level with the spine's lower edge.
-The data and address pins (the lowest 21.4 um of the edge) then face the spine directly.
-The write mask, which is tied because records are written whole, and the four enable and clock pins stand up to 5 um above the spine beside tile 7 and reach it through the strip.
-The macro's abstract also allows R90, and the floorplan check accepts only R0 and MX.
+It spans the spine's height and about 5 um above and below it.
+The write mask is tied, because records are written whole.
+The macro's abstract also allows R90, and the floorplan check accepts only R0, R180, MX and MY.
 The macro blocks M1 to M4, and the east-edge signals cross the strip above it on M6.
 
 Placement along the spine
@@ -465,7 +464,7 @@ Spine wiring
 ~~~~~~~~~~~~
 
 Long wires along the spine are the scarce resource, because only M2, M4 and M6 run east and west and M2 serves the cells.
-A spine of 27.0 um holds 562 M4 tracks and 421 M6 tracks.
+A spine of 24.3 um holds about 506 M4 tracks and 379 M6 tracks.
 The busiest cut lies between columns 2 and 3 and carries about 230 long nets:
 
 * column 3's level-1 map into the level-2 composer beside column 2 (128),
@@ -473,9 +472,8 @@ The busiest cut lies between columns 2 and 3 and carries about 230 long nets:
 * the last sample of the group on its way to tile 0's previous-sample register (32),
 * the record fields from the resolve (about 16) and a few controls.
 
-If local wiring and the power vias leave half of the M4 and M6 tracks for long nets, the cut uses about 230 of 490.
 The spine's grid reaches the cell rails through stacked vias from its M7 straps and puts no straps on M4 or M6.
-The track use is counted again at the first global route of the top.
+A trial global route of the placed top counted 284 nets at this cut, using 104 M2, 135 M4 and 81 M6 tracks of about 675, 506 and 379 (see the run records, "Top placement").
 
 Timing budgets
 --------------
@@ -516,11 +514,12 @@ Tile ports                                   Dir    Budget          Derivation
                                                                     buffering
 ``map_out``                                  out    500 ps (55%)    up to 100 um back to the spine (60 ps), setup and
                                                                     uncertainty, leaving about 390 ps for the level-1 join
-scan ports                                   both   50% of 10 ns    shift mode only
+scan ports                                   both   50% of period   in both modes, since a stitched ``scan_out`` leaves a
+                                                                    functional register
 ===========================================  =====  ==============  =====================================================
 
 The tile registers its inputs at its edge and sends its map from registers, which leaves only a wire and a register on the tile side of each budget.
-``scan_en`` and ``test_mode`` are held low in func mode.
+``scan_en`` is held low in func mode. The tile reads no ``test_mode``, because its clock gates take ``scan_en`` as their test enable and it has no reset synchronizer.
 
 Power grid and IR drop
 ----------------------
@@ -562,13 +561,12 @@ Bumps
 ~~~~~
 
 The bumps form a 50 um array over the whole die, alternating VDD and VSS in both directions, and land on M9.
-On 411.6 um by 216.8 um the array has 8 columns and 4 rows (32 bumps, 16 of each net), centred with about 31 um and 33 um to the edges.
-Each net thus has one bump for about 5,600 um² of die.
-A point inside the array lies within 50 um of a bump of each net, and the die corners lie up to about 89 um from the nearest bump of one net.
+On 334.85 um by 176.04 um the array has 7 columns and 4 rows (28 bumps, 14 of each net), the first at (17.43, 13.02) um.
+Each net thus has one bump for about 4,200 um² of die.
 
 We model each bump as a 20 um landing pad, and the sources for the drop analysis are the M9 strap points of its net under the pad.
 M9 carries VDD and VSS straps in alternation at a pitch of at most 6 um per pair, which puts at least three straps of each net under each pad.
-M8 and M9 carry nothing else, and their straps are wide, sized from the current of one bump, which is the full-load current divided by 16.
+M8 and M9 carry nothing else, and their straps are 1.6 um wide, with each net every 6 um.
 That current comes from the power analysis of the workload run.
 
 Threshold voltages
@@ -589,10 +587,8 @@ Chain 16 holds the ``hclk`` registers.
 Keeping the two clocks in separate chains avoids any lockup element between them.
 The scan ports stand at the west edge at the spine's height.
 
-The chain lengths are estimates from the plan.
-A tile at 16 states holds about 3,650 registers, of which 2,832 are configuration bits (code table 1,024, transition table 1,024, patterns 768, trigger mask 16) and about 820 are pipeline and edge registers.
-With about 1,500 ``clk`` registers in the top, each of chains 0 to 15 holds about 1,920 registers, and one load takes about 19 us at 100 MHz.
-Chain 16 holds about 100 registers.
+A tile at 16 states holds 3,710 registers in two chains of 1,855, of which 2,832 are configuration bits (code table 1,024, transition table 1,024, patterns 768, trigger mask 16).
+With the top's 1,624 registers, each of chains 0 to 15 holds about 1,950 registers, and one load takes about 20 us at 100 MHz.
 
 Sizing parameter
 ----------------
@@ -602,8 +598,5 @@ It is 16 as planned, and 8 to 16 are accepted.
 The state width, the map width and the transition table follow from it.
 At 8 states a tile loses about a third of its cells and the sample rate is unchanged.
 
-.. admonition:: Open decision on NUM_STATES
-
-   When synthesis has counted the tile's cells, ``NUM_STATES`` is set to the value that comes nearest the tile's 34,000 cells, within 8 to 16.
-   The value and the cell count that decided it are then recorded here.
-   Until then the design and this specification use 16.
+At 16 states the first synthesis gave 15,511 cells for the tile, against the plan's estimate of 34,000.
+Fewer states would move the tile further from that estimate, so ``NUM_STATES`` is 16, the top of its range, and the measured size stands in this specification.
