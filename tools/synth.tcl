@@ -10,7 +10,7 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # Slow corner, one file a group and threshold
 # LVT goes first, so that it sets the units and the flops. RVT is read only for the
-# clock gate that the wrapper instantiates.
+# clock gate and the reset bypass gates that the wrappers instantiate.
 foreach vt $::env(SYNTH_VT) {
   read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
   read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
@@ -19,6 +19,7 @@ foreach vt $::env(SYNTH_VT) {
   read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 read_liberty $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_liberty $libs/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 
 # Hardened blocks and macros last
 foreach lib $::env(SYNTH_MACRO_LIBS) {
@@ -38,6 +39,8 @@ flow_source $platform/setRC.tcl
 # barred. The flop with set and clear stays for the reset synchronizers alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* *_ASAP7_75t_R}
 unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use AND2x2_ASAP7_75t_R
+unset_dont_use OR2x2_ASAP7_75t_R
 
 # Registers pair by name with the RTL
 set_register_policy keep
