@@ -18,4 +18,5 @@ foreach view $corners {
     read_liberty -corner $view $nldm/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
   }
   read_liberty -corner $view $nldm/asap7sc7p5t_SEQ_RVT_${view}_nldm_220123.lib
+  read_liberty -corner $view $nldm/asap7sc7p5t_SIMPLE_RVT_${view}_nldm_211120.lib.gz
 }

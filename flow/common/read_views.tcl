@@ -1,5 +1,5 @@
 # Kit views at one corner: technology and cell LEF, Liberty and wire values
-# LVT and SLVT carry the logic. RVT is read for the clock gate that the RTL wrapper names.
+# LVT and SLVT carry the logic. RVT is read for the clock gate and the reset bypass gates that the RTL wrappers name.
 
 set nldm $platform/lib/NLDM
 
@@ -16,3 +16,4 @@ foreach vt {LVT SLVT} {
   read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_liberty $nldm/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+read_liberty $nldm/asap7sc7p5t_SIMPLE_RVT_${corner}_nldm_211120.lib.gz

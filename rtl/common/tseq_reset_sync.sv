@@ -8,6 +8,8 @@ module tseq_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic bypass_rst_n;
+  logic functional_rst_n;
 
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
@@ -19,7 +21,21 @@ module tseq_reset_sync (
     end
   end
 
-  // Scan controls the reset directly in test mode
-  assign sync_rst_n = test_mode ? async_rst_n : second_stage;
+  // Scan controls the reset directly in test mode.
+  // The bypass is built from kit cells so that synthesis can't merge it into a complex gate.
+  // Holding test_mode low then makes bypass_rst_n a constant, which cuts the raw reset off.
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A(async_rst_n),
+    .B(test_mode),
+    .Y(bypass_rst_n)
+  );
+
+  assign functional_rst_n = second_stage && !test_mode;
+
+  OR2x2_ASAP7_75t_R u_select (
+    .A(bypass_rst_n),
+    .B(functional_rst_n),
+    .Y(sync_rst_n)
+  );
 
 endmodule
