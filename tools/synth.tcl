@@ -39,8 +39,6 @@ flow_source $platform/setRC.tcl
 # barred. The flop with set and clear stays for the reset synchronizers alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* *_ASAP7_75t_R}
 unset_dont_use ICGx1_ASAP7_75t_R
-unset_dont_use AND2x2_ASAP7_75t_R
-unset_dont_use OR2x2_ASAP7_75t_R
 
 # Registers pair by name with the RTL
 set_register_policy keep
