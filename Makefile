@@ -133,3 +133,139 @@ ci-tile: route-tile abstract-tile
 all: abstract-tile gds-tile
 ci: $(CI_TARGETS)
 signoff: signoff-tile
+
+# Project checks
+# What sign-off does not measure: scan shift, a four-state start, equivalence of the last netlists,
+# the slack gate, the SLVT share, the summed IR drop, the power ratios and flat timing. Each writes
+# one verdict line to build/checks/NAME/verdict.txt. Their command lines are in tools/checks.mk.
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_VIEWS := $(CHECKS)/views
+SRAM_MODEL := macros/fakeregfile_128x64.sv
+comma := ,
+
+.PHONY: checks ci-checks check-faults check-scan-tile check-scan-top check-reset-rtl check-reset-netlist \
+  check-equivalence-tile check-equivalence-top check-slack-gate check-slvt check-ir-sum check-power \
+  check-flat-top
+
+CI_CHECKS := check-scan-tile check-reset-rtl check-equivalence-tile check-equivalence-top check-slack-gate \
+  check-slvt
+ALL_CHECKS := $(CI_CHECKS) check-scan-top check-reset-netlist check-ir-sum check-power check-flat-top
+
+CI_VERDICTS := scan_shift_tseq_tile reset_x_rtl equivalence_tseq_tile equivalence_tseq_top slack_gate slvt_share
+ALL_VERDICTS := $(CI_VERDICTS) scan_shift_tseq_top reset_x_netlist ir_sum power_ratio flat_timing_tseq_top
+
+# Every check runs even when an earlier one fails, and the verdicts close the output. A check that
+# stopped before its verdict leaves the old one out.
+# $(call run_checks,targets,verdict names)
+run_checks = status=0; rm -f $(patsubst %,$(CHECKS)/%/verdict.txt,$(2)); \
+  $(MAKE) --no-print-directory -k $(1) || status=1; \
+  echo "Verdicts:"; for name in $(2); do cat $(CHECKS)/$$name/verdict.txt 2>/dev/null || echo "FAIL $$name: no verdict"; done; \
+  exit $$status
+
+checks:
+	@$(call run_checks,$(ALL_CHECKS),$(ALL_VERDICTS))
+
+ci-checks:
+	@$(call run_checks,$(CI_CHECKS),$(CI_VERDICTS))
+
+ci: ci-checks
+signoff: checks
+
+# Views of each level from its last database: the routed one once it exists
+last_database = $(firstword $(wildcard $(1)/final.odb $(1)/route.odb $(1)/grt.odb $(1)/cts.odb $(1)/place.odb))
+
+$(CHECK_VIEWS)/%/netlist.v: FORCE
+	@db=$(call last_database,build/$*); \
+	test -n "$$db" || { echo "views of $*: build/$* holds no database"; exit 1; }; \
+	if [ ! -f $@ ] || [ $$db -nt $@ ] || [ scripts/export_views.tcl -nt $@ ] || \
+	    [ "$$(cat $(@D)/source.txt 2>/dev/null)" != "$$db" ]; then \
+	  routed=0; case $$db in */final.odb) routed=1;; esac; \
+	  $(call export_views,$$db,$(@D),$$routed); \
+	fi
+
+TILE_NETLIST := $(CHECK_VIEWS)/tseq_tile/netlist.v
+TOP_NETLIST := $(CHECK_VIEWS)/tseq_top/netlist.v
+
+# Scan shift through every chain, chain lengths from the netlist and the flow's stitch log
+check-scan-tile: $(TILE_NETLIST)
+	python3 scripts/scan_shift.py --level tseq_tile --netlist $(TILE_NETLIST) --stitch-log $(TILE)/place.log \
+	  --simulate '$(CHECK_SHIFT_SIM)'
+
+check-scan-top: $(TILE_NETLIST) $(TOP_NETLIST)
+	python3 scripts/scan_shift.py --level tseq_top --netlist $(TOP_NETLIST) --stitch-log $(TOP)/place.log \
+	  --tile-netlist $(TILE_NETLIST) --tile-stitch-log $(TILE)/place.log --models $(SRAM_MODEL) \
+	  --simulate '$(CHECK_SHIFT_SIM)'
+
+# Four-state start of the top: RTL, and the last netlists
+check-reset-rtl:
+	python3 scripts/reset_x.py --models $(SRAM_MODEL) --simulate '$(CHECK_RESET_SIM)'
+
+check-reset-netlist: $(TILE_NETLIST) $(TOP_NETLIST)
+	python3 scripts/reset_x.py --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) --models $(SRAM_MODEL) \
+	  --simulate '$(CHECK_RESET_SIM)'
+
+# Equivalence of each level's last netlist with its RTL
+check-equivalence-tile: $(TILE_NETLIST)
+	python3 scripts/equivalence.py --level tseq_tile --netlist $(TILE_NETLIST) --design designs/tseq_tile.json \
+	  --hints $(TILE)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_tile)' \
+	  --job $(CHECK_EQUIV_JOB_tseq_tile) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS)
+
+check-equivalence-top: $(TOP_NETLIST)
+	python3 scripts/equivalence.py --level tseq_top --netlist $(TOP_NETLIST) --design design.json \
+	  --models $(SRAM_MODEL) --hints $(TOP)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_top)' \
+	  --job $(CHECK_EQUIV_JOB_tseq_top) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS)
+
+# Slack, unrouted nets and router violations of each level's last stage, unless signoff/pending lists them
+check-slack-gate:
+	python3 scripts/slack_gate.py --level tseq_tile=$(TILE) --level tseq_top=$(TOP)
+
+check-slvt: $(TILE_NETLIST) $(TOP_NETLIST)
+	python3 scripts/slvt_share.py --tile $(TILE_NETLIST) --top $(TOP_NETLIST)
+
+# Drops of both levels from their sign-off reports, each of the layout built now
+check-ir-sum:
+	python3 scripts/ir_sum.py --tile $(TILE)/signoff/report.json --tile-layout $(TILE)/final.def \
+	  --top $(TOP)/signoff/report.json --top-layout $(TOP)/final.def
+
+# Power ratios from the bench's runs on the final netlists
+check-power: $(TILE_NETLIST) $(TOP_NETLIST)
+	python3 scripts/power_ratio.py --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' \
+	  --timer '$(CHECK_POWER)'
+
+# Flat timing of the top with every tile copy, each mode at SS and FF
+check-flat-top: $(TILE_NETLIST) $(TOP_NETLIST)
+	python3 scripts/flat_timing.py --level tseq_top --views $(CHECK_VIEWS) --timer '$(CHECK_TIMER)'
+
+# Each check on its bad input from tests/cases, which must fail with the expected reason
+# $(call expect_failure,name,expected text,command)
+expect_failure = { if $(3) > $(CHECKS)/$(1).out 2>&1; then echo "not seen to fail: $(1)"; exit 1; fi; \
+  grep -q -- '$(2)' $(CHECKS)/$(1)/verdict.txt || { echo "failed otherwise: $$(cat $(CHECKS)/$(1)/verdict.txt)"; exit 1; }; \
+  echo "seen to fail: $$(cat $(CHECKS)/$(1)/verdict.txt)"; }
+
+check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
+	@mkdir -p $(CHECKS)
+	@$(call expect_failure,scan_shift_fault,chain 0,python3 scripts/scan_shift.py --name scan_shift_fault \
+	  --level tseq_tile --netlist $(TILE_NETLIST) --stitch-log $(TILE)/place.log --simulate '$(CHECK_SHIFT_SIM)' \
+	  --fault tests/cases/scan_shift_enable_low.txt)
+	@$(call expect_failure,reset_x_fault,xtr_trig_pos xxxxx,python3 scripts/reset_x.py --name reset_x_fault \
+	  --models $(SRAM_MODEL) --simulate '$(CHECK_RESET_SIM)' --fault tests/cases/reset_x_lost_reset.txt)
+	@$(call expect_failure,equivalence_fault,exit 1$(comma) not proved,python3 scripts/equivalence.py \
+	  --name equivalence_fault --level tseq_tile --netlist $(TILE_NETLIST) --design designs/tseq_tile.json \
+	  --hints $(TILE)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_tile)' \
+	  --job $(CHECK_EQUIV_JOB_tseq_tile) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS) \
+	  --fault tests/cases/equivalence_inverted_map.txt)
+	@$(call expect_failure,slack_gate_fault,unrouted,python3 scripts/slack_gate.py --name slack_gate_fault \
+	  --level tseq_tile=tests/cases/slack_gate_faulty)
+	@$(call expect_failure,slack_gate_garbled,can be read,python3 scripts/slack_gate.py --name slack_gate_garbled \
+	  --level tseq_tile=tests/cases/slack_gate_garbled)
+	@$(call expect_failure,slvt_share_fault,tseq_tile 60.0%,python3 scripts/slvt_share.py --name slvt_share_fault \
+	  --tile tests/cases/slvt_share_over.v --top $(TOP_NETLIST))
+	@$(call expect_failure,ir_sum_fault,over on VDD,python3 scripts/ir_sum.py --name ir_sum_fault \
+	  --tile tests/cases/ir_sum_tile.json --top tests/cases/ir_sum_top.json)
+	@$(call expect_failure,flat_timing_fault,func SS setup -,python3 scripts/flat_timing.py --name flat_timing_fault \
+	  --level tseq_tile --views $(CHECK_VIEWS) --timer '$(CHECK_TIMER)' --sdc func=tests/cases/flat_timing_fast_clock.sdc)
+	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
+	  --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' \
+	  --run idle=+test=workload)

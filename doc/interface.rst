@@ -105,7 +105,7 @@ Top ports
      - out
      - 17
      -
-     - Scan chain outputs, low until the chains are stitched
+     - Scan chain outputs. In functional use they show the last register of each chain, which may be a table bit that no reset defines
 
 Chains 0 to 15 run through the tiles (chain ``2k+j`` through chain ``j`` of tile ``k``) and carry the top's own ``clk`` registers as well.
 Chain 16 holds the ``hclk`` registers.
