@@ -160,7 +160,7 @@ Latency and throughput
 
 A group is captured at edge ``t`` when its samples and valids are on the pins before that edge.
 Its trigger raises ``xtr_trig`` from edge ``t+10`` for one cycle, with ``xtr_trig_pos``, so the trigger latency is 11 cycles.
-``xtr_state`` shows the state after that group from the same edge.
+``xtr_state`` shows the state after that group from the same edge. It changes only when a live group is resolved, so after an arm it keeps the old state until the first live group of the arm arrives.
 One group is taken every cycle. Nothing stalls the samples.
 
 Modes
@@ -338,6 +338,7 @@ The group captured at edge 8 is the first that the core takes, with timestamp 0,
 
 A core reset empties the record queue, clears the state to 0, clears ``CTRL``, ``MODE``, ``DRAIN``, ``INIT_STATE``, ``BIST``, both counters and the arm, and drives ``xtr_trig``, ``xtr_trig_pos``, ``xtr_state`` and ``rec_valid`` low.
 It leaves the tables, patterns and trigger mask as they are.
+The outputs are low from the second ``clk`` edge after ``rst_n`` falls.
 While the core is in reset the sample and cross-trigger inputs are ignored, the stream holds ``rec_valid`` low, and AHB-Lite accesses to every address end with ERROR at once.
 
 The AHB-Lite side learns of a core reset through a reset synchronizer that ``rst_n`` clears asynchronously, so even a short pulse ends any access waiting on the core with ERROR.
