@@ -35,6 +35,6 @@ layout = mkdir -p $(dir $(2)) && \
 
 # Simulation and equivalence, for the checks that the project runs itself
 # $(call simulate,file list,top,seed,plusargs)
-simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
+simulate = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed $(3) $(4)
 # $(call prove,job file)
 prove = $(EQUIV) --config $(1)
