@@ -9,6 +9,7 @@ EQUIV := eqcheck
 THREADS := 6
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
