@@ -269,3 +269,17 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
 	  --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' \
 	  --run idle=+test=workload)
+
+# Testbench
+# Every run of the bench in the simulator, with one seed; the sign-off command runs them too.
+BENCH_RUNS := workload idle twotile ahb stream bist core_reset bus_reset rearm valid quiescent tables
+BENCH_SEED ?= 1
+
+.PHONY: bench
+bench:
+	@mkdir -p build/bench_runs; status=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(call simulate,tb/tseq_tb.f,tseq_tb,$(BENCH_SEED),+test=$$run) > build/bench_runs/$$run.log 2>&1; \
+	  verdict=$$(tail -1 build/bench_runs/$$run.log); echo "$$run: $$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
