@@ -35,7 +35,7 @@ Architecture
      - The live bit also carries the AND of the fed valids, and an invalid group acts as the identity map.
        A group whose fed valids disagree is dropped whole and counted.
        Tile 0's previous-sample register loads only on valid groups and is not gated with the tiles.
-     - ``test=valid_gaps``, with gaps and disagreeing valids against the reference model, edges across a gap included
+     - ``test=valid``, with gaps and disagreeing valids against the reference model, edges across a gap included
    * - 3
      - The spine was 20 um high, with the level-2 composers in the channels and the timestamp counter at the middle.
        The cut between columns 2 and 3 then carried about 418 long east-west nets against about 364 usable M4 and M6 tracks.
@@ -48,7 +48,7 @@ Architecture
        A two-flop reset synchronizer keeps the subordinate in reset for two more edges, and the write completes with OKAY and is lost.
      - serious
      - The subordinate uses ``hresetn`` directly as a synchronous reset, timed against ``hclk`` at 40% like the other AHB-Lite inputs.
-     - ``test=ahb_reset`` (write and read in the first cycle after ``hresetn`` rises), and ``test=core_reset`` for the first cycle after the core leaves reset
+     - ``test=bus_reset`` (write and read in the first cycle after ``hresetn`` rises), and ``test=core_reset`` for the first cycle after the core leaves reset
    * - 5
      - With the clock root on the west edge, 285 ps of insertion delay plus clock to output and 105 um of wire were counted against the 288 ps left by the 65% north output budget.
      - moderate
@@ -68,7 +68,7 @@ Architecture
      - moderate
      - The handshake returns to zero, and after its own reset or a withdrawn transfer neither side starts a new request before it sees the other side's line low.
        A write that meets a core reset ends with ERROR (row 16 gives its effect on the tiles).
-     - ``test=core_reset`` and ``test=ahb_reset``, each reset alone in mid-traffic with a handshake in flight and the registers checked afterwards
+     - ``test=core_reset`` and ``test=bus_reset``, each reset alone in mid-traffic with a handshake in flight and the registers checked afterwards
    * - 8
      - Five records are queued, ``rec_valid`` is high on the head record and ``rec_ready`` is low.
        Software switches the drain to AHB-Lite or starts the BIST.
