@@ -466,6 +466,8 @@ def chain_walk(design, macros, chain):
             raise Failed(f"chain {chain} {'forks' if reached else 'stops'} after {where}")
         kind, what = reached[0]
         if kind == "end":
+            if flops and re.search(r"first_stage", flops[-1]):
+                raise Failed(f"chain {chain} ends on the synchronizer stage {flops[-1]}")
             return flops, tiles
         if what in seen:
             raise Failed(f"chain {chain} loops at {what}")
@@ -541,9 +543,59 @@ def check_tile_chains(context):
     return result
 
 
+def clock_root(design, inst):
+    """The port that clocks a flop, through buffers, inverters and clock gates."""
+    pins_of = design["pins_of"]
+    net = pins_of[inst].get("CLK")
+    for _ in range(100):
+        drivers = [(name, pin) for name, pin in design["nets"].get(net, []) if name == "PIN" or pin in OUTPUTS]
+        if not drivers:
+            return None
+        name, pin = drivers[0]
+        if name == "PIN":
+            return pin
+        master = design["components"][name]["master"]
+        if master.startswith("ICG"):
+            net = pins_of[name].get("CLK")
+        elif re.match(r"(BUF|INV|HB)", master):
+            net = pins_of[name].get("A")
+        else:
+            return None
+    return None
+
+
 def check_top_chains(context):
-    return check_chains(context["top"], context["macros"], package_value(context, "TOP_SCAN_CHAINS"), "top",
-                        package_value(context, "TILE_SCAN_CHAINS"))
+    design = context["top"]
+    count = package_value(context, "TOP_SCAN_CHAINS")
+    tile_chains = package_value(context, "TILE_SCAN_CHAINS")
+    # Reset synchronizers keep their flops with asynchronous reset, out of every chain
+    for name, component in design["components"].items():
+        if re.search(r"reset_sync[./]", name) and component["master"].startswith("SDFH"):
+            raise Failed(f"reset synchronizer flop {name} is a scan flop")
+
+    result = check_chains(design, context["macros"], count, "top", tile_chains)
+    if result.startswith("SKIP"):
+        return result
+
+    # One clock domain a chain: the tiles' chains carry clk flops, the last chain the hclk ones
+    spans = columns(design, context["macros"])
+    for chain in range(count):
+        flops, tiles = chain_walk(design, context["macros"], chain)
+        clock = "clk" if chain < count - 1 else "hclk"
+        if chain == count - 1 and tiles:
+            raise Failed(f"chain {chain} passes through {tiles[0][0]}")
+        others = sorted({clock_root(design, flop) for flop in flops} - {clock}, key=str)
+        if others:
+            raise Failed(f"chain {chain} holds flops clocked by {others[0]}, not only {clock}")
+        if chain < count - 1:
+            # The top's flops of a tile's chain lie near that tile's column
+            xs = sorted(design["components"][flop]["at"][0] for flop in flops)
+            span = spans[chain // tile_chains // 2]
+            step = spans[1]["west"] - spans[0]["west"]
+            if not span["west"] - step / 2 <= xs[len(xs) // 2] <= span["east"] + step / 2:
+                raise Failed(f"chain {chain}'s own flops lie about x = {xs[len(xs) // 2]:.1f} um, "
+                             f"away from column {chain // tile_chains // 2}")
+    return result
 
 
 CHECKS = [

@@ -1,6 +1,7 @@
 # Layout part of the top configuration: files, modes, macros and power
 
-# The final stage is routing, which the flow does not reach yet
+# The routed top, written before extraction, and its stream with the kit's cells and the tile's
+# layout
 [files]
 synth = "build/tseq_top/synth.v"
 def = "build/tseq_top/final.def"
@@ -24,6 +25,8 @@ name = "tseq_tile"
 lef = "build/tseq_tile/abstract/tseq_tile.lef"
 gds = "build/tseq_tile/final.gds"
 lib = { slow = "build/tseq_tile/abstract/tseq_tile_SS.lib", typical = "build/tseq_tile/abstract/tseq_tile_TT.lib", fast = "build/tseq_tile/abstract/tseq_tile_FF.lib" }
+# The tile's own whole run, which make signoff-tile writes here
+report = "build/tseq_tile/signoff/report.json"
 
 # The kit's record SRAM, with a model that has the pins of its abstract
 [[macro]]
@@ -67,6 +70,12 @@ name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hrea
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# AHB-Lite transfers start on htrans[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer starts when hsel, hready and htrans[1] are high, so SEQ and NONSEQ are taken alike and htrans[0] is not read"
 
 # Clock-domain crossings of the AHB-Lite handshake
 [[crossing]]

@@ -53,6 +53,9 @@ source $platform/openRoad/make_tracks.tcl
 # Tiles and SRAM
 source flow/top/macros.tcl
 
+# Scan flops in place of the plain ones, ahead of the regions, which take cells by name
+source flow/common/scan_swap.tcl
+
 # Regions along the spine
 source flow/top/regions.tcl
 

@@ -7,8 +7,13 @@ set block [ord::get_db_block]
 
 read_sdc constraints/tseq_top_func.sdc
 source $platform/setRC.tcl
+source $::env(ESTIMATE_HOOK)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Chains from a first placement
+global_placement -density $place_density -random_seed $place_seed
+source flow/top/scan_chains.tcl
 
 # Port buffers
 # buffer_ports leaves out the test inputs, which every mode holds constant, so they get theirs here.
@@ -17,12 +22,61 @@ foreach port {scan_en test_mode} {
   insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
+# The scan enable stays free from here on, so that shift paths are timed and get hold repair,
+# and its 1,650 pins get a buffer tree from the repair of load and slew
+unset_case_analysis [get_ports scan_en]
+
+# Reset synchronizers as synthesized
+# Left to the repairs, the test bypass of the core's synchronizer was rebuilt with a redundant
+# term that passes rst_n with test_mode low, which the reset's crossing check then follows to
+# every synchronous reset.
+foreach inst [$block getInsts] {
+  if {[regexp {reset_sync[./]} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Spine regions end here
+# A region keeps out every cell that is not its member, so the buffers that repairs and the clock
+# tree add later would stand outside the box that holds their loads. Once the spine is arranged,
+# its regions go. The gate regions stay, to keep other cells out of the channels' short rows.
+foreach region [$block getRegions] {
+  if {![string match gate_* [$region getName]]} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Repair and legalization
+# Repairs leave a net under case analysis alone, so test_mode, which every functional mode holds
+# low, is released for the repair of slew. Its wire to all eight tiles took 590 ps of slew
+# without repeaters. Held low again, it keeps the raw reset off the reset bypass in timing.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+# Its repeaters are kept, since later repairs take out buffers that gain no time on a constant net
+set nets [list [[$block findBTerm test_mode] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set nets $next
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
@@ -34,6 +88,11 @@ estimate_parasitics -placement
 file mkdir $build/reports
 report_design_area
 report_cell_usage > $build/reports/place_cells.txt
+report_worst_slack -max > $build/reports/place_timing_flow.txt
+report_worst_slack -min >> $build/reports/place_timing_flow.txt
+
+# Functional mode as sign-off reads it, with the scan enable held low again
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max > $build/reports/place_timing.txt
 report_tns >> $build/reports/place_timing.txt
 report_worst_slack -min >> $build/reports/place_timing.txt

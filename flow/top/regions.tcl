@@ -52,13 +52,19 @@ foreach column {0 1 2 3} {
 hold_in_region level1_0 [list $column_west(0) $spine_bottom $column_east(0) $spine_top] {u_compose_1_0 u_compose_gate_1_0}
 hold_in_region level1_1 [list $column_west(1) $spine_bottom $column_middle(1) $spine_top] {u_compose_1_1 u_compose_gate_1_1}
 hold_in_region level2_0 [list $column_middle(1) $spine_bottom [expr {$middle - $middle_half}] $spine_top] {u_compose_2_0 u_compose_gate_2_0}
-hold_in_region middle [list [expr {$middle - $middle_half}] $spine_bottom [expr {$middle + $middle_half}] $spine_top] {u_compose_3 u_compose_gate_3 u_resolve}
+# The core reset synchronizer joins them under the rst_n pin, so that the raw reset's wire, which
+# the core period bounds, stays short and the synchronized reset spreads from the spine's middle.
+# Placed freely it drifted 80 um east, and the reset's path missed by 180 ps at placement.
+hold_in_region middle [list [expr {$middle - $middle_half}] $spine_bottom [expr {$middle + $middle_half}] $spine_top] {u_compose_3 u_compose_gate_3 u_resolve u_core_reset_sync}
 hold_in_region level2_1 [list [expr {$middle + $middle_half}] $spine_bottom $column_middle(2) $spine_top] {u_compose_2_1 u_compose_gate_2_1}
 hold_in_region level1_2 [list $column_middle(2) $spine_bottom $column_east(2) $spine_top] {u_compose_1_2 u_compose_gate_1_2}
 hold_in_region level1_3 [list $column_west(3) $spine_bottom $column_middle(3) $spine_top] {u_compose_1_3 u_compose_gate_1_3}
 
 # Tile clock gates
-# Each gate stands in the channel west of its tile, level with the tile's clock pin.
+# Each gate stands in the channel west of its tile, level with the tile's clock pin, and its box
+# takes the channel's whole band of rows for the gate and the delay buffers ahead of it. Other
+# cells are kept out: their rails reach a strap only at the band's ends, and the logic and clock
+# buffers that settled there dropped VSS by 18 mV (2.6%) in the middle channel.
 foreach inst $tiles {
   regexp {([0-7])$} [$inst getName] -> index
   set column [expr {$index / 2}]
@@ -66,5 +72,6 @@ foreach inst $tiles {
   set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / $dbu}]
   set west [expr {$column ? $column_east([expr {$column - 1}]) + $tile_halo : 0}]
   set east [expr {$column_west($column) - $tile_halo}]
-  hold_in_region gate_$index [list $west [expr {$clock_y - 3}] $east [expr {$clock_y + 3}]] u_tile_gate_$index
+  hold_in_region gate_$index [list $west [expr {$clock_y - $channel_band / 2}] $east [expr {$clock_y + $channel_band / 2}]] \
+    u_tile_gate_$index
 }

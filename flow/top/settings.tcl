@@ -53,3 +53,36 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.60
 set place_seed 1
+
+# Clock tree
+# Leaves of at most 24 registers within 15 um, as in the tile. The skew bound keeps the port
+# registers near the mean arrival that the port budgets count from. At 30 ps the tree builder
+# held the registers no closer and came out 60 ps later.
+set clock_leaf_fanout 24
+set clock_leaf_diameter 15
+set clock_skew_limit 60
+set clock_wire_layer M5
+# The wrapper's x1 gate drove its branch with 160 ps of slew at SS, so every gate takes the x4
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+# Tile clock pins are delayed in steps of this buffer, at most this many, until the middle of
+# the tiles' register arrivals stands this long after the top's mean at SS. The tiles' insertion
+# shrinks more than the buffers do at FF, where they then meet the top's mean. A late tile also
+# gives its gate's enable, its samples and the broadcast more time.
+set tile_delay_cell BUFx2_ASAP7_75t_L
+set tile_delay_limit 16
+set tile_clock_offset 25
+
+# Repair
+# Setup and hold at both corners together, with the tile's hold margin
+set repair_corners {SS FF}
+set hold_margin 10
+
+# Global route
+set layer_adjustment 0.25
+# Detailed routing starts only from a global route with at least this setup slack, in ps
+set route_least_slack -20
+
+# Fill, in each threshold's own implant
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

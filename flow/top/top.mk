@@ -1,4 +1,4 @@
-# Top level: synthesis, floorplan, power grid, placement and the early sign-off
+# Top level: synthesis through routing, fill and GDS, the picture and the sign-off runs
 # Included by the Makefile after the tile, with tools/tools.mk already read.
 
 TOP := build/tseq_top
@@ -12,16 +12,24 @@ TILE_VIEWS ?= $(TILE)/abstract
 TOP_MACRO_LIBS := $(TILE_VIEWS)/tseq_tile_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 TOP_VIEWS := $(TILE_VIEWS)/tseq_tile.lef $(TOP_MACRO_LIBS)
 
-# The top shares the machine with the tile's runs
-TOP_THREADS := 4
+# Wire estimates of the top's stages from the placement on
+TOP_HOOKS := ESTIMATE_HOOK=tools/hooks/estimates.tcl
+
+# The tile is done, so the top takes eight threads
+TOP_THREADS := 8
 $(TOP)/%: THREADS := $(TOP_THREADS)
 
-.PHONY: synth-top floorplan-top grid-top place-top early-top bump-sources-top check-floorplan clean-top
+.PHONY: synth-top floorplan-top grid-top place-top cts-top grt-top route-top gds-top picture-top early-top bump-sources-top check-floorplan clean-top
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.def
 grid-top: $(TOP)/grid.def
 place-top: $(TOP)/place.def
+cts-top: $(TOP)/cts.odb $(TOP)/reports/cts_clock_balance_SS.txt
+grt-top: $(TOP)/grt.odb
+route-top: $(TOP)/final.def $(TOP)/reports/final_clock_balance_SS.txt
+gds-top: $(TOP)/final.gds
+picture-top: $(TOP)/tseq_top.png
 
 # Synthesis, with tiles and SRAM as boxes and the composer stages kept whole for their regions
 $(TOP)/synth.stamp: $(TOP_RTL) constraints/tseq_top_func.sdc constraints/tseq_top_common.sdc $(TOP_MACRO_LIBS) flow/top/top.mk \
@@ -33,7 +41,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 # Floorplan: outline, tiles, SRAM, regions, pins and taps
 $(TOP)/floorplan.stamp: $(TOP)/synth.v flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl \
-    flow/top/pins.tcl $(TOP_FLOW) $(TOP_VIEWS) tools/tools.mk FORCE
+    flow/top/pins.tcl flow/common/scan_swap.tcl $(TOP_FLOW) $(TOP_VIEWS) tools/tools.mk FORCE
 	$(call stamp)
 
 $(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.stamp
@@ -48,12 +56,67 @@ $(TOP)/grid.odb $(TOP)/grid.def $(TOP)/bump_sources.toml &: $(TOP)/grid.stamp
 	$(call layout,flow/top/grid.tcl,$(TOP)/grid.log,TILE_VIEWS=$(TILE_VIEWS))
 
 # Placement of the top's own cells
-$(TOP)/place.stamp: $(TOP)/grid.odb flow/top/place.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS) \
-    tools/hooks/place_report.tcl tools/tools.mk FORCE
+$(TOP)/place.stamp: $(TOP)/grid.odb flow/top/place.tcl flow/top/scan_chains.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS) \
+    tools/hooks/place_report.tcl tools/hooks/estimates.tcl tools/tools.mk FORCE
 	$(call stamp)
 
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.stamp
-	$(call layout,flow/top/place.tcl,$(TOP)/place.log,TILE_VIEWS=$(TILE_VIEWS))
+	$(call layout,flow/top/place.tcl,$(TOP)/place.log,TILE_VIEWS=$(TILE_VIEWS) $(TOP_HOOKS))
+
+# Clock tree and its repair, at the slow and fast corners together
+TOP_CORNER_VIEWS := $(TOP_VIEWS) $(TILE_VIEWS)/tseq_tile_FF.lib
+
+$(TOP)/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl flow/top/clock_procs.tcl flow/top/corner_views.tcl flow/common/read_corners.tcl \
+    flow/common/stage_reports.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_CORNER_VIEWS) tools/hooks/cts_skew.tcl tools/hooks/estimates.tcl tools/tools.mk FORCE
+	$(call stamp)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call layout,flow/top/cts.tcl,$(TOP)/cts.log,TILE_VIEWS=$(TILE_VIEWS) $(TOP_HOOKS))
+
+# Global route, the spine's tracks and the repair on the routes
+$(TOP)/grt.stamp: $(TOP)/cts.odb flow/top/global_route.tcl flow/top/spine_tracks.tcl flow/top/clock_procs.tcl \
+    flow/top/corner_views.tcl \
+    flow/common/read_corners.tcl flow/common/stage_reports.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_CORNER_VIEWS) tools/hooks/estimates.tcl tools/tools.mk FORCE
+	$(call stamp)
+
+$(TOP)/grt.odb: $(TOP)/grt.stamp
+	$(call layout,flow/top/global_route.tcl,$(TOP)/grt.log,TILE_VIEWS=$(TILE_VIEWS) $(TOP_HOOKS))
+
+$(TOP)/route.stamp: $(TOP)/grt.odb flow/top/detail_route.tcl flow/top/corner_views.tcl flow/common/read_corners.tcl \
+    $(TOP_FLOW) $(TOP_SDC) $(TOP_CORNER_VIEWS) tools/hooks/estimates.tcl tools/tools.mk FORCE
+	$(call stamp)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call layout,flow/top/detail_route.tcl,$(TOP)/route.log,TILE_VIEWS=$(TILE_VIEWS) $(TOP_HOOKS))
+
+# Fill, checks and the final database
+$(TOP)/final.stamp: $(TOP)/route.odb flow/top/final.tcl flow/top/corner_views.tcl flow/common/read_corners.tcl \
+    flow/common/stage_reports.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_CORNER_VIEWS) tools/hooks/estimates.tcl tools/tools.mk FORCE
+	$(call stamp)
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp
+	$(call layout,flow/top/final.tcl,$(TOP)/final.log,TILE_VIEWS=$(TILE_VIEWS) $(TOP_HOOKS))
+
+# GDS: the kit's cells merged into the routed DEF, then the routed tile into its eight places.
+# The SRAM has no layout in the kit and stays a black box.
+TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/tseq_tile.lef
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/common/stream_gds.py flow/top/merge_gds.py
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --top tseq_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_LEF) --gds $(KIT_GDS) --allow-empty '^(tseq_tile|fakeregfile_128x64)$$' \
+	  --out $(TOP)/final_cells.gds > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/top/merge_gds.py --top-gds $(TOP)/final_cells.gds --block tseq_tile=$(TILE)/final.gds \
+	  --black-box '^fakeregfile_128x64$$' --out $@ >> $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	rm -f $(TOP)/final_cells.gds
+
+$(TOP)/tseq_top.png: $(TOP)/final.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -no_splash -exit flow/top/picture.tcl \
+	  > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+
+# Clock arrival at the top's, the tiles' and the port registers, one session a corner
+$(TOP)/reports/%_clock_balance_SS.txt $(TOP)/reports/%_clock_balance_FF.txt: $(TOP)/%.odb flow/top/clock_report.tcl flow/top/clock_procs.tcl tools/hooks/estimates.tcl
+	$(call layout,flow/top/clock_report.tcl,$(TOP)/clock_report_$*_SS.log,TILE_VIEWS=$(TILE_VIEWS) $(TOP_HOOKS) CLOCK_STAGE=$* FLOW_CORNER=SS)
+	$(call layout,flow/top/clock_report.tcl,$(TOP)/clock_report_$*_FF.log,TILE_VIEWS=$(TILE_VIEWS) $(TOP_HOOKS) CLOCK_STAGE=$* FLOW_CORNER=FF)
 
 # The layout configuration keeps the bump sources of the last grid, between its two markers
 bump-sources-top: $(TOP)/bump_sources.toml
@@ -70,8 +133,17 @@ early-top: $(TOP)/place.def
 clean-top:
 	rm -rf $(TOP)
 
+# Whole sign-off of the routed top. The tile's own whole run must stand on the same GDS and RTL,
+# so the aggregate target runs the tile's first. Sign-off reads the tile's typical view too, which
+# the flow itself never asks for.
+.PHONY: signoff-top
+signoff-top: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds $(TOP)/tseq_top.png $(TILE_VIEWS)/tseq_tile_TT.lib
+	signoff run signoff/tseq_top.toml -j $(TOP_THREADS) --out $(TOP)/signoff
+
+signoff: signoff-tile signoff-top
+
 CI_TARGETS += ci-top
 .PHONY: ci-top
-ci-top: place-top check-floorplan
-	signoff run signoff/tseq_top.toml --only lock,design,bench
+ci-top: route-top check-floorplan $(TILE_VIEWS)/tseq_tile_TT.lib
+	signoff run signoff/tseq_top.toml -j $(TOP_THREADS) --out $(TOP)/signoff_bench --only lock,design,bench
 	signoff run signoff/tseq_top.toml -j $(TOP_THREADS) --out $(TOP)/signoff_early --early $(TOP)/place.def
