@@ -283,3 +283,30 @@ bench:
 	  verdict=$$(tail -1 build/bench_runs/$$run.log); echo "$$run: $$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# Hand-off views
+# GDS, LEF, Liberty, netlists, parasitics and constraints of both levels, with the IR maps of the
+# last whole sign-off and the power figures of the three workloads, under build/handoff. The top
+# has no Liberty view of its own yet.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: gds-tile abstract-tile gds-top $(TILE_NETLIST) $(TOP_NETLIST) check-power
+	$(call layout,flow/handoff/top_lef.tcl,$(HANDOFF)/top_lef.log,TILE_VIEWS=$(TILE_VIEWS))
+	@set -e; for level in tseq_tile tseq_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(CHECK_VIEWS)/$$level/netlist.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(CHECK_VIEWS)/$$level/parasitics.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
+	  for net in VDD VSS; do \
+	    test -f build/$$level/signoff/ir/$$net.voltage.csv || \
+	      { echo "handoff: no IR map of $$level, run make signoff first"; exit 1; }; \
+	    cp build/$$level/signoff/ir/$$net.voltage.csv $(HANDOFF)/$$level/$$level.ir_$$net.csv; \
+	  done; \
+	done
+	cp $(TILE_VIEWS)/tseq_tile.lef $(TILE_VIEWS)/tseq_tile_*.lib $(HANDOFF)/tseq_tile/
+	cp $(CHECKS)/power_ratio/power.txt $(HANDOFF)/power.txt
+	@echo "hand-off views in $(HANDOFF)"
+
+signoff: handoff

@@ -33,9 +33,12 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # Record SRAM
 # Its supply pins run along M4. M5 straps cross them and climb to the M8 mesh. The climbs are
 # kept two cuts tall, because a stack as wide as the M8 strap would close the M6 tracks that the
-# east pins and the SRAM's own pins take over and beside it.
+# east pins and the SRAM's own pins take over and beside it. The straps take the kit's next
+# width after 0.12 um, so that each climb gets more cuts across: the SRAM draws 8.6 mW in
+# sign-off's count (its Liberty's power and the 2.5 mW that the specification adds), and with
+# 0.12 um straps its supply dropped 11.4 mV, 1.62% of VDD.
 define_pdn_grid -name sram -macro -cells $sram_master -halo 0.5
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
