@@ -8,5 +8,5 @@ foreach vt {L SL R} {
 }
 read_def $build/final.def
 
-# About 470 pixels across
-save_image -resolution 0.15 $build/tseq_tile.png
+# About 240 pixels across
+save_image -resolution 0.3 $build/tseq_tile.png
