@@ -127,7 +127,7 @@ clean-tile:
 CI_TARGETS += ci-tile
 .PHONY: ci-tile
 ci-tile: route-tile abstract-tile
-	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff_bench --only lock,design,bench,mutants
+	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff_bench --only lock,design,bench,mutants,coverage
 	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff_early --early $(TILE)/place.def
 
 all: abstract-tile gds-tile

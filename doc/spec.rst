@@ -600,3 +600,9 @@ At 8 states a tile loses about a third of its cells and the sample rate is uncha
 
 At 16 states the first synthesis gave 15,511 cells for the tile, against the plan's estimate of 34,000.
 Fewer states would move the tile further from that estimate, so ``NUM_STATES`` is 16, the top of its range, and the measured size stands in this specification.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1ebbc0e, once both levels had been routed and signed off with all bench runs passing.
+From then on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason.

@@ -145,5 +145,5 @@ signoff: signoff-tile signoff-top
 CI_TARGETS += ci-top
 .PHONY: ci-top
 ci-top: route-top check-floorplan $(TILE_VIEWS)/tseq_tile_TT.lib
-	signoff run signoff/tseq_top.toml -j $(TOP_THREADS) --out $(TOP)/signoff_bench --only lock,design,bench,mutants
+	signoff run signoff/tseq_top.toml -j $(TOP_THREADS) --out $(TOP)/signoff_bench --only lock,design,bench,mutants,coverage
 	signoff run signoff/tseq_top.toml -j $(TOP_THREADS) --out $(TOP)/signoff_early --early $(TOP)/place.def
