@@ -604,5 +604,5 @@ Fewer states would move the tile further from that estimate, so ``NUM_STATES`` i
 RTL freeze
 ----------
 
-The RTL was frozen at commit 1ebbc0e, once both levels had been routed and signed off with all bench runs passing.
+The RTL was frozen at commit 1ebbc0e, its last change before both levels went through routing and the whole sign-off.
 From then on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason.
