@@ -286,13 +286,14 @@ bench:
 
 # Hand-off views
 # GDS, LEF, Liberty, netlists, parasitics and constraints of both levels, with the IR maps of the
-# last whole sign-off and the power figures of the three workloads, under build/handoff. The top
-# has no Liberty view of its own yet.
+# last whole sign-off and the power figures of the three workloads, under build/handoff. Each
+# corner's timing view of the top is written in a session of its own.
 HANDOFF := build/handoff
 
 .PHONY: handoff
 handoff: gds-tile abstract-tile gds-top $(TILE_NETLIST) $(TOP_NETLIST) check-power
 	$(call layout,flow/handoff/top_lef.tcl,$(HANDOFF)/top_lef.log,TILE_VIEWS=$(TILE_VIEWS))
+	$(foreach corner,SS TT FF,$(call layout,flow/handoff/top_liberty.tcl,$(HANDOFF)/top_lib_$(corner).log,TILE_VIEWS=$(TILE_VIEWS) FLOW_CORNER=$(corner)) &&) true
 	@set -e; for level in tseq_tile tseq_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
