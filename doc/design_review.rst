@@ -1,8 +1,8 @@
 Kintail-TSEQ design review
 ==========================
 
-The plan was reviewed twice by working concrete cases through it and recomputing its budgets.
-The first review took the architecture against the requirements, and the second took the revised plan.
+The plan was read twice against the requirements, by working concrete cases through it and recomputing its budgets.
+The first reading took the architecture, and the second took the revised plan.
 Each row below is a fault that was shown with a failing case.
 The fixes are now part of the Kintail-TSEQ specification and the Kintail-TSEQ interface.
 The last column names the testbench run (``test=NAME``) or the flow result that must show the fix, and the results of those runs are kept with the run records.

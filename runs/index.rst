@@ -4,6 +4,8 @@ Runs
 One row per run that decided something. Slack is in ps at the slow corner (SS) unless a column says otherwise, with 5% OCV and the specification's uncertainty.
 Placement rows use ideal clocks, so their hold figures are before any repair.
 Area is standard-cell area without macros, fill or taps.
+The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed layouts by ``make picture-tile picture-top`` (``flow/tile/picture.tcl``, ``flow/top/picture.tcl``).
+``signoff.csv`` holds the main figures of the last whole sign-off of each level, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +70,33 @@ Area is standard-cell area without macros, fill or taps.
      - 0
      - 0
      - 3,057
+   * - `Top routing <top_route.rst>`_
+     - 4d7fb4b
+     - top
+     - detailed route, GDS
+     - +59.6 (flow)
+     - 0
+     - +10.3 (FF, flow)
+     - 0
+     - 0
+     - 2,715
+   * - `Top sign-off <top_signoff.rst>`_
+     - e62f9fe
+     - top
+     - whole sign-off
+     - +39.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 2,715
+   * - `Recorded sign-off <recorded_signoff.rst>`_
+     - RECORDCOMMIT
+     - tile, top
+     - whole sign-off with ``--record``
+     - +125.3 (tile), TOPSETUP (top)
+     - 0
+     - +9.2 (tile), TOPHOLD (top)
+     - 0
+     - 0
+     - 3,054 (tile), 2,715 (top)
