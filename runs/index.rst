@@ -91,12 +91,12 @@ The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed la
      - 0
      - 2,715
    * - `Recorded sign-off <recorded_signoff.rst>`_
-     - RECORDCOMMIT
+     - e62f9fe
      - tile, top
      - whole sign-off with ``--record``
-     - +125.3 (tile), TOPSETUP (top)
+     - +125.3 (tile), +39.7 (top)
      - 0
-     - +9.2 (tile), TOPHOLD (top)
+     - +9.2 (tile), +8.6 (top)
      - 0
      - 0
      - 3,054 (tile), 2,715 (top)

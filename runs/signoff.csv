@@ -1,0 +1,34 @@
+name,figure,value
+tseq_tile,bench_groups_per_cycle,1
+tseq_tile,bench_power_from_ns,1850.7
+tseq_tile,bench_power_to_ns,4579.5
+tseq_tile,bench_trigger_latency_cycles,11
+tseq_tile,cell_area_um2,3054.17
+tseq_tile,core_area_um2,4703.22
+tseq_tile,die_area_um2,5004.15
+tseq_tile,excepted_endpoints,0
+tseq_tile,exceptions,2
+tseq_tile,hold_slack_ns,0.009176
+tseq_tile,period_ns,0.909
+tseq_tile,power_mw,6.76926
+tseq_tile,setup_slack_ns,0.125264
+tseq_tile,synth_cells,15511
+tseq_tile,timed_endpoints,15260
+tseq_tile,wire_length_um,129853
+tseq_top,bench_groups_per_cycle,1
+tseq_top,bench_power_from_ns,1850.7
+tseq_top,bench_power_to_ns,4579.5
+tseq_top,bench_trigger_latency_cycles,11
+tseq_top,cell_area_um2,2714.8
+tseq_top,core_area_um2,58947.7
+tseq_top,die_area_um2,58947.7
+tseq_top,excepted_endpoints,2154
+tseq_top,exceptions,8
+tseq_top,hold_slack_ns,0.008602
+tseq_top,max_delays_ns,10.909
+tseq_top,period_ns,0.909
+tseq_top,power_mw,71.008
+tseq_top,setup_slack_ns,0.039696
+tseq_top,synth_cells,14493
+tseq_top,timed_endpoints,15301
+tseq_top,wire_length_um,363273
