@@ -91,9 +91,13 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# $(call stream_tile,gds,log)
+stream_tile = $(PYTHON_EXE) flow/common/stream_gds.py --def $(TILE)/final.def --top tseq_tile \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) --out $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+
 $(TILE)/final.gds: $(TILE)/final.def flow/common/stream_gds.py
-	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --top tseq_tile --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(KIT_LEF) --gds $(KIT_GDS) --out $@ > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; exit 1; }
+	$(call stream_tile,$@,$(TILE)/gds.log)
 
 $(TILE)/tseq_tile.png: $(TILE)/final.def flow/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/tile/picture.tcl > $(TILE)/picture.log 2>&1 \
@@ -114,8 +118,26 @@ early-tile: $(TILE)/place.def
 	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff_early --early $(TILE)/place.def
 
 # Whole sign-off of the routed tile
-signoff-tile: $(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds
-	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff
+# The report is a file target, so that the top's run waits for it and never reads a stale one. Its
+# stamp covers the layout, the RTL, the bench and the configuration; RELEASE=1 adds the release bars.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_SOURCES := $(sort $(wildcard signoff/*.toml signoff/pending signoff/*.csv rtl/*/*.sv macros/*.sv model/*.sv \
+  tb/* constraints/*.sdc) design.json designs/tseq_tile.json doc/spec.rst runs/signoff.csv)
+
+$(TILE)/signoff.stamp: $(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds $(SIGNOFF_SOURCES) FORCE
+	$(call stamp,$(SIGNOFF_FLAGS))
+
+# $(call signoff_run,configuration,threads,folder): the run's output goes to folder.log. Only a run
+# that passes writes folder.verdict, with its verdict line and its report's digest, so that a failed
+# report stays readable and a new report redoes what depends on it.
+signoff_run = rm -f $(3).verdict; \
+  { signoff run $(1) -j $(2) $(SIGNOFF_FLAGS) --out $(3); echo $$? > $(3).status; } 2>&1 | tee $(3).log; \
+  test "$$(cat $(3).status)" = 0 && { tail -1 $(3).log; sha256sum $(3)/report.json; } > $(3).verdict
+
+$(TILE)/signoff.verdict: $(TILE)/signoff.stamp
+	$(call signoff_run,signoff/tseq_tile.toml,$(THREADS),$(TILE)/signoff)
+
+signoff-tile: $(TILE)/signoff.verdict
 
 clean-tile:
 	rm -rf $(TILE)
@@ -132,7 +154,6 @@ ci-tile: route-tile abstract-tile
 
 all: abstract-tile gds-tile
 ci: $(CI_TARGETS)
-signoff: signoff-tile
 
 # Project checks
 # What sign-off does not measure: scan shift, a four-state start, equivalence of the last netlists,
@@ -147,14 +168,14 @@ comma := ,
 
 .PHONY: checks ci-checks check-faults check-scan-tile check-scan-top check-reset-rtl check-reset-netlist \
   check-equivalence-tile check-equivalence-top check-slack-gate check-slvt check-ir-sum check-power \
-  check-flat-top
+  check-flat-top check-gds-repro
 
 CI_CHECKS := check-scan-tile check-reset-rtl check-equivalence-tile check-equivalence-top check-slack-gate \
   check-slvt
-ALL_CHECKS := $(CI_CHECKS) check-scan-top check-reset-netlist check-ir-sum check-power check-flat-top
+ALL_CHECKS := $(CI_CHECKS) check-scan-top check-reset-netlist check-ir-sum check-power check-flat-top check-gds-repro
 
 CI_VERDICTS := scan_shift_tseq_tile reset_x_rtl equivalence_tseq_tile equivalence_tseq_top slack_gate slvt_share
-ALL_VERDICTS := $(CI_VERDICTS) scan_shift_tseq_top reset_x_netlist ir_sum power_ratio flat_timing_tseq_top
+ALL_VERDICTS := $(CI_VERDICTS) scan_shift_tseq_top reset_x_netlist ir_sum power_ratio flat_timing_tseq_top gds_repro
 
 # Every check runs even when an earlier one fails, and the verdicts close the output. A check that
 # stopped before its verdict leaves the old one out.
@@ -171,7 +192,6 @@ ci-checks:
 	@$(call run_checks,$(CI_CHECKS),$(CI_VERDICTS))
 
 ci: ci-checks
-signoff: checks
 
 # Views of each level from its last database: the routed one once it exists
 last_database = $(firstword $(wildcard $(1)/final.odb $(1)/route.odb $(1)/grt.odb $(1)/cts.odb $(1)/place.odb))
@@ -238,6 +258,16 @@ check-power: $(TILE_NETLIST) $(TOP_NETLIST)
 check-flat-top: $(TILE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/flat_timing.py --level tseq_top --views $(CHECK_VIEWS) --timer '$(CHECK_TIMER)'
 
+# Each level's GDS streamed a second time from the same routed DEF, against the one built
+GDS_AGAIN := $(CHECKS)/gds_repro
+
+check-gds-repro: $(TILE)/final.gds $(TOP)/final.gds
+	@mkdir -p $(GDS_AGAIN)
+	$(call stream_tile,$(GDS_AGAIN)/tseq_tile.gds,$(GDS_AGAIN)/tseq_tile.log)
+	$(call stream_top,$(GDS_AGAIN)/tseq_top.gds,$(GDS_AGAIN)/tseq_tile.gds,$(GDS_AGAIN)/tseq_top.log)
+	python3 scripts/gds_repro.py --pair tseq_tile=$(TILE)/final.gds,$(GDS_AGAIN)/tseq_tile.gds \
+	  --pair tseq_top=$(TOP)/final.gds,$(GDS_AGAIN)/tseq_top.gds
+
 # Each check on its bad input from tests/cases, which must fail with the expected reason
 # $(call expect_failure,name,expected text,command)
 expect_failure = { if $(3) > $(CHECKS)/$(1).out 2>&1; then echo "not seen to fail: $(1)"; exit 1; fi; \
@@ -266,6 +296,8 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 	  --tile tests/cases/ir_sum_tile.json --top tests/cases/ir_sum_top.json)
 	@$(call expect_failure,flat_timing_fault,func SS setup -,python3 scripts/flat_timing.py --name flat_timing_fault \
 	  --level tseq_tile --views $(CHECK_VIEWS) --timer '$(CHECK_TIMER)' --sdc func=tests/cases/flat_timing_fast_clock.sdc)
+	@$(call expect_failure,gds_repro_fault,differs for tseq_tile,python3 scripts/gds_repro.py --name gds_repro_fault \
+	  --pair tseq_tile=$(TILE)/final.gds,$(TOP)/final.gds)
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
 	  --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' \
 	  --run idle=+test=workload)
@@ -300,6 +332,10 @@ handoff: gds-tile abstract-tile gds-top $(TILE_NETLIST) $(TOP_NETLIST) check-pow
 	  cp $(CHECK_VIEWS)/$$level/netlist.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $(CHECK_VIEWS)/$$level/parasitics.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
+	  for sdc in build/$$level/signoff/timing/*/*/effective.sdc; do \
+	    mode_corner=$${sdc#build/$$level/signoff/timing/}; mkdir -p $(HANDOFF)/$$level/effective; \
+	    cp $$sdc $(HANDOFF)/$$level/effective/$$(dirname $$mode_corner | tr / _).sdc; \
+	  done; \
 	  for net in VDD VSS; do \
 	    test -f build/$$level/signoff/ir/$$net.voltage.csv || \
 	      { echo "handoff: no IR map of $$level, run make signoff first"; exit 1; }; \
@@ -307,7 +343,39 @@ handoff: gds-tile abstract-tile gds-top $(TILE_NETLIST) $(TOP_NETLIST) check-pow
 	  done; \
 	done
 	cp $(TILE_VIEWS)/tseq_tile.lef $(TILE_VIEWS)/tseq_tile_*.lib $(HANDOFF)/tseq_tile/
-	cp $(CHECKS)/power_ratio/power.txt $(HANDOFF)/power.txt
+	cp constraints/handoff/*.sdc $(HANDOFF)/tseq_top/
+	$(call ir_pictures,$(HANDOFF)/tseq_tile/tseq_tile.ir.png,$(HANDOFF)/tseq_top/tseq_top.ir.png)
+	cp $(CHECKS)/power_ratio/power.txt $(CHECKS)/power_ratio/power.json $(HANDOFF)/
+	python3 scripts/power_table.py --power $(CHECKS)/power_ratio/power.json --run '$(RUN_NAME)' -o $(HANDOFF)/power.rst
 	@echo "hand-off views in $(HANDOFF)"
 
-signoff: handoff
+# Drop maps of the last whole sign-off of each level, and the power table, for runs/
+# $(call ir_pictures,tile png,top png)
+RUN_NAME ?= last whole sign-off
+ir_pictures = python3 scripts/ir_map.py --level tseq_tile --ir $(TILE)/signoff/ir --layout $(TILE)/final.def \
+  --run '$(RUN_NAME)' -o $(1) && \
+  python3 scripts/ir_map.py --level tseq_top --ir $(TOP)/signoff/ir --layout $(TOP)/final.def \
+  --sources signoff/tseq_top.layout.toml --run '$(RUN_NAME)' -o $(2)
+
+.PHONY: run-pictures
+run-pictures:
+	$(call ir_pictures,runs/ir_tseq_tile.png,runs/ir_tseq_top.png)
+	python3 scripts/power_table.py --power $(CHECKS)/power_ratio/power.json --run '$(RUN_NAME)' -o runs/power.rst
+
+# Sign-off of the whole design
+# Both levels from their sources to GDS, the whole sign-off of the tile and then the top, the
+# project's own checks and the hand-off, each step run even when an earlier one fails. The record
+# closes the output and build/signoff_record.txt. RELEASE=1 runs both sign-offs with the release bars.
+.PHONY: signoff
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	python3 scripts/signoff_record.py --start $$start --status $$status \
+	  --command "make $(filter -j%,$(MAKEFLAGS)) signoff$(if $(RELEASE), RELEASE=$(RELEASE))" \
+	  --threads "tile $(THREADS), top $(TOP_THREADS), own checks $(CHECK_THREADS)" \
+	  --level tseq_tile=$(TILE)/signoff.log --level tseq_top=$(TOP)/signoff.log \
+	  --verdicts $(CHECKS) $(ALL_VERDICTS:%=--check %) \
+	  --gds $(HANDOFF)/tseq_tile/tseq_tile.gds --gds $(HANDOFF)/tseq_top/tseq_top.gds \
+	  > build/signoff_record.txt; status=$$?; cat build/signoff_record.txt; exit $$status

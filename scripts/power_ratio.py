@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Standard-cell power at TT of the idle and two-tile runs against full load, from the bench's activity
-on the final netlists: idle at most 15% and two-tile at most 35%."""
+on the final netlists: idle at most 15% and two-tile at most 35%. Each run's power is also split into
+the top's own cells, the eight tiles and the SRAM."""
 
 import argparse
 import concurrent.futures
@@ -21,6 +22,17 @@ RUNS = ("workload", "idle", "twotile")
 LIMITS_PCT = {"idle": 15.0, "twotile": 35.0}
 LEAST_ANNOTATED = 0.95
 HERE = os.path.dirname(os.path.abspath(__file__))
+
+# The power session with every leaf cell reported on its own, for the split
+SPLIT_SCRIPT = """source {power_script}
+report_power -instances [get_cells -hierarchical -filter "is_hierarchical == false" *] \\
+  -format json -digits 6 > $out/instances.json
+"""
+
+# Leaf sums may differ from the session's total by the rounding of six digits
+SPLIT_TOLERANCE = 1e-4
+SRAM_SOURCE = "the kit's typical-only Liberty of fakeregfile_128x64 with the run's activity on its pins"
+SRAM_SPECIFICATION_MW = 2.5
 
 
 def digest(paths, words):
@@ -48,6 +60,40 @@ def tile_copies(tile_netlist, folder):
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
     return path
+
+
+def split_power(work, groups, routed_top):
+    """Power in W of the top's own cells, each tile copy and the SRAM, from the leaf cells of one
+    session. The top's own cells are the standard-cell power outside the tiles."""
+    path = common.need(os.path.join(work, "instances.json"), "instance power report")
+    with open(path) as text:
+        instances = json.load(text)
+    tiles = [0.0] * common.TILE_COPIES
+    total = 0.0
+    names = set()
+    for instance in instances:
+        name = instance["name"]
+        if name in names:
+            raise Failed(f"{path}: {name} is reported twice")
+        names.add(name)
+        total += instance["total"]
+        match = re.match(r"u_tile_(\d+)/", name)
+        if match:
+            tiles[int(match.group(1))] += instance["total"]
+    if abs(total - groups["Total"]["total"]) > SPLIT_TOLERANCE * groups["Total"]["total"]:
+        raise Failed(f"{path}: the cells add up to {total:.6e} W, the session's total is "
+                     f"{groups['Total']['total']:.6e} W")
+    if not all(tiles):
+        raise Failed(f"{path}: no power in tile copies {[copy for copy, watts in enumerate(tiles) if not watts]}")
+    os.remove(path)
+    standard = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
+    if not routed_top:
+        return {"tiles_w": tiles, "top_w": None, "sram_w": None}
+    return {"tiles_w": tiles, "top_w": standard - sum(tiles), "sram_w": groups["Macro"]["total"]}
+
+
+def milliwatts(watts):
+    return None if watts is None else 1000 * watts
 
 
 def read_figures(log):
@@ -79,11 +125,12 @@ def main():
             design = json.load(text)
         period = design["clocks"][0]["period_ns"]
         bench = [common.need(path, "bench source") for path in design["bench"]["files"]]
-        tile_netlist, tile_spef, _ = common.views(args.views, common.TILE, routed=True)
+        tile_netlist, tile_spef, tile_source = common.views(args.views, common.TILE, routed=True)
+        view_sources = {common.TILE: tile_source}
 
         # The whole top once it is routed, else the tile copies inside the top's RTL
         try:
-            top_netlist, top_spef, _ = common.views(args.views, "tseq_top", routed=True)
+            top_netlist, top_spef, view_sources["tseq_top"] = common.views(args.views, "tseq_top", routed=True)
         except Failed as missing:
             top_netlist, reason = None, str(missing)
         if top_netlist:
@@ -115,10 +162,13 @@ def main():
         chosen.update(item.split("=", 1) for item in args.run)
         key_files = sources + power_netlists + parasitics[1::2] + ["flow/common/read_views.tcl"] + \
             [os.path.join(HERE, name) for name in ("power.tcl", "power_dump.sv")]
+        split_script = os.path.join(folder, "power_split.tcl")
+        with open(split_script, "w") as out:
+            out.write(SPLIT_SCRIPT.format(power_script=os.path.join(HERE, "power.tcl")))
 
         def measure(run):
             plusargs = run.split() + [f"+period_ns={period}"]
-            key = digest(sorted(set(key_files)), plusargs + [power_design, power_sdc])
+            key = digest(sorted(set(key_files)), plusargs + [power_design, power_sdc, SPLIT_SCRIPT])
             work = os.path.join(cache, key)
             result_file = os.path.join(work, "result.json")
             if os.path.isfile(result_file):
@@ -150,7 +200,7 @@ def main():
             env = {"POWER_OUT": work, "POWER_NETLISTS": " ".join(power_netlists), "POWER_DESIGN": power_design,
                    "POWER_SDC": power_sdc, "POWER_PARASITICS": " ".join(parasitics),
                    "POWER_SCOPE": "power_dump/bench/dut", "POWER_VCD": dump}
-            status = common.run(args.timer, log, 7200, env=env, script=os.path.join(HERE, "power.tcl"))
+            status = common.run(args.timer, log, 7200, env=env, script=split_script)
             if not args.keep_dumps:
                 os.remove(dump)
             if status != 0:
@@ -164,7 +214,8 @@ def main():
             annotated = int(annotation["vcd"]) / max(1, int(annotation["vcd"]) + int(annotation["unannotated"]))
             result = {"plusargs": " ".join(plusargs), "window_ns": window,
                       "total_w": groups["Total"]["total"], "macro_w": groups["Macro"]["total"],
-                      "pad_w": groups["Pad"]["total"], "annotated": annotated}
+                      "pad_w": groups["Pad"]["total"], "annotated": annotated,
+                      **split_power(work, groups, bool(top_netlist))}
             with open(result_file, "w") as out:
                 json.dump(result, out, indent=1)
             return result
@@ -195,8 +246,34 @@ def main():
             if ratio > limit:
                 over.append(f"{figure} {ratio:.1f}% over {limit:.0f}%")
         lines.append("ratios: " + ", ".join(ratios))
+
+        # Split of each run
+        split = {}
+        for figure in RUNS:
+            result = results[figure]
+            split[figure] = {
+                "run": result["plusargs"],
+                "window_ns": [float(result["window_ns"]["power_from_ns"]), float(result["window_ns"]["power_to_ns"])],
+                "annotated": result["annotated"],
+                "top_mw": milliwatts(result["top_w"]),
+                "tiles_mw": 1000 * sum(result["tiles_w"]),
+                "tile_mw": [1000 * watts for watts in result["tiles_w"]],
+                "sram_mw": milliwatts(result["sram_w"]),
+                "standard_cell_mw": 1000 * power[figure],
+                "ratio_pct": 100 * power[figure] / power["workload"],
+            }
+            parts = {"top's own cells": split[figure]["top_mw"], "eight tiles": split[figure]["tiles_mw"],
+                     "SRAM": split[figure]["sram_mw"], "standard cells": split[figure]["standard_cell_mw"]}
+            lines.append(f"split of {figure}: " + ", ".join(
+                f"{part} {'not measured' if value is None else f'{value:.3f} mW'}" for part, value in parts.items()))
+        lines.append(f"SRAM power is an estimate from {SRAM_SOURCE}, against {SRAM_SPECIFICATION_MW} mW in the "
+                     f"specification")
         with open(os.path.join(folder, "power.txt"), "w") as out:
             out.write("\n".join(lines) + "\n")
+        with open(os.path.join(folder, "power.json"), "w") as out:
+            json.dump({"corner": "TT", "scope": scope_text, "views": view_sources, "limits_pct": LIMITS_PCT,
+                       "sram_source": SRAM_SOURCE, "sram_specification_mw": SRAM_SPECIFICATION_MW, "runs": split},
+                      out, indent=1)
 
         text = f"{', '.join(ratios)} of full load {1000 * power['workload']:.2f} mW, {scope_text}"
         if over:

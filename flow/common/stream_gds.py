@@ -55,7 +55,10 @@ def main():
     if faults:
         sys.exit(f"gds: {faults} faults, {args.out} not written")
 
-    merged.write(args.out)
+    # No date in the stream, so that the same database gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"gds: {args.out}, {merged.cells()} cells")
 
 

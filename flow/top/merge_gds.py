@@ -97,7 +97,10 @@ def main():
             print(f"gds: {fault}")
         sys.exit(f"gds: {len(faults)} faults, {args.out} not written")
 
-    layout.write(args.out)
+    # No date in the stream, so that the same inputs give the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.out}, {layout.cells()} cells")
 
 

@@ -17,7 +17,7 @@ TOP_HOOKS := ESTIMATE_HOOK=tools/hooks/estimates.tcl
 
 # The tile is done, so the top takes eight threads
 TOP_THREADS := 8
-$(TOP)/%: THREADS := $(TOP_THREADS)
+$(TOP)/%: private THREADS := $(TOP_THREADS)
 
 .PHONY: synth-top floorplan-top grid-top place-top cts-top grt-top route-top gds-top picture-top early-top bump-sources-top check-floorplan clean-top
 
@@ -74,7 +74,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call layout,flow/top/cts.tcl,$(TOP)/cts.log,TILE_VIEWS=$(TILE_VIEWS) $(TOP_HOOKS))
 
 # Global route, the spine's tracks and the repair on the routes
-$(TOP)/grt.stamp: $(TOP)/cts.odb flow/top/global_route.tcl flow/top/spine_tracks.tcl flow/top/clock_procs.tcl \
+$(TOP)/grt.stamp: $(TOP)/cts.odb flow/top/global_route.tcl flow/top/hold_trim.tcl flow/top/spine_tracks.tcl flow/top/clock_procs.tcl \
     flow/top/corner_views.tcl \
     flow/common/read_corners.tcl flow/common/stage_reports.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_CORNER_VIEWS) tools/hooks/estimates.tcl tools/tools.mk FORCE
 	$(call stamp)
@@ -101,13 +101,16 @@ $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp
 # The SRAM has no layout in the kit and stays a black box.
 TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/tseq_tile.lef
 
+# $(call stream_top,gds,tile gds,log)
+stream_top = $(PYTHON_EXE) flow/common/stream_gds.py --def $(TOP)/final.def --top tseq_top \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEF) --gds $(KIT_GDS) \
+  --allow-empty '^(tseq_tile|fakeregfile_128x64)$$' --out $(1).cells > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+  $(PYTHON_EXE) flow/top/merge_gds.py --top-gds $(1).cells --block tseq_tile=$(2) \
+  --black-box '^fakeregfile_128x64$$' --out $(1) >> $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+  rm -f $(1).cells
+
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/common/stream_gds.py flow/top/merge_gds.py
-	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --top tseq_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TOP_LEF) --gds $(KIT_GDS) --allow-empty '^(tseq_tile|fakeregfile_128x64)$$' \
-	  --out $(TOP)/final_cells.gds > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
-	$(PYTHON_EXE) flow/top/merge_gds.py --top-gds $(TOP)/final_cells.gds --block tseq_tile=$(TILE)/final.gds \
-	  --black-box '^fakeregfile_128x64$$' --out $@ >> $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
-	rm -f $(TOP)/final_cells.gds
+	$(call stream_top,$@,$(TILE)/final.gds,$(TOP)/gds.log)
 
 $(TOP)/tseq_top.png: $(TOP)/final.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -no_splash -exit flow/top/picture.tcl \
@@ -133,14 +136,18 @@ early-top: $(TOP)/place.def
 clean-top:
 	rm -rf $(TOP)
 
-# Whole sign-off of the routed top. The tile's own whole run must stand on the same GDS and RTL,
-# so the aggregate target runs the tile's first. Sign-off reads the tile's typical view too, which
-# the flow itself never asks for.
+# Whole sign-off of the routed top, which starts only once the tile's whole run has passed, since its
+# levels check reads that report. Sign-off reads the tile's typical view too, which the flow itself
+# never asks for.
 .PHONY: signoff-top
-signoff-top: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds $(TOP)/tseq_top.png $(TILE_VIEWS)/tseq_tile_TT.lib
-	signoff run signoff/tseq_top.toml -j $(TOP_THREADS) --out $(TOP)/signoff
+$(TOP)/signoff.stamp: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds $(TOP)/tseq_top.png $(TILE_VIEWS)/tseq_tile_TT.lib \
+    $(TOP_CORNER_VIEWS) $(TILE)/signoff.verdict $(SIGNOFF_SOURCES) FORCE
+	$(call stamp,$(SIGNOFF_FLAGS))
 
-signoff: signoff-tile signoff-top
+$(TOP)/signoff.verdict: $(TOP)/signoff.stamp $(TILE)/signoff.verdict
+	$(call signoff_run,signoff/tseq_top.toml,$(TOP_THREADS),$(TOP)/signoff)
+
+signoff-top: $(TOP)/signoff.verdict
 
 CI_TARGETS += ci-top
 .PHONY: ci-top

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Each level's GDS, streamed again from the same database, equals the one built, byte for byte."""
+
+import argparse
+import hashlib
+import os
+import sys
+
+# The shared module is imported without leaving compiled files in the source tree
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_common as common
+from check_common import Failed
+
+
+def checksum(path):
+    common.need(path, "GDS")
+    with open(path, "rb") as stream:
+        return hashlib.sha256(stream.read()).hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--pair", action="append", required=True, metavar="LEVEL=BUILT,AGAIN",
+                        help="a level's built GDS and the one streamed again")
+    parser.add_argument("--name", default="gds_repro")
+    args = parser.parse_args()
+
+    def body():
+        lines = []
+        differ = []
+        for pair in args.pair:
+            level, _, paths = pair.partition("=")
+            built, _, again = paths.partition(",")
+            if not level or not built or not again:
+                raise Failed(f"--pair {pair} is not LEVEL=BUILT,AGAIN")
+            first, second = checksum(built), checksum(again)
+            lines.append(f"{level}: {first} {built}")
+            lines.append(f"{level}: {second} {again}")
+            if first != second:
+                differ.append(level)
+        with open(os.path.join(common.checks_dir(args.name), "checksums.txt"), "w") as out:
+            out.write("\n".join(lines) + "\n")
+        levels = ", ".join(pair.partition("=")[0] for pair in args.pair)
+        if differ:
+            return False, f"streamed again, the GDS differs for {', '.join(differ)}"
+        return True, f"streamed again, the GDS is byte-identical for {levels}"
+
+    common.finish(args.name, body)
+
+
+if __name__ == "__main__":
+    main()
