@@ -46,6 +46,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+source flow/top/hold_trim.tcl
+trim_hold_buffers $sram_instance $hold_trim_setup $hold_trim_floor
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repaired.rpt

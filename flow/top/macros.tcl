@@ -1,8 +1,9 @@
 # Macro placement: two rows of four tiles around the spine, SRAM east of column 3
 
 # Tiles
-# Column c holds tile 2c in the south row and tile 2c+1 in the north row, all turned alike,
-# so that both rows face the spine with their map pins and take their clock on the west edge.
+# Column c holds tile 2c in the south row and tile 2c+1 in the north row, all turned alike, so
+# that every tile takes its clock on the west edge. The south row's map pins face the spine, and
+# the north row's face away from it, so their wires run back to the spine from the north edge.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} {

@@ -7,6 +7,7 @@ set platform $::env(PLATFORM_DIR)
 set tile_master tseq_tile
 set tile_views $::env(TILE_VIEWS)
 set sram_master fakeregfile_128x64
+set sram_instance u_record_ram.u_sram
 
 # Views
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
@@ -77,6 +78,10 @@ set tile_clock_offset 25
 # Setup and hold at both corners together, with the tile's hold margin
 set repair_corners {SS FF}
 set hold_margin 10
+# Hold buffers come off an SRAM input whose setup slack is under 100 ps, down to a hold slack of
+# 16 ps, since sign-off read the read enable 6 ps below the flow's global-route figure at FF
+set hold_trim_setup 100
+set hold_trim_floor 16
 
 # Global route
 set layer_adjustment 0.25
