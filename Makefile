@@ -296,6 +296,11 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 	  --tile tests/cases/ir_sum_tile.json --top tests/cases/ir_sum_top.json)
 	@$(call expect_failure,flat_timing_fault,func SS setup -,python3 scripts/flat_timing.py --name flat_timing_fault \
 	  --level tseq_tile --views $(CHECK_VIEWS) --timer '$(CHECK_TIMER)' --sdc func=tests/cases/flat_timing_fast_clock.sdc)
+	@if python3 scripts/worst_paths.py --build build --output $(CHECKS)/worst_paths_fault.rst \
+	    --report tseq_top/func/SS/setup=tests/cases/worst_paths_truncated.rpt > $(CHECKS)/worst_paths_fault.out 2>&1; \
+	  then echo "not seen to fail: worst_paths"; exit 1; fi; \
+	  grep -q "ends before" $(CHECKS)/worst_paths_fault.out || { echo "failed otherwise: worst_paths"; exit 1; }; \
+	  echo "seen to fail: $$(tail -1 $(CHECKS)/worst_paths_fault.out)"
 	@$(call expect_failure,gds_repro_fault,differs for tseq_tile,python3 scripts/gds_repro.py --name gds_repro_fault \
 	  --pair tseq_tile=$(TILE)/final.gds,$(TOP)/final.gds)
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
@@ -357,10 +362,14 @@ ir_pictures = python3 scripts/ir_map.py --level tseq_tile --ir $(TILE)/signoff/i
   python3 scripts/ir_map.py --level tseq_top --ir $(TOP)/signoff/ir --layout $(TOP)/final.def \
   --sources signoff/tseq_top.layout.toml --run '$(RUN_NAME)' -o $(2)
 
-.PHONY: run-pictures
+.PHONY: run-pictures worst-paths
 run-pictures:
 	$(call ir_pictures,runs/ir_tseq_tile.png,runs/ir_tseq_top.png)
 	python3 scripts/power_table.py --power $(CHECKS)/power_ratio/power.json --run '$(RUN_NAME)' -o runs/power.rst
+
+# Worst path of each level, mode and corner from the last whole sign-off's own reports
+worst-paths:
+	python3 scripts/worst_paths.py --build build --output runs/worst_paths.rst
 
 # Sign-off of the whole design
 # Both levels from their sources to GDS, the whole sign-off of the tile and then the top, the
