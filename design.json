@@ -65,11 +65,11 @@
       "+test=twotile",
       "+test=ahb",
       "+test=stream",
-      "+test=bist",
+      "+test=bist+bist_fail",
       "+test=core_reset",
       "+test=bus_reset",
       "+test=rearm",
-      "+test=valid",
+      "+test=valid+saturation",
       "+test=quiescent",
       "+test=tables"
     ]
