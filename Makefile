@@ -171,11 +171,12 @@ comma := ,
   check-flat-top check-gds-repro
 
 CI_CHECKS := check-scan-tile check-reset-rtl check-equivalence-tile check-equivalence-top check-slack-gate \
-  check-slvt
-ALL_CHECKS := $(CI_CHECKS) check-scan-top check-reset-netlist check-ir-sum check-power check-flat-top check-gds-repro
+  check-slvt check-gds-repro
+ALL_CHECKS := $(CI_CHECKS) check-scan-top check-reset-netlist check-ir-sum check-power check-flat-top
 
-CI_VERDICTS := scan_shift_tseq_tile reset_x_rtl equivalence_tseq_tile equivalence_tseq_top slack_gate slvt_share
-ALL_VERDICTS := $(CI_VERDICTS) scan_shift_tseq_top reset_x_netlist ir_sum power_ratio flat_timing_tseq_top gds_repro
+CI_VERDICTS := scan_shift_tseq_tile reset_x_rtl equivalence_tseq_tile equivalence_tseq_top slack_gate slvt_share \
+  gds_repro
+ALL_VERDICTS := $(CI_VERDICTS) scan_shift_tseq_top reset_x_netlist ir_sum power_ratio flat_timing_tseq_top
 
 # Every check runs even when an earlier one fails, and the verdicts close the output. A check that
 # stopped before its verdict leaves the old one out.
@@ -309,7 +310,11 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 
 # Testbench
 # Every run of the bench in the simulator, with one seed; the sign-off command runs them too.
-BENCH_RUNS := workload idle twotile ahb stream bist core_reset bus_reset rearm valid quiescent tables
+# Chained parts run in one simulation, as in the sign-off, whose bench has twelve runs at most.
+# timestamp_wrap deposits a count inside the design, which the sign-off's bench may not, and runs
+# here alone.
+BENCH_RUNS := workload idle twotile ahb stream bist+bist_fail core_reset bus_reset rearm valid+saturation \
+  quiescent tables timestamp_wrap
 BENCH_SEED ?= 1
 
 .PHONY: bench
