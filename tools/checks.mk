@@ -27,3 +27,15 @@ CHECK_EQUIV_PROVE := $(EQUIV) --config {job}
 CHECK_TIMER := $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit {script}
 # Power runs three at a time, one thread each, since reading the activity takes one
 CHECK_POWER := $(PNR) -no_init -no_splash -threads 1 -exit {script}
+
+# Bench simulation with the layouts' delays at TT, and the same run without delays for comparison
+# The kit's cell models set a 10 ps precision, which would round most cell and wire delays, so
+# every module runs at 1 ps in both.
+CHECK_SDF_SIM := $(SIM) sim --timescale-override 1ns/1ps -f {files} --top {top} --seed 1 --threads 1 \
+  -sdf typ:{scope}={delays} -sdf_port_wires -tchk_report {violations} {plusargs}
+CHECK_SDF_ZERO_SIM := $(SIM) sim -nospecify --timescale-override 1ns/1ps -f {files} --top {top} --seed 1 \
+  --threads 1 {plusargs}
+# Cells and wires that took their delays, and the timing-check violations, from a simulator log
+CHECK_SDF_COVERAGE := sed -n \
+  -e "s/^\[sdf\] .*: cells \([0-9]*\)\/\([0-9]*\) matched.*INTERCONNECT\/PORT \([0-9]*\) (\([0-9]*\) applied.*/SDF_CELLS \1 \2\nSDF_WIRES \4 \3/p" \
+  -e "s/^\[tchk\] .*: \([0-9]*\) violation(s) on \([0-9]*\) instance(s).*/SDF_CHECKS \1 \2/p" {output}
