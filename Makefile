@@ -168,7 +168,7 @@ comma := ,
 
 .PHONY: checks ci-checks check-faults check-scan-tile check-scan-top check-reset-rtl check-reset-netlist \
   check-equivalence-tile check-equivalence-top check-slack-gate check-slvt check-ir-sum check-power \
-  check-flat-top check-gds-repro
+  check-flat-top check-gds-repro check-power-glitch
 
 CI_CHECKS := check-scan-tile check-reset-rtl check-equivalence-tile check-equivalence-top check-slack-gate \
   check-slvt check-gds-repro
@@ -259,6 +259,13 @@ check-power: $(TILE_NETLIST) $(TOP_NETLIST)
 check-flat-top: $(TILE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/flat_timing.py --level tseq_top --views $(CHECK_VIEWS) --timer '$(CHECK_TIMER)'
 
+# Power with the final layouts' delays at TT, against the same runs without delays. It takes about
+# half an hour on three threads, so it stands outside make checks.
+check-power-glitch: $(TILE_NETLIST) $(TOP_NETLIST)
+	python3 scripts/power_glitch.py --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --sdf-session '$(CHECK_TIMER)' \
+	  --simulate '$(CHECK_SDF_SIM)' --simulate-zero '$(CHECK_SDF_ZERO_SIM)' --coverage '$(CHECK_SDF_COVERAGE)' \
+	  --timer '$(CHECK_POWER)'
+
 # Each level's GDS streamed a second time from the same routed DEF, against the one built
 GDS_AGAIN := $(CHECKS)/gds_repro
 
@@ -302,6 +309,10 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 	  then echo "not seen to fail: worst_paths"; exit 1; fi; \
 	  grep -q "ends before" $(CHECKS)/worst_paths_fault.out || { echo "failed otherwise: worst_paths"; exit 1; }; \
 	  echo "seen to fail: $$(tail -1 $(CHECKS)/worst_paths_fault.out)"
+	@$(call expect_failure,power_glitch_fault,not every delay was taken,python3 scripts/power_glitch.py \
+	  --name power_glitch_fault --flat-names --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
+	  --sdf-session '$(CHECK_TIMER)' --simulate '$(CHECK_SDF_SIM)' --simulate-zero '$(CHECK_SDF_ZERO_SIM)' \
+	  --coverage '$(CHECK_SDF_COVERAGE)' --timer '$(CHECK_POWER)')
 	@$(call expect_failure,gds_repro_fault,differs for tseq_tile,python3 scripts/gds_repro.py --name gds_repro_fault \
 	  --pair tseq_tile=$(TILE)/final.gds,$(TOP)/final.gds)
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
