@@ -601,10 +601,10 @@ At 8 states a tile loses about a third of its cells and the sample rate is uncha
 At 16 states the first synthesis gave 15,511 cells for the tile, against the plan's estimate of 34,000.
 Fewer states would move the tile further from that estimate, so ``NUM_STATES`` is 16, the top of its range, and the measured size stands in this specification.
 
-Placed and routed, the whole design holds 171,689 cells without fill and taps: eight tiles of 18,688 and the top's own 22,185, clock and repair buffers included.
+Placed and routed, the whole design holds 171,752 cells without fill and taps: eight tiles of 18,688 and the top's own 22,248, clock and repair buffers included.
 The plan estimated about 300,000.
 The corrected planned size is therefore 15,511 synthesized cells for the tile and 14,493 for the top's own logic, and about 172,000 placed cells for the whole design.
-These figures come from the whole sign-off of the layouts at the RTL freeze, and the cell count of the SLVT share check on the same layouts.
+These figures come from the whole sign-off of the layouts of commit 4b0472c, built from the frozen RTL, and the cell count of the SLVT share check on the same layouts.
 
 RTL freeze
 ----------

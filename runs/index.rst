@@ -90,7 +90,7 @@ The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed la
      - 0
      - 0
      - 2,715
-   * - `Recorded sign-off <recorded_signoff.rst>`_
+   * - Recorded sign-off, first
      - e62f9fe
      - tile, top
      - whole sign-off with ``--record``
@@ -100,3 +100,30 @@ The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed la
      - 0
      - 0
      - 3,054 (tile), 2,715 (top)
+   * - `Top hold trim at the SRAM <top_hold_trim.rst>`_
+     - ee3e8a2
+     - top
+     - sign-off slack group
+     - +68.7
+     - 0
+     - +10.6 (FF)
+     - 0
+     -
+     -
+   * - `Recorded sign-off <recorded_signoff.rst>`_
+     - 4b0472c
+     - tile, top
+     - whole sign-off with ``--record``
+     - +125.3 (tile), +68.7 (top)
+     - 0
+     - +9.2 (tile), +10.6 (top)
+     - 0
+     - 0
+     - 3,054 (tile), 2,723 (top)
+
+Other records of the layouts of commit 4b0472c:
+
+* ``worst_paths.rst``, the worst path of each level, mode and corner from the recorded sign-off's own reports (``make worst-paths``), and ``worst_paths_notes.rst`` on the causes, read at e62f9fe.
+* ``power.rst``, the three workloads' power split into the top's own cells, the tiles and the SRAM (``make checks``, then ``make run-pictures``).
+* ``power_glitch.rst``, power with the layouts' delays at TT (``make check-power-glitch``).
+* ``ir_tseq_top.png`` and ``ir_tseq_tile.png``, the recorded sign-off's drop maps of VDD and VSS (``make run-pictures``, ``scripts/ir_map.py``).

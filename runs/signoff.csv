@@ -19,16 +19,16 @@ tseq_top,bench_groups_per_cycle,1
 tseq_top,bench_power_from_ns,1850.7
 tseq_top,bench_power_to_ns,4579.5
 tseq_top,bench_trigger_latency_cycles,11
-tseq_top,cell_area_um2,2714.8
+tseq_top,cell_area_um2,2722.54
 tseq_top,core_area_um2,58947.7
 tseq_top,die_area_um2,58947.7
 tseq_top,excepted_endpoints,2154
 tseq_top,exceptions,8
-tseq_top,hold_slack_ns,0.008602
+tseq_top,hold_slack_ns,0.010631
 tseq_top,max_delays_ns,10.909
 tseq_top,period_ns,0.909
-tseq_top,power_mw,71.008
-tseq_top,setup_slack_ns,0.039696
+tseq_top,power_mw,71.031
+tseq_top,setup_slack_ns,0.068732
 tseq_top,synth_cells,14493
 tseq_top,timed_endpoints,15301
-tseq_top,wire_length_um,363273
+tseq_top,wire_length_um,363368

@@ -1,0 +1,635 @@
+Kintail-TSEQ integration notes
+==============================
+
+Kintail-TSEQ reaches the chip as one hard block, ``tseq_top``, 334.854 um wide and 176.04 um high.
+It holds eight copies of the hardened tile (``tseq_tile``) in two rows around a horizontal spine, the spine logic, and the record SRAM in a strip at the east end.
+Its signals are routed on M1 to M7, and M8 and M9 carry its own power mesh, on which the chip's bumps land directly.
+The design is described in the Kintail-TSEQ specification, and the ports and registers in the Kintail-TSEQ interface.
+
+The figures below belong to the layouts of commit 4b0472c, on which both levels gave SIGNOFF PASS in whole runs recorded in ``runs/signoff.csv``.
+Each figure names its run.
+"Whole sign-off" stands for the whole sign-off of the layouts of commit 4b0472c, and "make checks" for ``make checks`` on the same layouts.
+Pin positions, the layout's extent and the top's Liberty were read from the views that the flow wrote for those layouts.
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 334.854 x 176.04 um (0.0589 mm²), the LEF's size and the die area of the whole sign-off
+   * - Origin
+     - Lower left corner of the outline, which is also the origin of the LEF macro and of the GDS top cell
+   * - Extent of the layout
+     - x from 0 to 334.854 um, y from -0.027 to 176.067 um
+   * - Orientation
+     - R0 only
+   * - Placement grid
+     - Origin on a multiple of 0.192 um in x and in y
+   * - Signal pin layers
+     - M4 (west), M5 (north and south), M6 (east), M7 (south)
+   * - Obstructions
+     - M1 to M9 and the threshold-voltage layers, over the whole extent of the layout
+
+The tiles, the SRAM and every standard cell are FinFET layouts whose fins must run the kit's way, so the block can never be turned by 90 degrees.
+A mirror would keep the fins' direction, but none is allowed for this block:
+
+* The outline is not a multiple of the routing pitches. Mirrored about the y axis (MY), the south edge's M5 and M7 pins cannot both land on the kit's tracks for any origin. Mirrored about the x axis (MX), the west edge's M4 pins and the east edge's M6 pins cannot.
+* The bump array has four rows, and MX or R180 turns its VDD and VSS pattern into the opposite one.
+* The whole sign-off, the drop analysis and the timing views cover R0 alone, and the pin sides are chosen for the blocks that face them.
+
+The LEF declares no SYMMETRY, so it offers a placer no orientation but R0.
+At R0 an origin on the 0.192 um grid puts every signal pin on the kit's M4 to M7 tracks.
+The top places its own tiles on 0.576 um in x, which keeps the M3 tracks in step as well.
+
+Keep-outs
+~~~~~~~~~
+
+The obstructions cover every routing layer, so no chip cell, wire or fill may lie over the block.
+The only chip shapes over it are the bump pads and their openings (see Power).
+
+On the south and north edges the layout reaches up to 27 nm beyond the outline, with shapes on M1 to M7 and in the cells of the edge rows.
+Among them are the ends of the M7 straps and the M1 and M2 rails, which are centred on those edges.
+The LEF's obstructions include that strip, and a neighbour must keep its spacing from y = -0.027 um and y = 176.067 um rather than from the outline.
+
+We set no halo.
+The block's cell rows reach all four edges, on 0.27 um rows from its origin with VSS on the south and north edges.
+A chip row that abuts the block must continue that grid, or keep a gap.
+
+Pins
+----
+
+All 1,235 signal pins lie on the edge of the outline.
+Column ``c`` (0 to 3 from the west) spans x = 5.184 + 80.64c to 75.924 + 80.64c um.
+Its 258 sample pins are spread over it in two halves, the west half for its south tile on M5 and the east half for its north tile on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order from the west or from the south
+     - Pin centres (um)
+   * - south
+     - M5
+     - West half of column ``c``: ``smp_valid[2c]``, then ``smp_data[256c]`` to ``smp_data[256c+127]``
+     - x 5.34 to 40.43 in column 0
+   * - south
+     - M7
+     - East half of column ``c``: ``smp_valid[2c+1]``, then ``smp_data[256c+128]`` to ``smp_data[256c+255]``
+     - x 40.72 to 75.79 in column 0
+   * - north
+     - M5
+     - ``xtr_state[0]`` to ``[3]``, ``xtr_trig``, ``rst_n``, ``clk``, ``xtr_arm``, ``xtr_trig_pos[0]`` to ``[4]``
+     - x 157.88 to 165.18
+   * - east
+     - M6
+     - ``rec_ready``, ``rec_valid``, ``rec_data[0]`` to ``[63]``
+     - y 77.01 to 87.50
+   * - east
+     - M6
+     - ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``hwrite``, ``htrans``, ``hsize``, ``haddr``, ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``, each bus from bit 0
+     - y 88.66 to 99.15
+   * - west
+     - M4
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[16]``, ``scan_out[0]`` to ``[16]``
+     - y 78.20 to 97.93
+
+The positions come from the top's LEF of the same layouts.
+Pin shapes are 24 nm by 84 nm on M4 and M5, and 32 nm by 70 nm on M6 and M7.
+Neighbouring pins stand 0.24 to 0.29 um apart on the south edge and 0.53 to 0.58 um apart on the west edge.
+On the east edge they stand 0.064 to 0.192 um apart, and ``hwdata`` takes consecutive M6 tracks, so the chip's wires must arrive there on M6 straight from the east.
+
+Power
+-----
+
+The block brings its own grid up to M9.
+Its standard cells sit on M1 and M2 rails, which climb to M7 straps.
+The M7 straps land on the tiles' M6 supply pins and climb on to a mesh of M8 and M9.
+The SRAM's M4 rails reach the M8 mesh through M5 straps, and inside each tile M5 and M6 straps feed the rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Position from the origin
+   * - top
+     - M1, M2
+     - east-west
+     - 0.018
+     - every row (0.27)
+     - VSS on the south and north edges
+   * - top
+     - M7
+     - north-south
+     - 0.544
+     - one pair every 10.8
+     - over the tiles and the spine
+   * - top
+     - M8
+     - east-west
+     - 1.6
+     - 6 for each net
+     - VSS at y = 1 + 6k, VDD at y = 4 + 6k, from the west edge to the east edge
+   * - top
+     - M9
+     - north-south
+     - 1.6
+     - 6 for each net
+     - VSS at x = 1 + 6k, VDD at x = 4 + 6k, from the south edge to the north edge
+   * - SRAM strip
+     - M5
+     - north-south
+     - 0.216
+     - one pair every 1.08
+     - over the SRAM
+   * - tile
+     - M5
+     - north-south
+     - 0.12
+     - one pair every 6
+     - inside the tile
+   * - tile
+     - M6
+     - east-west
+     - 0.288
+     - one pair every 6
+     - inside the tile, and its supply pins
+
+Bumps
+~~~~~
+
+The block expects the chip's bumps on a 50 um array centred on its outline, alternating VDD and VSS in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Array
+     - 7 columns by 4 rows, 14 bumps of each net
+   * - Bump (i, j)
+     - x = 17.425 + 50i, y = 13.02 + 50j um from the block's origin, i from 0 to 6, j from 0 to 3
+   * - Net
+     - VDD where i + j is even (the south-west bump is VDD), VSS where it is odd
+   * - Pad in the drop analysis
+     - 20 um square on M9, fed at points 4 um apart along the M9 straps of its own net under the pad, 230 points for each net
+
+Each pad covers three or four M9 straps of its net.
+The pads and their openings are not in the block's GDS, which has no shapes above M9, and the chip draws them.
+The drop analysis holds every source point at the ideal supply, so the bumps, the package and the chip's supply lie outside the block's figures.
+A chip array at another pitch or phase leaves those figures without a basis.
+The analysis must then be run again with the sources moved.
+The flow's bump script writes them, and they stand in the top's sign-off layout configuration.
+
+The chip needs no grid of its own over the block and may put none there.
+The block's M8 straps end on its west and east edges and its M9 straps on its south and north edges.
+A chip mesh of M8 and M9 at the same 6 um pitch and phase can join them there, but the block's figures do not count on it.
+
+Drop budget
+~~~~~~~~~~~
+
+The specification allows a static drop of 3% per rail at 1.25 times full-load power, which is 2.4% at full load.
+It splits that between the tile (0.8%) and the top (1.6%), because a tile's cells see both drops.
+The drops below are at TT (0.7 V) with the activity of the bench's full-load run (``test=workload``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at full load
+     - VDD
+     - VSS
+     - Worst point
+     - Run
+   * - tile
+     - 0.8% (5.6 mV)
+     - 0.366% (2.56 mV)
+     - 0.397% (2.78 mV)
+     - a clock leaf buffer near the tile's north edge, at (25.06, 68.3) um in the tile
+     - whole sign-off of the tile
+   * - top
+     - 1.6% (11.2 mV)
+     - 1.038% (7.26 mV)
+     - 1.074% (7.52 mV)
+     - VDD at the SRAM (325.59, 88.18), VSS at an input buffer on the south edge (285.58, 0)
+     - whole sign-off of the top
+   * - sum
+     - 2.4%
+     - 1.404%
+     - 1.472%
+     -
+     - make checks (IR sum)
+   * - sum at 1.25 times full load
+     - 3.0%
+     - 1.76%
+     - 1.84%
+     -
+     - the sum above, scaled by 1.25
+
+The tile is fed at its eleven M6 pin straps of each net in its own analysis, and the top at the bump points.
+The full load behind the top's drop is the whole sign-off's 71.0 mW at TT, about 101 mA at 0.7 V or 7.2 mA per bump of each net.
+In it each tile counts at the 6.77 mW of its own run, and the SRAM at 8.55 mW, its Liberty's power with the specification's 2.5 mW added.
+The SRAM's share is an estimate, and so is the drop near it.
+
+Clocks
+------
+
+``clk`` enters on the north edge at x = 161.53 um (M5), above the channel between tile columns 1 and 2, and its tree comes down that channel to the spine.
+``hclk`` enters on the east edge at y = 88.66 um (M6) and feeds only the 86 registers of the AHB-Lite subordinate at the east end.
+The two clocks are asynchronous, and the block assumes no relation between them.
+
+Port budgets count from the mean clock arrival at the top's registers, not from the clock pin.
+The chip should therefore time the flops that talk to the block against that arrival, which the block's Liberty carries as the clock tree path of each clock pin.
+A chip tree balanced to the pin instead gains the insertion delay on the inputs and loses it on the outputs.
+At SS the cross-trigger outputs would then keep only 254 ps of their 591 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clk``
+     - ``hclk``
+     - Run
+   * - Pin capacitance
+     - 2.3 fF
+     - 10.3 fF
+     - top's SS Liberty
+   * - Mean arrival at the registers, SS / TT / FF
+     - 339 / 254 / 206 ps
+     - 94 / 68 / 54 ps
+     - whole sign-off
+   * - Port registers, furthest from the mean at any corner
+     - 7.3 ps, of 135 registers (limit 45.5 ps)
+     - 1.0 ps, of 83 registers (limit 125 ps)
+     - whole sign-off
+   * - Late arrival at the registers, SS
+     - 348.7 to 367.7 ps, 1,538 registers
+     - 97.3 to 99.7 ps, 86 registers
+     - flow's clock report
+   * - Late arrival at the registers, FF
+     - 207.6 to 223.1 ps
+     - 55.4 to 57.9 ps
+     - flow's clock report
+   * - Clock tree path, SS, for a sharp edge at the pin
+     - 310 to 395 ps
+     - 67 to 72 ps
+     - top's SS Liberty
+   * - Clock slew at the registers, TT
+     - 22.7 ps at worst over both clocks (limit 60 ps)
+     -
+     - whole sign-off
+
+The sign-off's mean lies midway between the early and late arrivals, and the flow's clock report (``flow/top/clock_report.tcl``) gives late arrivals alone.
+No register range is known at TT, because the flow's clock report covers SS and FF only.
+The 1,538 ``clk`` registers are the top's own.
+In the flow's clock report the tiles' registers stand 21 to 42 ps after the top's mean at SS (6 to 23 ps at FF), held there by delay buffers ahead of each tile's clock gate.
+The SRAM's clock pins stand 44.1 ps after the mean at SS (22.8 ps at FF).
+Neither holds a port register.
+
+Resets
+------
+
+Each clock domain has its own reset, and either may be asserted alone.
+``rst_n`` clears the core, and ``hresetn`` clears the AHB-Lite subordinate.
+The Kintail-TSEQ interface, section "Resets", gives the behaviour cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rst_n``
+     - ``hresetn``
+   * - Assertion
+     - asynchronous, at any time
+     - synchronous to ``hclk``, timed like the other AHB-Lite inputs
+   * - Width
+     - any pulse that clears the reset synchronizers (the bench uses 0.6, 1.2 and 3 ns, and 10 ``clk`` cycles)
+     - one rising ``hclk`` edge or more while low
+   * - Clock during reset
+     - ``clk`` must run for the outputs to clear, because every register but the synchronizers resets synchronously
+     - ``hclk`` must run
+   * - Release
+     - at any time, since the synchronizer retimes it
+     - on an ``hclk`` edge
+   * - Out of reset
+     - at the eighth rising ``clk`` edge after ``rst_n`` rises
+     - at the first ``hclk`` edge with ``hresetn`` high
+
+After ``rst_n`` rises, the synchronizer lets go after the second ``clk`` edge and a tail of five registers holds the core until edge 8.
+The tiles leave reset after edge 3, and their clock gates stay open until edge 8, so the release reaches every tile register before a tile clock may stop.
+At edge 8 the core takes its first group (timestamp 0) and samples ``xtr_arm`` for the first time.
+The AHB-Lite side sees the release up to three ``hclk`` cycles later.
+An access whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7 or later is served, and an earlier one ends with ERROR.
+A transfer may start in the first ``hclk`` cycle after ``hresetn`` rises.
+
+There is no order between the two resets.
+At power-up we assert both with both clocks running and release them in either order (the bench releases ``hresetn`` first).
+The tables, patterns and trigger mask have no reset, and software writes them before the first arm.
+The whole sign-off ran the bench's reset runs (``test=core_reset``, ``test=bus_reset``) on the RTL and on the synthesized and final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - While the core is in reset
+     - While ``hresetn`` is low
+   * - ``smp_data``, ``smp_valid``, ``xtr_arm``, ``rec_ready``
+     - ignored
+     - in use, since the core keeps running
+   * - ``xtr_trig``, ``xtr_trig_pos``, ``xtr_state``, ``rec_valid``
+     - low from the second ``clk`` edge after ``rst_n`` falls
+     - in use
+   * - ``rec_data``
+     - holds its last value (it has no reset, and counts only with ``rec_valid``)
+     - in use
+   * - AHB-Lite inputs
+     - every transfer ends with ERROR at once
+     - ignored, and no transfer starts
+   * - ``hreadyout``, ``hresp``
+     - the two-cycle ERROR response to each transfer
+     - ``hreadyout`` high, ``hresp`` low
+   * - ``hrdata``
+     - holds its last value
+     - holds its last value
+   * - ``scan_out``
+     - the last register of each chain
+     - the last register of each chain
+
+In test mode (``test_mode`` high) both synchronizers pass ``rst_n`` straight through, and the tester drives it as a synchronous input.
+
+Port timing
+-----------
+
+Every input, the clocks included, is driven by a ``BUFx4_ASAP7_75t_L``, and every output drives 5 fF.
+The budgets below are the shares of the clock period that lie outside the block, counted from the mean clock arrival at the top's registers.
+The minimum delay at every port is 0.
+Two-tile mode uses the functional constraints unchanged, because it only removes paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - func and twotile
+     - shift
+   * - ``smp_data``, ``smp_valid``
+     - in
+     - ``clk``
+     - 45% (409 ps)
+     - 45% (4.5 ns)
+   * - ``xtr_arm``
+     - in
+     - ``clk``
+     - 65% (591 ps)
+     - 65% (6.5 ns)
+   * - ``xtr_trig``, ``xtr_trig_pos``, ``xtr_state``
+     - out
+     - ``clk``
+     - 65% (591 ps)
+     - 65% (6.5 ns)
+   * - ``rec_ready``
+     - in
+     - ``clk``
+     - 50% (455 ps)
+     - 50% (5 ns)
+   * - ``rec_valid``, ``rec_data``
+     - out
+     - ``clk``
+     - 50% (455 ps)
+     - 50% (5 ns)
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - in
+     - ``hclk``
+     - 40% (1,000 ps)
+     - 40% (4 ns)
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - out
+     - ``hclk``
+     - 40% (1,000 ps)
+     - 40% (4 ns)
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - ``clk``
+     - 10% (91 ps)
+     - 40% (4 ns)
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - in, out
+     - ``hclk``
+     - 10% (250 ps)
+     - 40% (4 ns)
+   * - ``rst_n``
+     - in
+     -
+     - at most 909 ps to the reset synchronizers, no hold check
+     - at most 10 ns
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - held low
+     - held high
+
+In functional use nothing reads the chains, and the scan ports get a tenth of the period.
+
+The whole sign-off passed every mode at SS, TT and FF.
+The port paths with the least slack in it are these, and the first two are the worst setup and hold paths of the whole top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Slack
+   * - ``rec_ready`` to the SRAM's read enable
+     - setup, func, SS
+     - +68.7 ps
+   * - ``smp_data[376]`` to tile 2's sample input
+     - hold, func, FF
+     - +10.8 ps
+   * - ``xtr_trig_pos[3]`` from its output register
+     - output setup, func, SS
+     - +123 ps
+   * - ``hresp`` from its output register
+     - output hold, func, FF
+     - +22.0 ps
+   * - ``rst_n`` to the AHB-Lite side's reset synchronizer
+     - recovery, func, SS
+     - +798 ps
+
+Two of these need care at the chip level.
+``rec_ready`` reaches the SRAM's read enable through logic, and its 455 ps outside the block is a firm limit with 69 ps to spare.
+The sample inputs hold by 10.8 ps at FF against a minimum delay of 0, which means that a new sample must not reach its pin before the block's mean clock arrival.
+A chip tree that clocks the front end early against that arrival breaks hold there.
+
+Test
+----
+
+Scan
+~~~~
+
+The top has 17 chains, stitched by location after placement.
+Chains 0 to 15 are clocked by ``clk``, and chain ``2k+j`` runs through chain ``j`` of tile ``k`` and then through a share of the top's own ``clk`` registers in that tile's column.
+Chain 16 holds the 84 ``hclk`` registers, which keeps the two clocks apart without lockup latches.
+The lengths below are those that make checks traced and shifted through the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Through tiles
+     - Length (flops)
+   * - 0 to 3
+     - ``clk``
+     - 0 and 1
+     - 1,891, 1,892, 1,892, 1,892
+   * - 4 to 7
+     - ``clk``
+     - 2 and 3
+     - 1,965 each
+   * - 8 to 11
+     - ``clk``
+     - 4 and 5
+     - 1,947, 1,948, 1,948, 1,948
+   * - 12 to 15
+     - ``clk``
+     - 6 and 7
+     - 1,999, 1,999, 1,999, 2,001
+   * - 16
+     - ``hclk``
+     -
+     - 84
+
+Each tile chain holds 1,855 flops, and the rest are the top's 1,620.
+The four flops of the two reset synchronizers stay out of the chains.
+
+Shift runs at 100 MHz on both clocks, and a load of the longest chain takes about 20 us.
+The scan check in make checks drove ``hclk`` from the same source as ``clk``, which the tester may do as well, because no chain crosses between them.
+The sequence is:
+
+1. With both clocks running, raise ``test_mode`` and ``scan_en`` together, as the shift mode's constraints hold them.
+   ``scan_en`` opens every clock gate, and ``test_mode`` makes both reset synchronizers pass ``rst_n`` straight through.
+2. Shift. The scan check shifted with ``rst_n`` high, and every chain gave its pattern back.
+3. Capture with ``scan_en`` low and ``test_mode`` still high.
+   The clock gates then follow their functional enables, since ``scan_en`` is their only test enable, and ``rst_n`` reaches the core's reset through the synchronizers' bypass.
+4. To return to functional use, lower ``scan_en`` and ``test_mode``, reset both domains, and write the tables, patterns and trigger mask again, since the patterns overwrite them.
+
+Capture has no mode of its own in the constraints.
+Its paths are the functional ones, which func times at 909 ps, and the reset bypass, which shift times, so a capture at 100 MHz rests on those two modes.
+At-speed capture was not analysed.
+
+Memory BIST
+~~~~~~~~~~~
+
+The memory BIST is started and read over AHB-Lite only, through the ``BIST`` register at 0x210.
+
+1. Wait until ``STATUS.QUIESCENT`` is set and no record is held on the stream (``rec_valid`` low), for example disarmed with the stream drained.
+   A start at any other time ends with ERROR and changes nothing.
+2. Write 1 to ``BIST``. The queue is emptied, ``BUSY`` (bit 0) is set, and the sequencer cannot be armed while the test runs.
+3. Read ``BIST`` until ``DONE`` (bit 1) is set. ``FAIL`` (bit 2) gives the result, so a pass reads 0x2 and a failure 0x6.
+
+The test is March C- over all 128 words with solid backgrounds.
+By the RTL's sequence it takes 774 ``clk`` cycles (six elements of 129 cycles), about 0.7 us, besides the register accesses.
+The queue is empty afterwards, and a core reset clears the result.
+The bench's ``bist_fail`` part sets a stuck bit in the SRAM's model and sees ``FAIL`` set with ``DONE``, and cleared by a clean run and by a core reset. The BIST register gives no failing address or data.
+
+Two-tile mode
+-------------
+
+Writing ``MODE.TWOTILE = 1`` while the sequencer is quiescent selects two-tile mode, in which tiles 0 and 1 take 8-sample groups at 8.8 GS/s with the same latency.
+Only ``smp_data[255:0]`` and ``smp_valid[1:0]`` are used, all on the south edge under column 0 (x 5.34 to 75.79 um).
+The other sample pins, ``smp_data[1023:256]`` and ``smp_valid[7:2]``, are ignored and may carry any value, toggling or not.
+The bench's ``test=twotile`` drives them with random data while it checks the function.
+
+Their wires still run through the top's buffers to the input registers of the stopped tiles, and they switch with whatever the pins carry.
+The two-tile power ratio in the table under Hand-off views was measured with those pins held at 0.
+The specification's estimate for those wires is up to 3% of full load when they toggle, so the front end should hold them still in this mode.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of each level in ``build/handoff/tseq_tile`` and ``build/handoff/tseq_top``, with the power figures beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Made from
+     - Rests on, and limits
+   * - Layout
+     - ``tseq_top.gds``, ``tseq_tile.gds``
+     - the routed layouts, with the kit's cells and, at the top, the tile's layout merged in
+     - The kit has no layout of the SRAM, so its cell in the top's GDS is empty and the chip must supply one. The whole sign-off's DRC ran on a sample of 10 um windows (123 of 612 at the top, 36 of 64 in the tile), and its LVS traced the metal to the cells' pins, since the kit has no LVS deck.
+   * - Abstract
+     - ``tseq_top.lef``, ``tseq_tile.lef``
+     - the routed layouts
+     - Obstructions cover every layer that each level uses.
+   * - Netlist
+     - ``tseq_top.v``, ``tseq_tile.v``
+     - the final databases, without fill, decap and tap cells
+     - The top instantiates ``tseq_tile`` and ``fakeregfile_128x64``. make checks proved each netlist equal to its RTL with ``scan_en`` at 0. Instance names of kept modules use a dot in place of the hierarchy divider.
+   * - Liberty
+     - ``tseq_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``, and the same for ``tseq_top``
+     - each corner in a session of its own, with propagated clocks, after extraction
+     - The tile's views are written under its port constraints, which include the 5% derate. The top's are written under constraints that derate only the SRAM, by 10% on the kit's typical view at every corner, and they take each tile from its own Liberty. The SRAM's paths are estimates.
+   * - Parasitics
+     - ``tseq_top.spef``, ``tseq_tile.spef``
+     - the flow's extraction of the final databases
+     - One set of parasitics serves every corner. The whole sign-off likewise used one set of extraction rules for the slow and the fast corner.
+   * - Constraints
+     - ``tseq_top_common.sdc`` with ``_func``, ``_twotile`` and ``_shift``, and ``tseq_tile_ports.sdc`` with ``_func``, ``_shift`` and ``_views``
+     - the constraints of the flow and the sign-off
+     - The port budgets are placed with a procedure of the sign-off command (``at_mean_arrival``), which finds a register near the mean clock arrival. A timer without that command reads ``effective/MODE_CORNER.sdc`` instead, the sign-off's own constraints of each mode and corner with every budget placed.
+   * - IR maps
+     - ``tseq_top.ir_VDD.csv``, ``_VSS.csv``, a picture of both (``tseq_top.ir.png``), and the same for the tile
+     - the whole sign-off
+     - Static voltage at every cell's supply pin, at TT with the activity of ``test=workload``, fed ideally at the bump points (top) or at the M6 pins (tile). The drop near the SRAM rests on its estimated power.
+   * - Power
+     - ``power.txt``, ``power.json``, ``power.rst``
+     - make checks
+     - Standard-cell power of the top's own cells and the eight tiles at TT, from activity without cell delays (no glitch power), with the SRAM's estimate beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power at TT
+     - Share of full load
+     - Limit
+     - Run
+   * - full load (``test=workload``), standard cells
+     - 68.41 mW
+     - 100%
+     -
+     - make checks
+   * - idle (``test=idle``), standard cells
+     - 8.73 mW
+     - 12.8%
+     - 15%
+     - make checks
+   * - two-tile (``test=twotile``), standard cells
+     - 19.98 mW
+     - 29.2%
+     - 35%
+     - make checks
+   * - full load, whole block
+     - 71.0 mW, an estimate
+     -
+     -
+     - whole sign-off
+
+The whole sign-off's figure counts the top's own cells (8.32 mW), each tile at its own run's 6.77 mW and the SRAM at 8.55 mW.
+Its standard cells come to 62.5 mW against the 68.41 mW of make checks, and that difference between the two methods was not traced.
+The power check splits its own figures into the top's cells, the tiles and the SRAM in ``runs/power.rst``.
+With the final layouts' delays at TT, full-load power rises by 7.7% and the ratios fall to 11.8% and 29.0% (``runs/power_glitch.rst``), while the zero-delay figures above stay the sign-off figures.
+
+``make signoff`` ends with ``make handoff``, which collects every view above from that run.
