@@ -314,7 +314,7 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 	  --sdf-session '$(CHECK_TIMER)' --simulate '$(CHECK_SDF_SIM)' --simulate-zero '$(CHECK_SDF_ZERO_SIM)' \
 	  --coverage '$(CHECK_SDF_COVERAGE)' --timer '$(CHECK_POWER)')
 	@$(call expect_failure,gds_repro_fault,differs for tseq_tile,python3 scripts/gds_repro.py --name gds_repro_fault \
-	  --pair tseq_tile=$(TILE)/final.gds,$(TOP)/final.gds)
+	  --pair tseq_tile=$(TILE)/final.gds$(comma)$(TOP)/final.gds)
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
 	  --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' \
 	  --run idle=+test=workload)
