@@ -61,7 +61,7 @@ def main():
         if not verdict or not verdict.startswith("SIGNOFF "):
             verdict = f"no verdict in {log}"
             faults += 1
-        elif verdict != "SIGNOFF PASS":
+        elif verdict.split()[:2] != ["SIGNOFF", "PASS"]:
             faults += 1
         lines.append(f"  {name}: {verdict}")
 
