@@ -120,6 +120,16 @@ The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed la
      - 0
      - 0
      - 3,054 (tile), 2,723 (top)
+   * - `Release 1.0 <release.rst>`_
+     - 64bae86
+     - tile, top
+     - ``make signoff RELEASE=1`` from a clean clone
+     - +125.3 (tile), +68.7 (top)
+     - 0
+     - +9.2 (tile), +10.6 (top)
+     - 0
+     - 0
+     - 3,054 (tile), 2,723 (top)
 
 Other records of the layouts of commit 4b0472c:
 
