@@ -122,7 +122,7 @@ early-tile: $(TILE)/place.def
 # stamp covers the layout, the RTL, the bench and the configuration; RELEASE=1 adds the release bars.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_SOURCES := $(sort $(wildcard signoff/*.toml signoff/pending signoff/*.csv rtl/*/*.sv macros/*.sv model/*.sv \
-  tb/* constraints/*.sdc) design.json designs/tseq_tile.json doc/spec.rst runs/signoff.csv)
+  tb/* constraints/*.sdc designs/*.json eco/*) design.json doc/spec.rst runs/signoff.csv)
 
 $(TILE)/signoff.stamp: $(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds $(SIGNOFF_SOURCES) FORCE
 	$(call stamp,$(SIGNOFF_FLAGS))
@@ -145,6 +145,94 @@ clean-tile:
 # Top
 -include flow/top/top.mk
 
+# ECO 1: the memory BIST's failure log, on release 1.0's routed top
+# The patch in eco/ changes the RTL and the testbench. Make applies it to a copy of the sources
+# under the ECO's folder, synthesizes the patched top from that copy and takes the difference from
+# the two netlists. The stages of flow/eco1/ add the difference to release 1.0's routed top in the
+# ECO's own folder, and release 1.0's folders stay as make built them.
+include tools/eco.mk
+
+ECO1 := build/tseq_top_eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCH := eco/bist_log.patch
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(TOP_RTL) rtl/top/tseq_bist_log.sv)
+ECO1_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/* model/* macros/*))
+$(ECO1)/%: private THREADS := $(TOP_THREADS)
+
+.PHONY: eco1-source eco1-synth eco1-difference
+eco1-source: $(ECO1_SRC)/applied.txt
+eco1-synth: $(ECO1)/synth.v
+eco1-difference: $(ECO1)/edits.txt
+
+# Python packages of the project's scripts, in a virtual environment of their own
+PYTHON_ENV := build/python
+$(PYTHON_ENV)/installed.txt: requirements.txt
+	rm -rf $(PYTHON_ENV)
+	python3 -m venv $(PYTHON_ENV)
+	$(PYTHON_ENV)/bin/python3 -m pip install --quiet -r requirements.txt > $(PYTHON_ENV)/pip.log 2>&1 \
+	  || { tail -20 $(PYTHON_ENV)/pip.log; exit 1; }
+	$(PYTHON_ENV)/bin/python3 -m pip freeze > $@
+
+# Patched copy of the sources
+$(ECO1)/src.stamp: $(ECO1_PATCH) $(ECO1_SOURCES) FORCE
+	$(call stamp)
+
+$(ECO1_SRC)/applied.txt: $(ECO1)/src.stamp
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model macros $(ECO1_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH) > $@
+
+# Release 1.0's synthesis once more, for its choices. Its netlist must be release 1.0's.
+$(ECO1)/release.stamp: $(TOP)/synth.v tools/synth.tcl tools/synth_eco.tcl tools/eco.mk FORCE
+	$(call stamp,$(SYNTH_VT) $(SYNTH_EFFORT))
+
+$(ECO1)/release/synth.v: $(ECO1)/release.stamp
+	$(call synthesize_eco,tseq_top,$(TOP_RTL),constraints/tseq_top_func.sdc,$@,$(ECO1)/release,$(TOP_MACRO_LIBS),tseq_tile fakeregfile_128x64,tseq_compose_stage tseq_reset_sync,)
+	cmp -s $@ $(TOP)/synth.v || { echo "ECO: the release's synthesis no longer gives release 1.0's netlist"; exit 1; }
+
+# Patched top, its operators built as release 1.0's were
+$(ECO1)/synth.stamp: $(ECO1)/src.stamp $(ECO1_SRC)/applied.txt $(ECO1)/release/synth.v constraints/tseq_top_func.sdc \
+    constraints/tseq_top_common.sdc $(TOP_MACRO_LIBS) tools/synth.tcl tools/synth_eco.tcl tools/eco.mk FORCE
+	$(call stamp,$(SYNTH_VT) $(SYNTH_EFFORT))
+
+$(ECO1)/synth.v: $(ECO1)/synth.stamp
+	$(call synthesize_eco,tseq_top,$(ECO1_RTL),constraints/tseq_top_func.sdc,$@,$(ECO1)/synth,$(TOP_MACRO_LIBS),tseq_tile fakeregfile_128x64,tseq_compose_stage tseq_reset_sync,$(ECO1)/release/choices.txt)
+
+# The difference, as edits of release 1.0's routed top
+KIT_LIBERTY := $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+
+$(ECO1)/difference.stamp: $(TOP)/synth.v $(ECO1)/synth.v $(TOP)/final.def $(TOP)/place.odb $(TOP_LEF) \
+    scripts/eco_diff.py $(PYTHON_ENV)/installed.txt FORCE
+	$(call stamp)
+
+$(ECO1)/edits.txt $(ECO1)/difference.json &: $(ECO1)/difference.stamp
+	$(PYTHON_ENV)/bin/python3 scripts/eco_diff.py --released $(TOP)/synth.v --patched $(ECO1)/synth.v \
+	  --layout $(TOP)/final.def --lef $(TOP_LEF) --liberty $(KIT_LIBERTY) --stitch-log $(TOP)/place.log \
+	  --edits $(ECO1)/edits.txt --report $(ECO1)/difference.json > $(ECO1)/difference.log 2>&1 \
+	  || { cat $(ECO1)/difference.log; exit 1; }
+	cat $(ECO1)/difference.log
+
+# The removed cells into the ECO's frozen exceptions, after a change of the difference
+.PHONY: eco1-frozen-list
+eco1-frozen-list: $(ECO1)/difference.json
+	python3 scripts/eco_frozen.py --difference $< --config signoff/tseq_top_eco1.toml
+
+-include flow/eco1/eco1.mk
+
+# Whole sign-off of the ECO's top, once the tile's whole run has passed. Its frozen check reads
+# release 1.0's routed top, and its levels check the tile's report.
+.PHONY: signoff-eco1
+$(ECO1)/signoff.stamp: $(ECO1)/synth.v $(ECO1)/final.def $(ECO1)/final.gds $(TOP)/final.def $(TILE_VIEWS)/tseq_tile_TT.lib \
+    $(TOP_CORNER_VIEWS) $(TILE)/signoff.verdict $(ECO1)/src.stamp $(SIGNOFF_SOURCES) FORCE
+	$(call stamp,$(SIGNOFF_FLAGS))
+
+$(ECO1)/signoff.verdict: $(ECO1)/signoff.stamp $(TILE)/signoff.verdict
+	$(call signoff_run,signoff/tseq_top_eco1.toml,$(TOP_THREADS),$(ECO1)/signoff)
+
+signoff-eco1: $(ECO1)/signoff.verdict
+
 # Checks on every landing; the top's make file adds its own to CI_TARGETS
 CI_TARGETS += ci-tile
 .PHONY: ci-tile
@@ -161,21 +249,42 @@ ci: $(CI_TARGETS)
 # one verdict line to build/checks/NAME/verdict.txt. Their command lines are in tools/checks.mk.
 include tools/checks.mk
 
+# The top that the release ships, which the own checks, the hand-off and the design file follow:
+# release 1.1 ships the ECO's top, and SHIPPED_TOP=tseq_top gives release 1.0's again
+SHIPPED_TOP ?= tseq_top_eco1
+ifeq ($(SHIPPED_TOP),tseq_top)
+SHIPPED := $(TOP)
+SHIPPED_CONFIG := signoff/tseq_top.toml
+SHIPPED_DESIGN := design.json
+SHIPPED_SOURCES := .
+SHIPPED_STITCH_LOG := $(TOP)/place.log
+SHIPPED_SOURCE_TARGET :=
+else ifeq ($(SHIPPED_TOP),tseq_top_eco1)
+SHIPPED := $(ECO1)
+SHIPPED_CONFIG := signoff/tseq_top_eco1.toml
+SHIPPED_DESIGN := designs/tseq_top_eco1.json
+SHIPPED_SOURCES := $(ECO1_SRC)
+SHIPPED_STITCH_LOG := $(ECO1)/edit.log
+SHIPPED_SOURCE_TARGET := $(ECO1_SRC)/applied.txt
+else
+$(error SHIPPED_TOP is tseq_top or tseq_top_eco1, not $(SHIPPED_TOP))
+endif
+
 CHECKS := build/checks
 CHECK_VIEWS := $(CHECKS)/views
-SRAM_MODEL := macros/fakeregfile_128x64.sv
+SRAM_MODEL := $(SHIPPED_SOURCES)/macros/fakeregfile_128x64.sv
 comma := ,
 
 .PHONY: checks ci-checks check-faults check-scan-tile check-scan-top check-reset-rtl check-reset-netlist \
   check-equivalence-tile check-equivalence-top check-slack-gate check-slvt check-ir-sum check-power \
-  check-flat-top check-gds-repro check-power-glitch
+  check-flat-top check-gds-repro check-release-gds check-power-glitch
 
 CI_CHECKS := check-scan-tile check-reset-rtl check-equivalence-tile check-equivalence-top check-slack-gate \
-  check-slvt check-gds-repro
+  check-slvt check-gds-repro check-release-gds
 ALL_CHECKS := $(CI_CHECKS) check-scan-top check-reset-netlist check-ir-sum check-power check-flat-top
 
 CI_VERDICTS := scan_shift_tseq_tile reset_x_rtl equivalence_tseq_tile equivalence_tseq_top slack_gate slvt_share \
-  gds_repro
+  gds_repro release_gds
 ALL_VERDICTS := $(CI_VERDICTS) scan_shift_tseq_top reset_x_netlist ir_sum power_ratio flat_timing_tseq_top
 
 # Every check runs even when an earlier one fails, and the verdicts close the output. A check that
@@ -194,12 +303,22 @@ ci-checks:
 
 ci: ci-checks
 
-# Views of each level from its last database: the routed one once it exists
+# Bench, coverage and mutants of the shipped top's RTL and bench, on every landing, with the
+# shipped top built to GDS, which the checks read
+.PHONY: ci-shipped
+ci-shipped: $(SHIPPED)/final.gds $(SHIPPED_SOURCE_TARGET) $(TILE_VIEWS)/tseq_tile_TT.lib
+	signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_bench --only lock,design,bench,mutants,coverage
+
+ci: ci-shipped
+
+# Views of each level from its last database: the routed one once it exists. The top's come from
+# the shipped top.
 last_database = $(firstword $(wildcard $(1)/final.odb $(1)/route.odb $(1)/grt.odb $(1)/cts.odb $(1)/place.odb))
+level_folder = $(if $(filter tseq_top,$(1)),$(SHIPPED),build/$(1))
 
 $(CHECK_VIEWS)/%/netlist.v: FORCE
-	@db=$(call last_database,build/$*); \
-	test -n "$$db" || { echo "views of $*: build/$* holds no database"; exit 1; }; \
+	@db=$(call last_database,$(call level_folder,$*)); \
+	test -n "$$db" || { echo "views of $*: $(call level_folder,$*) holds no database"; exit 1; }; \
 	if [ ! -f $@ ] || [ $$db -nt $@ ] || [ scripts/export_views.tcl -nt $@ ] || \
 	    [ "$$(cat $(@D)/source.txt 2>/dev/null)" != "$$db" ]; then \
 	  routed=0; case $$db in */final.odb) routed=1;; esac; \
@@ -215,16 +334,16 @@ check-scan-tile: $(TILE_NETLIST)
 	  --simulate '$(CHECK_SHIFT_SIM)'
 
 check-scan-top: $(TILE_NETLIST) $(TOP_NETLIST)
-	python3 scripts/scan_shift.py --level tseq_top --netlist $(TOP_NETLIST) --stitch-log $(TOP)/place.log \
+	python3 scripts/scan_shift.py --level tseq_top --netlist $(TOP_NETLIST) --stitch-log $(SHIPPED_STITCH_LOG) \
 	  --tile-netlist $(TILE_NETLIST) --tile-stitch-log $(TILE)/place.log --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_SHIFT_SIM)'
 
 # Four-state start of the top: RTL, and the last netlists
 check-reset-rtl:
-	python3 scripts/reset_x.py --models $(SRAM_MODEL) --simulate '$(CHECK_RESET_SIM)'
+	python3 scripts/reset_x.py --design $(SHIPPED_DESIGN) --models $(SRAM_MODEL) --simulate '$(CHECK_RESET_SIM)'
 
 check-reset-netlist: $(TILE_NETLIST) $(TOP_NETLIST)
-	python3 scripts/reset_x.py --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) --models $(SRAM_MODEL) \
+	python3 scripts/reset_x.py --design $(SHIPPED_DESIGN) --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_RESET_SIM)'
 
 # Equivalence of each level's last netlist with its RTL
@@ -234,13 +353,13 @@ check-equivalence-tile: $(TILE_NETLIST)
 	  --job $(CHECK_EQUIV_JOB_tseq_tile) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS)
 
 check-equivalence-top: $(TOP_NETLIST)
-	python3 scripts/equivalence.py --level tseq_top --netlist $(TOP_NETLIST) --design design.json \
-	  --models $(SRAM_MODEL) --hints $(TOP)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_top)' \
+	python3 scripts/equivalence.py --level tseq_top --netlist $(TOP_NETLIST) --design $(SHIPPED_DESIGN) \
+	  --models $(SRAM_MODEL) --hints $(SHIPPED)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_top)' \
 	  --job $(CHECK_EQUIV_JOB_tseq_top) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS)
 
 # Slack, unrouted nets and router violations of each level's last stage, unless signoff/pending lists them
 check-slack-gate:
-	python3 scripts/slack_gate.py --level tseq_tile=$(TILE) --level tseq_top=$(TOP)
+	python3 scripts/slack_gate.py --level tseq_tile=$(TILE) --level tseq_top=$(SHIPPED)
 
 check-slvt: $(TILE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/slvt_share.py --tile $(TILE_NETLIST) --top $(TOP_NETLIST)
@@ -248,12 +367,12 @@ check-slvt: $(TILE_NETLIST) $(TOP_NETLIST)
 # Drops of both levels from their sign-off reports, each of the layout built now
 check-ir-sum:
 	python3 scripts/ir_sum.py --tile $(TILE)/signoff/report.json --tile-layout $(TILE)/final.def \
-	  --top $(TOP)/signoff/report.json --top-layout $(TOP)/final.def
+	  --top $(SHIPPED)/signoff/report.json --top-layout $(SHIPPED)/final.def
 
 # Power ratios from the bench's runs on the final netlists
 check-power: $(TILE_NETLIST) $(TOP_NETLIST)
-	python3 scripts/power_ratio.py --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' \
-	  --timer '$(CHECK_POWER)'
+	python3 scripts/power_ratio.py --design $(SHIPPED_DESIGN) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
+	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)'
 
 # Flat timing of the top with every tile copy, each mode at SS and FF
 check-flat-top: $(TILE_NETLIST) $(TOP_NETLIST)
@@ -262,19 +381,29 @@ check-flat-top: $(TILE_NETLIST) $(TOP_NETLIST)
 # Power with the final layouts' delays at TT, against the same runs without delays. It takes about
 # half an hour on three threads, so it stands outside make checks.
 check-power-glitch: $(TILE_NETLIST) $(TOP_NETLIST)
-	python3 scripts/power_glitch.py --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --sdf-session '$(CHECK_TIMER)' \
+	python3 scripts/power_glitch.py --design $(SHIPPED_DESIGN) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
+	  --sdf-session '$(CHECK_TIMER)' \
 	  --simulate '$(CHECK_SDF_SIM)' --simulate-zero '$(CHECK_SDF_ZERO_SIM)' --coverage '$(CHECK_SDF_COVERAGE)' \
 	  --timer '$(CHECK_POWER)'
 
-# Each level's GDS streamed a second time from the same routed DEF, against the one built
+# Each level's GDS streamed a second time from the same routed DEF, against the one built, the
+# shipped top's too
 GDS_AGAIN := $(CHECKS)/gds_repro
 
-check-gds-repro: $(TILE)/final.gds $(TOP)/final.gds
+check-gds-repro: $(TILE)/final.gds $(TOP)/final.gds $(SHIPPED)/final.gds
 	@mkdir -p $(GDS_AGAIN)
 	$(call stream_tile,$(GDS_AGAIN)/tseq_tile.gds,$(GDS_AGAIN)/tseq_tile.log)
 	$(call stream_top,$(GDS_AGAIN)/tseq_top.gds,$(GDS_AGAIN)/tseq_tile.gds,$(GDS_AGAIN)/tseq_top.log)
+	$(if $(filter-out $(TOP),$(SHIPPED)),$(call stream_top,$(GDS_AGAIN)/$(SHIPPED_TOP).gds,$(GDS_AGAIN)/tseq_tile.gds,$(GDS_AGAIN)/$(SHIPPED_TOP).log,$(SHIPPED)/final.def))
 	python3 scripts/gds_repro.py --pair tseq_tile=$(TILE)/final.gds,$(GDS_AGAIN)/tseq_tile.gds \
-	  --pair tseq_top=$(TOP)/final.gds,$(GDS_AGAIN)/tseq_top.gds
+	  --pair tseq_top=$(TOP)/final.gds,$(GDS_AGAIN)/tseq_top.gds \
+	  $(if $(filter-out $(TOP),$(SHIPPED)),--pair $(SHIPPED_TOP)=$(SHIPPED)/final.gds$(comma)$(GDS_AGAIN)/$(SHIPPED_TOP).gds)
+
+# Release 1.0's GDS of both levels, rebuilt from release 1.0's sources, against the checksums of
+# its record
+check-release-gds: $(TILE)/final.gds $(TOP)/final.gds
+	python3 scripts/gds_repro.py --name release_gds --expect eco/release-1.0.sha256 \
+	  --pair tseq_tile=$(TILE)/final.gds --pair tseq_top=$(TOP)/final.gds
 
 # Each check on its bad input from tests/cases, which must fail with the expected reason
 # $(call expect_failure,name,expected text,command)
@@ -315,6 +444,9 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 	  --coverage '$(CHECK_SDF_COVERAGE)' --timer '$(CHECK_POWER)')
 	@$(call expect_failure,gds_repro_fault,differs for tseq_tile,python3 scripts/gds_repro.py --name gds_repro_fault \
 	  --pair tseq_tile=$(TILE)/final.gds$(comma)$(TOP)/final.gds)
+	@$(call expect_failure,release_gds_fault,differs from the release's for tseq_tile,python3 scripts/gds_repro.py \
+	  --name release_gds_fault --expect tests/cases/release_gds_wrong.sha256 --pair tseq_tile=$(TILE)/final.gds \
+	  --pair tseq_top=$(TOP)/final.gds)
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
 	  --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' \
 	  --run idle=+test=workload)
@@ -344,23 +476,24 @@ bench:
 HANDOFF := build/handoff
 
 .PHONY: handoff
-handoff: gds-tile abstract-tile gds-top $(TILE_NETLIST) $(TOP_NETLIST) check-power
-	$(call layout,flow/handoff/top_lef.tcl,$(HANDOFF)/top_lef.log,TILE_VIEWS=$(TILE_VIEWS))
-	$(foreach corner,SS TT FF,$(call layout,flow/handoff/top_liberty.tcl,$(HANDOFF)/top_lib_$(corner).log,TILE_VIEWS=$(TILE_VIEWS) FLOW_CORNER=$(corner)) &&) true
+handoff: gds-tile abstract-tile $(SHIPPED)/final.gds $(TILE_NETLIST) $(TOP_NETLIST) check-power
+	$(call layout,flow/handoff/top_lef.tcl,$(HANDOFF)/top_lef.log,TILE_VIEWS=$(TILE_VIEWS) HANDOFF_TOP=$(SHIPPED))
+	$(foreach corner,SS TT FF,$(call layout,flow/handoff/top_liberty.tcl,$(HANDOFF)/top_lib_$(corner).log,TILE_VIEWS=$(TILE_VIEWS) HANDOFF_TOP=$(SHIPPED) FLOW_CORNER=$(corner)) &&) true
 	@set -e; for level in tseq_tile tseq_top; do \
+	  folder=build/$$level; [ $$level = tseq_tile ] || folder=$(SHIPPED); \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $(CHECK_VIEWS)/$$level/netlist.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $(CHECK_VIEWS)/$$level/parasitics.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
-	  for sdc in build/$$level/signoff/timing/*/*/effective.sdc; do \
-	    mode_corner=$${sdc#build/$$level/signoff/timing/}; mkdir -p $(HANDOFF)/$$level/effective; \
+	  for sdc in $$folder/signoff/timing/*/*/effective.sdc; do \
+	    mode_corner=$${sdc#$$folder/signoff/timing/}; mkdir -p $(HANDOFF)/$$level/effective; \
 	    cp $$sdc $(HANDOFF)/$$level/effective/$$(dirname $$mode_corner | tr / _).sdc; \
 	  done; \
 	  for net in VDD VSS; do \
-	    test -f build/$$level/signoff/ir/$$net.voltage.csv || \
-	      { echo "handoff: no IR map of $$level, run make signoff first"; exit 1; }; \
-	    cp build/$$level/signoff/ir/$$net.voltage.csv $(HANDOFF)/$$level/$$level.ir_$$net.csv; \
+	    test -f $$folder/signoff/ir/$$net.voltage.csv || \
+	      { echo "handoff: no IR map of $$folder, run make signoff first"; exit 1; }; \
+	    cp $$folder/signoff/ir/$$net.voltage.csv $(HANDOFF)/$$level/$$level.ir_$$net.csv; \
 	  done; \
 	done
 	cp $(TILE_VIEWS)/tseq_tile.lef $(TILE_VIEWS)/tseq_tile_*.lib $(HANDOFF)/tseq_tile/
@@ -375,7 +508,7 @@ handoff: gds-tile abstract-tile gds-top $(TILE_NETLIST) $(TOP_NETLIST) check-pow
 RUN_NAME ?= last whole sign-off
 ir_pictures = python3 scripts/ir_map.py --level tseq_tile --ir $(TILE)/signoff/ir --layout $(TILE)/final.def \
   --run '$(RUN_NAME)' -o $(1) && \
-  python3 scripts/ir_map.py --level tseq_top --ir $(TOP)/signoff/ir --layout $(TOP)/final.def \
+  python3 scripts/ir_map.py --level tseq_top --ir $(SHIPPED)/signoff/ir --layout $(SHIPPED)/final.def \
   --sources signoff/tseq_top.layout.toml --run '$(RUN_NAME)' -o $(2)
 
 .PHONY: run-pictures worst-paths
@@ -385,22 +518,24 @@ run-pictures:
 
 # Worst path of each level, mode and corner from the last whole sign-off's own reports
 worst-paths:
-	python3 scripts/worst_paths.py --build build --output runs/worst_paths.rst
+	python3 scripts/worst_paths.py --build build --top $(SHIPPED_TOP) --output runs/worst_paths$(if $(filter-out tseq_top,$(SHIPPED_TOP)),_$(SHIPPED_TOP)).rst
 
 # Sign-off of the whole design
-# Both levels from their sources to GDS, the whole sign-off of the tile and then the top, the
-# project's own checks and the hand-off, each step run even when an earlier one fails. The record
-# closes the output and build/signoff_record.txt. RELEASE=1 runs both sign-offs with the release bars.
+# Both levels from their sources to GDS, the ECO on release 1.0's top, the whole sign-off of the
+# tile and then of the shipped top, the project's own checks and the hand-off, each step run even
+# when an earlier one fails. Release 1.0's top is rebuilt and held to its release checksums by an own
+# check, and is not signed off again. The record closes the output and build/signoff_record.txt.
+# RELEASE=1 runs both sign-offs with the release bars.
 .PHONY: signoff
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory $(SHIPPED)/signoff.verdict || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	python3 scripts/signoff_record.py --start $$start --status $$status \
 	  --command "make $(filter -j%,$(MAKEFLAGS)) signoff$(if $(RELEASE), RELEASE=$(RELEASE))" \
 	  --threads "tile $(THREADS), top $(TOP_THREADS), own checks $(CHECK_THREADS)" \
-	  --level tseq_tile=$(TILE)/signoff.log --level tseq_top=$(TOP)/signoff.log \
+	  --level tseq_tile=$(TILE)/signoff.log --level $(SHIPPED_TOP)=$(SHIPPED)/signoff.log \
 	  --verdicts $(CHECKS) $(ALL_VERDICTS:%=--check %) \
 	  --gds $(HANDOFF)/tseq_tile/tseq_tile.gds --gds $(HANDOFF)/tseq_top/tseq_top.gds \
 	  > build/signoff_record.txt; status=$$?; cat build/signoff_record.txt; exit $$status

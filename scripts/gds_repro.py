@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Each level's GDS, streamed again from the same database, equals the one built, byte for byte."""
+"""Each level's GDS, streamed again from the same database, equals the one built, byte for byte.
+
+With --expect, each level's GDS has instead the checksum that a release's record gives it."""
 
 import argparse
 import hashlib
@@ -22,9 +24,36 @@ def checksum(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pair", action="append", required=True, metavar="LEVEL=BUILT,AGAIN",
-                        help="a level's built GDS and the one streamed again")
+                        help="a level's built GDS and the one streamed again, or with --expect its GDS alone")
+    parser.add_argument("--expect", help="checksums of a release, a line 'SHA256  LEVEL' each")
     parser.add_argument("--name", default="gds_repro")
     args = parser.parse_args()
+
+    def expected():
+        sums = {}
+        with open(common.need(args.expect, "release checksums")) as text:
+            for line in text:
+                if not line.strip() or line.startswith("#"):
+                    continue
+                words = line.split()
+                if len(words) != 2 or len(words[0]) != 64:
+                    raise Failed(f"{args.expect}: cannot read the line '{line.strip()}'")
+                sums[words[1]] = words[0]
+        lines, differ = [], []
+        for pair in args.pair:
+            level, _, built = pair.partition("=")
+            if level not in sums:
+                raise Failed(f"{args.expect} gives no checksum of {level}")
+            found = checksum(built)
+            lines.append(f"{level}: {found} {built}, release {sums[level]}")
+            if found != sums[level]:
+                differ.append(level)
+        with open(os.path.join(common.checks_dir(args.name), "checksums.txt"), "w") as out:
+            out.write("\n".join(lines) + "\n")
+        levels = ", ".join(pair.partition("=")[0] for pair in args.pair)
+        if differ:
+            return False, f"the GDS differs from the release's for {', '.join(differ)}"
+        return True, f"the GDS equals the release's, byte for byte, for {levels}"
 
     def body():
         lines = []
@@ -46,7 +75,7 @@ def main():
             return False, f"streamed again, the GDS differs for {', '.join(differ)}"
         return True, f"streamed again, the GDS is byte-identical for {levels}"
 
-    common.finish(args.name, body)
+    common.finish(args.name, expected if args.expect else body)
 
 
 if __name__ == "__main__":

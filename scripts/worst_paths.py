@@ -414,14 +414,16 @@ def print_case(case):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", help="folder holding LEVEL/signoff of both levels")
+    parser.add_argument("--top", default="tseq_top", help="build folder of the top: release 1.0's or an ECO's")
     parser.add_argument("--output", default="runs/worst_paths.rst")
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL/MODE/CORNER/CHECK=FILE",
                         help="read this file in place of one of the sign-off's reports")
     args = parser.parse_args()
 
     try:
+        levels = {"tseq_tile": MODES["tseq_tile"], args.top: MODES["tseq_top"]}
         swaps = {}
-        keys = {f"{level}/{mode}/{corner}/{side}" for level, modes in MODES.items() for mode in modes
+        keys = {f"{level}/{mode}/{corner}/{side}" for level, modes in levels.items() for mode in modes
                 for side, corner in CHECKS}
         for item in args.report:
             key, _, path = item.partition("=")
@@ -432,7 +434,7 @@ def main():
         here = os.path.realpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "build"))
         shown_build = "build" if os.path.realpath(args.build) == here else args.build
         cases, runs = [], []
-        for level, modes in MODES.items():
+        for level, modes in levels.items():
             folder = os.path.join(args.build, level, "signoff")
             report_path = os.path.join(folder, "report.json")
             report = read_figures(report_path)

@@ -1,11 +1,5 @@
-# Layout part of the top configuration: files, modes, macros and power
-
-# The routed top, written before extraction, and its stream with the kit's cells and the tile's
-# layout
-[files]
-synth = "build/tseq_top/synth.v"
-def = "build/tseq_top/final.def"
-gds = "build/tseq_top/final.gds"
+# Layout part of the top configuration, shared by release 1.0's top and its ECO: modes, the tile,
+# port budgets, crossings and power
 
 [[mode]]
 name = "func"
@@ -27,11 +21,6 @@ gds = "build/tseq_tile/final.gds"
 lib = { slow = "build/tseq_tile/abstract/tseq_tile_SS.lib", typical = "build/tseq_tile/abstract/tseq_tile_TT.lib", fast = "build/tseq_tile/abstract/tseq_tile_FF.lib" }
 # The tile's own whole run, which make signoff-tile writes here
 report = "build/tseq_tile/signoff/report.json"
-
-# The kit's record SRAM, with a model that has the pins of its abstract
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.sv"]
 
 # Scan chains, west edge: the tester's share while shifting, and a tenth in functional use,
 # where nothing reads them

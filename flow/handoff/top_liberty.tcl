@@ -1,6 +1,10 @@
 # Timing view of the routed top at one corner, in a session of its own
 
 source flow/top/settings.tcl
+# The shipped top, release 1.0's unless make names another
+if {[info exists ::env(HANDOFF_TOP)]} {
+  set build $::env(HANDOFF_TOP)
+}
 set corners [list $corner]
 source flow/top/corner_views.tcl
 

@@ -1,0 +1,73 @@
+# ECO final: fill, checks, the final database and its timing, as for release 1.0's top
+
+source flow/eco1/settings.tcl
+set corners $repair_corners
+source flow/top/corner_views.tcl
+source flow/common/stage_reports.tcl
+
+read_db $build/route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/tseq_top_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source $::env(ESTIMATE_HOOK)
+
+# Antennas
+# The kit's LEF has no antenna rules, so this finds nothing unless rules are added.
+file mkdir $build/reports
+set antennas [check_antennas -report_file $build/reports/final_antennas.txt]
+if {$antennas} {
+  error "antennas: $antennas violations, listed in $build/reports/final_antennas.txt"
+}
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set fill_count 0
+foreach inst [$block getInsts] {
+  incr fill_count [string match FILLER_* [$inst getName]]
+}
+puts "final: $fill_count fill cells placed"
+
+# Checks
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+drt::check_drc -output_file $build/reports/final_drc.rpt
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "final: [llength $unrouted] nets have no wire, such as [lindex $unrouted 0]"
+}
+
+# Final database
+# Written ahead of extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_stage $build final
+
+# Functional mode as sign-off reads it, with the scan enable held low again
+set_case_analysis 0 [get_ports scan_en]
+set report [open $build/reports/final_timing_func.txt w]
+foreach view $corners {
+  set line [format "func %s setup WNS %.2f TNS %.2f, hold WNS %.2f TNS %.2f" $view \
+    [worst_slack -max -corner $view] [total_negative_slack -max -corner $view] \
+    [worst_slack -min -corner $view] [total_negative_slack -min -corner $view]]
+  puts $report $line
+  puts "final: $line"
+}
+close $report
