@@ -142,3 +142,46 @@ Revised plan
      - A tile write ends with OKAY only after all tiles have stored it.
        After an ERROR caused by a core reset the addressed word is undefined and must be written again (Kintail-TSEQ interface, section "Core reset").
      - ``test=core_reset`` and ``test=ahb``
+
+Late change 1: memory BIST failure log
+--------------------------------------
+
+The plan for the failure log (Kintail-TSEQ specification, section "Late change 1: memory BIST failure log") was read against the requirements and the built design in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The log holds entry 5 and a count of 2. A core reset, or the next BIST start, clocks the log's flops only through a gate that ``BUSY`` opens, so the synchronous clear never lands.
+       The log keeps the old entry, and the second run's first failure is never logged.
+     - serious
+     - The log's gates also open in the cycle of the BIST start and while the core reset is asserted.
+     - ``test=bist+bist_fail``: a logged failure followed by a core reset, and a logged failure followed by a second BIST without the fault, each reading the log back
+   * - 18
+     - All 82 log flops behind one clock gate load it with about 40 fF before wiring, beyond the gate's capacitance limit and far beyond the clock slew limit.
+     - serious
+     - The log is split into four groups of at most 24 flops, each placed within 15 um of its own gate, and each gate hangs on an existing leaf net of the clock tree.
+     - the ECO's whole sign-off (clocks, electrical) and the distances that the ECO stage prints
+   * - 19
+     - The ECO writes its result into release 1.0's top folder, or elsewhere while the hand-off and the own checks still read release 1.0's top and RTL.
+       Release 1.1 then ships the top without the log, and its power is never measured.
+     - serious
+     - The ECO writes ``build/tseq_top_eco1``, and the hand-off, the own checks and the design file follow the make variable ``SHIPPED_TOP``.
+     - release 1.1's record of ``make signoff``: the own checks' views and the hand-off checksums of the ECO's top
+   * - 20
+     - The frozen check's start is given as the layout tool's database, which the sign-off cannot read, so the check fails.
+     - moderate
+     - The start is release 1.0's routed top as DEF.
+     - the ECO's whole sign-off (frozen)
+   * - 21
+     - A logged element 0 would never be a failure, since element 0 only writes.
+       Joined to the shortest core chain at the west end, the log would add two scan links of about 300 um along the spine, over the scan flop's capacitance limit.
+     - minor
+     - The element field holds 1 to 5. The log joins the chain that already holds the BIST's flops, and slew and capacitance are repaired on new nets.
+     - the bench's check of the element field, and the scan shift check on the ECO's top

@@ -291,10 +291,23 @@ Register map
      - ``REC_HI``
      - R
      - Bits 63:32 of the head record. The read removes the head record
+   * - 0x228
+     - ``BIST_LOG``
+     - R
+     - Bits 6:0 ``ADDRESS``, bits 10:8 ``ELEMENT``, bits 23:16 ``COUNT``, reset 0 (release 1.1)
+   * - 0x22C
+     - ``BIST_BITS_LO``
+     - R
+     - Bits 31:0 of the logged read's data XOR its expected data, reset 0 (release 1.1)
+   * - 0x230
+     - ``BIST_BITS_HI``
+     - R
+     - Bits 63:32 of the logged read's data XOR its expected data, reset 0 (release 1.1)
 
 Tile configuration (0x000 to 0x160) is write-only and reads return zero with OKAY.
-Writes to ``STATUS``, ``REC_LO`` and ``REC_HI`` end with ERROR.
-Every other address (0x164 to 0x1FC, 0x228 and up) ends with ERROR, read or write.
+Writes to ``STATUS``, ``REC_LO``, ``REC_HI`` and the three log registers end with ERROR.
+Every other address (0x164 to 0x1FC, 0x234 and up) ends with ERROR, read or write.
+Release 1.0 has no log registers, and 0x228 to 0x230 end with ERROR there like the other unmapped addresses.
 Bits not named read as zero and are ignored on write.
 At ``NUM_STATES`` below 16 only the low state bits of ``NEXT`` and ``INIT_STATE`` are kept, and rows and mask bits of states above the last are ignored.
 Software writes no ``NEXT`` or ``INIT_STATE`` value at or above ``NUM_STATES``, because the sequencer's behaviour after one is undefined.
@@ -324,6 +337,60 @@ The next live group after OKAY sees the new value.
 The memory BIST runs a March test over every entry and then leaves the queue empty.
 While it runs the queue holds no records, and the sequencer cannot be armed.
 
+Memory BIST failure log
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory BIST runs March C- with solid backgrounds in six elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0 and 5 down r0.
+Every read of elements 1 to 5 is compared with its expected word (all zeros or all ones) one cycle after the read, since the SRAM's read is registered.
+From release 1.1 a failure log beside the BIST keeps the first read that compared wrong and counts them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Register and bits
+     - Content
+   * - ``ADDRESS``
+     - ``BIST_LOG[6:0]``
+     - Entry of the first read that compared wrong
+   * - ``ELEMENT``
+     - ``BIST_LOG[10:8]``
+     - March element of that read, 1 to 5. It reads 0 only while nothing is logged, because element 0 only writes
+   * - ``COUNT``
+     - ``BIST_LOG[23:16]``
+     - Reads that compared wrong since the log was last cleared, saturating at 255
+   * - ``BITS``
+     - ``BIST_BITS_HI``, ``BIST_BITS_LO``
+     - Read data XOR expected data of the first read that compared wrong, bit ``i`` of the SRAM word in bit ``i mod 32`` of ``BIST_BITS_LO`` (``i`` below 32) or ``BIST_BITS_HI``
+
+The log is cleared to zero by the core reset and by the BIST start, that is the accepted write of 1 to ``BIST`` bit 0.
+Every other write leaves it as it is.
+The first read that compares wrong after a clear loads ``ADDRESS``, ``ELEMENT`` and ``BITS`` and sets ``COUNT`` to 1.
+Each later one only adds 1 to ``COUNT``, so the first entry is kept.
+``COUNT`` is non-zero exactly when ``BIST.FAIL`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - ``BIST_LOG``, ``BIST_BITS_LO``, ``BIST_BITS_HI``
+   * - A core reset, or a BIST start
+     - All zero
+   * - A BIST that passed
+     - All zero
+   * - A BIST with one read that compared wrong
+     - That read's entry, element and bits, ``COUNT`` 1
+   * - A BIST with several reads that compared wrong
+     - The first one's entry, element and bits, ``COUNT`` the number of such reads up to 255
+   * - An ``hresetn`` pulse, during the BIST or after it
+     - Unchanged, and the BIST goes on
+   * - A read while ``BIST.BUSY`` is set
+     - The log as it stands at the read, which later failures can still change
+
+For example, a bit stuck at 1 in one entry fails the r0 reads of elements 1, 3 and 5, so the log holds that entry, element 1, the stuck bit set in ``BITS`` and ``COUNT`` 3.
+A bit stuck at 0 fails the r1 reads of elements 2 and 4, which gives element 2 and ``COUNT`` 2.
+With a bit stuck at 1 in entry 5 and a bit stuck at 0 in entry 90, the log holds entry 5, element 1 and the first bit, and ``COUNT`` 5.
+
 Resets
 ------
 
@@ -336,7 +403,7 @@ From that edge the core takes groups, arms and register accesses, and the timest
 The synchronizer releases after edge 2. The tiles leave reset after edge 3, and their clock gates stay open until edge 8, so the release reaches every tile register before a tile clock may stop.
 The group captured at edge 8 is the first that the core takes, with timestamp 0, and edge 8 is also the first that samples ``xtr_arm``.
 
-A core reset empties the record queue, clears the state to 0, clears ``CTRL``, ``MODE``, ``DRAIN``, ``INIT_STATE``, ``BIST``, both counters and the arm, and drives ``xtr_trig``, ``xtr_trig_pos``, ``xtr_state`` and ``rec_valid`` low.
+A core reset empties the record queue, clears the state to 0, clears ``CTRL``, ``MODE``, ``DRAIN``, ``INIT_STATE``, ``BIST``, the BIST failure log, both counters and the arm, and drives ``xtr_trig``, ``xtr_trig_pos``, ``xtr_state`` and ``rec_valid`` low.
 It leaves the tables, patterns and trigger mask as they are.
 The outputs are low from the second ``clk`` edge after ``rst_n`` falls.
 While the core is in reset the sample and cross-trigger inputs are ignored, the stream holds ``rec_valid`` low, and AHB-Lite accesses to every address end with ERROR at once.

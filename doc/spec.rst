@@ -611,3 +611,91 @@ RTL freeze
 
 The RTL was frozen at commit 1ebbc0e, its last change before both levels went through routing and the whole sign-off.
 From then on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason.
+
+Late change 1: memory BIST failure log
+--------------------------------------
+
+Release 1.0's memory BIST reports only ``BUSY``, ``DONE`` and ``FAIL``.
+Release 1.1 adds a log of the first read that compared wrong and a count of all such reads, so that a test engineer can find the failing entry and tell a stuck bit (two or three failing reads of one entry) from a fault that spreads over entries.
+The registers and their behaviour are given in the Kintail-TSEQ interface, section "Memory BIST failure log".
+
+The log (``tseq_bist_log``, inside ``tseq_mbist``) sits in the core domain beside the BIST.
+It compares in the cycle after each read, since the SRAM's read is registered, so it takes the entry from the BIST's ``previous_address`` and the element of the running sweep.
+Its 82 flops have no reset and clock through four gates, open while ``BUSY`` is set, in the cycle of the BIST start and while the core reset is asserted.
+The clears of the start and of the core reset therefore always reach them, and the flops never clock while the BIST is idle, so idle and two-tile power do not rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Flops
+   * - 0
+     - ``ADDRESS`` (7), ``ELEMENT`` (3), ``COUNT`` (8), 18 in all
+   * - 1
+     - ``BITS[21:0]``, 22
+   * - 2
+     - ``BITS[42:22]``, 21
+   * - 3
+     - ``BITS[63:43]``, 21
+
+No gate drives more than 24 flops, the top's own leaf size, and each group is placed within 15 um of its gate, which hangs on an existing leaf net of the clock tree nearby.
+The log's scan flops join the core chain that already holds the BIST's flops at the east end, so no scan link crosses the spine.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is signed off, so the change is made as an ECO on its routed top, and release 1.0's RTL, testbench, constraints and flow scripts stay as they are.
+Make still rebuilds release 1.0's tile and top, and an own check holds their GDS to the checksums of release 1.0's record.
+
+1. The RTL and testbench change is one patch, ``eco/bist_log.patch``, which make applies to a copy of the sources under ``build/tseq_top_eco1/src``.
+2. The patched top is synthesized from that copy with release 1.0's synthesis script and settings, and with its operators built as release 1.0's run built them (synthesis reads the choices of a repeat of release 1.0's run, whose netlist must equal release 1.0's).
+   Its netlist is the reference for the ECO's equivalence.
+3. ``scripts/eco_diff.py`` takes the difference from the two netlists.
+   Registers keep their names in both, so the patched netlist's new registers and gates are found by name, and each register input whose logic differs is found by its function: random values on the registers and ports of both netlists first, then a SAT proof for every input whose structure differs but whose values agree.
+   The logic behind the changed inputs is copied from the patched netlist, except where a net is proved equal to a net of the routed top, which is then used.
+   Cells of the routed top that the moved inputs leave without loads are removed.
+4. The ECO stage adds the difference to release 1.0's routed top in ``build/tseq_top_eco1``: new cells in free sites next to the logic they join, no existing cell moved, repair of setup, hold, slew and capacitance on new and touched nets alone, incremental global and detailed routing of the touched nets, fill and GDS.
+
+A flat synthesis does not keep release 1.0's cells, even of modules that the change does not touch: with the log added, the kept composer stages came out with other gates, and a difference by gate structure touched 1,449 register inputs.
+By function, the difference touches exactly the 32 bits of the response register and its error bit, besides the new log.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+We estimate the change from the RTL, and the ECO's own targets follow from that estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Log flops and gates
+     - 86
+   * - Compare (64 XOR, OR tree) and capture (enable and clear of each flop, the saturating count)
+     - about 200
+   * - Read multiplexer of the response register, rebuilt with three more words
+     - about 300 new, about 200 of release 1.0's removed
+   * - Hold and slew repair on the new nets (scan links, short paths into the log)
+     - up to about 150
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO target
+     - Bound
+     - Reason
+   * - ``cells_added``
+     - at most 1,000
+     - about 740 from the estimate, with a third in hand
+   * - ``cells_removed``
+     - at most 400
+     - about 200 of the old multiplexer and the buffers behind it, twice over
+   * - ``cells_moved``
+     - 0
+     - no existing cell moves
+   * - ``nets_rerouted``
+     - at most 3,000
+     - about 750 new or touched nets, and up to three times as many neighbours that the router may move aside
+
+Fill is taken out and placed again around the new cells, which the frozen check does not count, and every removed cell is listed there as an exception, with the reason.
+The scan chain that takes the log grows from 146 to 228 of the top's own flops.
