@@ -456,15 +456,17 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 # Chained parts run in one simulation, as in the sign-off, whose bench has twelve runs at most.
 # timestamp_wrap deposits a count inside the design, which the sign-off's bench may not, and runs
 # here alone.
-BENCH_RUNS := workload idle twotile ahb stream bist+bist_fail core_reset bus_reset rearm valid+saturation \
-  quiescent tables timestamp_wrap
+# The bench is the shipped top's, release 1.1's from the patched copy.
+BENCH_RUNS := workload idle twotile ahb stream bist+bist_fail$(if $(SHIPPED_SOURCE_TARGET),+bist_log) core_reset bus_reset \
+  rearm valid+saturation quiescent tables timestamp_wrap
 BENCH_SEED ?= 1
 
 .PHONY: bench
-bench:
+bench: $(SHIPPED_SOURCE_TARGET)
 	@mkdir -p build/bench_runs; status=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(call simulate,tb/tseq_tb.f,tseq_tb,$(BENCH_SEED),+test=$$run) > build/bench_runs/$$run.log 2>&1; \
+	  (cd $(SHIPPED_SOURCES) && $(call simulate,tb/tseq_tb.f,tseq_tb,$(BENCH_SEED),+test=$$run)) \
+	    > build/bench_runs/$$run.log 2>&1; \
 	  verdict=$$(tail -1 build/bench_runs/$$run.log); echo "$$run: $$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status

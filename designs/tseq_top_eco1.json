@@ -66,7 +66,7 @@
       "+test=twotile",
       "+test=ahb",
       "+test=stream",
-      "+test=bist+bist_fail",
+      "+test=bist+bist_fail+bist_log",
       "+test=core_reset",
       "+test=bus_reset",
       "+test=rearm",
