@@ -367,7 +367,8 @@ The log is cleared to zero by the core reset and by the BIST start, that is the 
 Every other write leaves it as it is.
 The first read that compares wrong after a clear loads ``ADDRESS``, ``ELEMENT`` and ``BITS`` and sets ``COUNT`` to 1.
 Each later one only adds 1 to ``COUNT``, so the first entry is kept.
-``COUNT`` is non-zero exactly when ``BIST.FAIL`` is set.
+``COUNT`` is non-zero exactly when ``BIST.FAIL`` is set, while the BIST runs too.
+The three registers are read one at a time, so while ``BUSY`` is set a ``BIST_LOG`` read with ``COUNT`` 0 may be followed by ``BITS`` that already hold the first failing read.
 
 .. list-table::
    :header-rows: 1
