@@ -214,6 +214,12 @@ $(ECO1)/edits.txt $(ECO1)/difference.json &: $(ECO1)/difference.stamp
 	  || { cat $(ECO1)/difference.log; exit 1; }
 	cat $(ECO1)/difference.log
 
+# Picture of the ECO's top for runs/, new cells marked
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/final.def $(TOP)/final.def
+	python3 scripts/eco_picture.py --layout $(ECO1)/final.def --start $(TOP)/final.def \
+	  --lef $(filter-out %tech_1x_201209.lef,$(TOP_LEF)) --run '$(RUN_NAME)' -o runs/tseq_top_eco1.png
+
 # The removed cells into the ECO's frozen exceptions, after a change of the difference
 .PHONY: eco1-frozen-list
 eco1-frozen-list: $(ECO1)/difference.json
@@ -304,10 +310,13 @@ ci-checks:
 ci: ci-checks
 
 # Bench, coverage and mutants of the shipped top's RTL and bench, on every landing, with the
-# shipped top built to GDS, which the checks read
+# shipped top built to GDS, which the checks read. An ECO's top also gets the early sign-off, on the
+# DEF that the ECO placed and routed.
 .PHONY: ci-shipped
 ci-shipped: $(SHIPPED)/final.gds $(SHIPPED_SOURCE_TARGET) $(TILE_VIEWS)/tseq_tile_TT.lib
 	signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_bench --only lock,design,bench,mutants,coverage
+	$(if $(filter-out $(TOP),$(SHIPPED)),signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_early \
+	  --early $(SHIPPED)/final.def)
 
 ci: ci-shipped
 

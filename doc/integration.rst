@@ -6,6 +6,10 @@ It holds eight copies of the hardened tile (``tseq_tile``) in two rows around a 
 Its signals are routed on M1 to M7, and M8 and M9 carry its own power mesh, on which the chip's bumps land directly.
 The design is described in the Kintail-TSEQ specification, and the ports and registers in the Kintail-TSEQ interface.
 
+Release 1.1 ships the top of the ECO that adds the memory BIST's failure log (``tseq_top_eco1``, built in ``build/tseq_top_eco1`` from release 1.0's routed top).
+The ECO keeps the outline, the pins, the power grid and every placed cell of release 1.0, so the outline, pin, power and clock figures below hold for both releases.
+Where the ECO moved a figure, the text gives release 1.1's and names its run.
+
 The figures below belong to the layouts of commit 4b0472c, on which both levels gave SIGNOFF PASS in whole runs recorded in ``runs/signoff.csv``.
 Each figure names its run.
 "Whole sign-off" stands for the whole sign-off of the layouts of commit 4b0472c, and "make checks" for ``make checks`` on the same layouts.
@@ -502,16 +506,16 @@ The lengths below are those that make checks traced and shifted through the fina
    * - 12 to 15
      - ``clk``
      - 6 and 7
-     - 1,999, 1,999, 1,999, 2,001
+     - 1,999, 1,999, 1,999, 2,001 (2,083 in release 1.1)
    * - 16
      - ``hclk``
      -
      - 84
 
-Each tile chain holds 1,855 flops, and the rest are the top's 1,620.
+Each tile chain holds 1,855 flops, and the rest are the top's 1,620 (1,702 in release 1.1, whose 82 log flops join chain 15 beside the BIST's flops).
 The four flops of the two reset synchronizers stay out of the chains.
 
-Shift runs at 100 MHz on both clocks, and a load of the longest chain takes about 20 us.
+Shift runs at 100 MHz on both clocks, and a load of the longest chain takes about 20 us (21 us in release 1.1).
 The scan check in make checks drove ``hclk`` from the same source as ``clk``, which the tester may do as well, because no chain crosses between them.
 The sequence is:
 
@@ -539,7 +543,13 @@ The memory BIST is started and read over AHB-Lite only, through the ``BIST`` reg
 The test is March C- over all 128 words with solid backgrounds.
 By the RTL's sequence it takes 774 ``clk`` cycles (six elements of 129 cycles), about 0.7 us, besides the register accesses.
 The queue is empty afterwards, and a core reset clears the result.
-The bench's ``bist_fail`` part sets a stuck bit in the SRAM's model and sees ``FAIL`` set with ``DONE``, and cleared by a clean run and by a core reset. The BIST register gives no failing address or data.
+
+Release 1.1 adds a failure log, read at 0x228 (``BIST_LOG``: entry, March element and count of failing reads), 0x22C and 0x230 (``BIST_BITS_LO`` and ``_HI``: read data XOR expected data of the first failing read).
+The Kintail-TSEQ interface, section "Memory BIST failure log", gives the fields and their behaviour.
+A test program reads the three registers after ``DONE``.
+A single stuck bit gives ``COUNT`` 3 (stuck at 1, first failing in element 1) or 2 (stuck at 0, element 2) and one bit set in ``BITS``, and any other pattern points to a fault that spreads over bits or entries.
+A BIST start or a core reset clears the log, and ``hresetn`` leaves it as it is.
+Release 1.0 has no log, and its reads of 0x228 to 0x230 end with ERROR.
 
 Two-tile mode
 -------------
@@ -557,6 +567,9 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of each level in ``build/handoff/tseq_tile`` and ``build/handoff/tseq_top``, with the power figures beside them.
+The top's views come from the shipped top, which the make variable ``SHIPPED_TOP`` names: ``tseq_top_eco1`` for release 1.1, and ``tseq_top`` for release 1.0's views again.
+Release 1.1 changes the top's GDS, abstract, netlist, Liberty, parasitics, effective constraints, IR maps and power figures.
+The tile's views, the top's outline and pins in its abstract, and the constraint files are the same as release 1.0's.
 
 .. list-table::
    :header-rows: 1

@@ -130,6 +130,16 @@ The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed la
      - 0
      - 0
      - 3,054 (tile), 2,723 (top)
+   * - `ECO 1, the BIST failure log <eco1_bist_log.rst>`_
+     - 8f53ed8
+     - top (``tseq_top_eco1``)
+     - whole sign-off with ``--record``
+     - +62.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 2,796 (top)
 
 Other records of the layouts of commit 4b0472c:
 
@@ -137,3 +147,8 @@ Other records of the layouts of commit 4b0472c:
 * ``power.rst``, the three workloads' power split into the top's own cells, the tiles and the SRAM (``make checks``, then ``make run-pictures``).
 * ``power_glitch.rst``, power with the layouts' delays at TT (``make check-power-glitch``).
 * ``ir_tseq_top.png`` and ``ir_tseq_tile.png``, the recorded sign-off's drop maps of VDD and VSS (``make run-pictures``, ``scripts/ir_map.py``).
+
+Records of the ECO's top, layouts of commit 8f53ed8:
+
+* ``eco1_bist_log.rst``, the ECO and its sign-off, with ``tseq_top_eco1.png``, the top with the ECO's cells marked (``make eco1-picture``).
+* ``worst_paths_tseq_top_eco1.rst``, the worst path of each level, mode and corner from the ECO's recorded sign-off (``make worst-paths``, which follows ``SHIPPED_TOP``).

@@ -32,3 +32,20 @@ tseq_top,setup_slack_ns,0.068732
 tseq_top,synth_cells,14493
 tseq_top,timed_endpoints,15301
 tseq_top,wire_length_um,363368
+tseq_top_eco1,bench_groups_per_cycle,1
+tseq_top_eco1,bench_power_from_ns,1850.7
+tseq_top_eco1,bench_power_to_ns,4579.5
+tseq_top_eco1,bench_trigger_latency_cycles,11
+tseq_top_eco1,cell_area_um2,2795.57
+tseq_top_eco1,core_area_um2,58947.7
+tseq_top_eco1,die_area_um2,58947.7
+tseq_top_eco1,excepted_endpoints,2842
+tseq_top_eco1,exceptions,8
+tseq_top_eco1,hold_slack_ns,0.010011
+tseq_top_eco1,max_delays_ns,10.909
+tseq_top_eco1,period_ns,0.909
+tseq_top_eco1,power_mw,71.0594
+tseq_top_eco1,setup_slack_ns,0.062897
+tseq_top_eco1,synth_cells,14855
+tseq_top_eco1,timed_endpoints,15805
+tseq_top_eco1,wire_length_um,369932
