@@ -426,7 +426,8 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 	  --level tseq_tile --netlist $(TILE_NETLIST) --stitch-log $(TILE)/place.log --simulate '$(CHECK_SHIFT_SIM)' \
 	  --fault tests/cases/scan_shift_enable_low.txt)
 	@$(call expect_failure,reset_x_fault,xtr_trig_pos xxxxx,python3 scripts/reset_x.py --name reset_x_fault \
-	  --models $(SRAM_MODEL) --simulate '$(CHECK_RESET_SIM)' --fault tests/cases/reset_x_lost_reset.txt)
+	  --design $(SHIPPED_DESIGN) --models $(SRAM_MODEL) --simulate '$(CHECK_RESET_SIM)' \
+	  --fault tests/cases/reset_x_lost_reset.txt)
 	@$(call expect_failure,equivalence_fault,exit 1$(comma) not proved,python3 scripts/equivalence.py \
 	  --name equivalence_fault --level tseq_tile --netlist $(TILE_NETLIST) --design designs/tseq_tile.json \
 	  --hints $(TILE)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_tile)' \
@@ -448,17 +449,17 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 	  grep -q "ends before" $(CHECKS)/worst_paths_fault.out || { echo "failed otherwise: worst_paths"; exit 1; }; \
 	  echo "seen to fail: $$(tail -1 $(CHECKS)/worst_paths_fault.out)"
 	@$(call expect_failure,power_glitch_fault,not every delay was taken,python3 scripts/power_glitch.py \
-	  --name power_glitch_fault --flat-names --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
+	  --name power_glitch_fault --flat-names --design $(SHIPPED_DESIGN) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --sdf-session '$(CHECK_TIMER)' --simulate '$(CHECK_SDF_SIM)' --simulate-zero '$(CHECK_SDF_ZERO_SIM)' \
 	  --coverage '$(CHECK_SDF_COVERAGE)' --timer '$(CHECK_POWER)')
 	@$(call expect_failure,gds_repro_fault,differs for tseq_tile,python3 scripts/gds_repro.py --name gds_repro_fault \
 	  --pair tseq_tile=$(TILE)/final.gds$(comma)$(TOP)/final.gds)
-	@$(call expect_failure,release_gds_fault,differs from the release's for tseq_tile,python3 scripts/gds_repro.py \
+	@$(call expect_failure,release_gds_fault,GDS differs from the release,python3 scripts/gds_repro.py \
 	  --name release_gds_fault --expect tests/cases/release_gds_wrong.sha256 --pair tseq_tile=$(TILE)/final.gds \
 	  --pair tseq_top=$(TOP)/final.gds)
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
-	  --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' \
-	  --run idle=+test=workload)
+	  --design $(SHIPPED_DESIGN) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' \
+	  --timer '$(CHECK_POWER)' --run idle=+test=workload)
 
 # Testbench
 # Every run of the bench in the simulator, with one seed; the sign-off command runs them too.

@@ -656,7 +656,7 @@ Make still rebuilds release 1.0's tile and top, and an own check holds their GDS
    Cells of the routed top that the moved inputs leave without loads are removed.
 4. The ECO stage adds the difference to release 1.0's routed top in ``build/tseq_top_eco1``: new cells in free sites next to the logic they join, no existing cell moved, repair of setup, hold, slew and capacitance on new and touched nets alone, incremental global and detailed routing of the touched nets, fill and GDS.
 
-A flat synthesis does not keep release 1.0's cells, even of modules that the change does not touch: with the log added, the kept composer stages came out with other gates, and a difference by gate structure touched 1,449 register inputs.
+A flat synthesis does not keep release 1.0's cells, even of modules that the change does not touch: with the log added, the kept composer stages came out with other gates, and a difference by gate structure touched 1,449 register inputs (``runs/eco1_bist_log.rst``).
 By function, the difference touches exactly the 32 bits of the response register and its error bit, besides the new log.
 
 Size of the change

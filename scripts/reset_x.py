@@ -28,8 +28,8 @@ def read_recipe(path):
     return recipe
 
 
-def faulted_copy(recipe, folder):
-    with open(common.need(recipe["file"], "faulted source")) as source:
+def faulted_copy(recipe, path, folder):
+    with open(common.need(path, "faulted source")) as source:
         text = source.read()
     if text.count(recipe["find"]) != 1:
         raise Failed(f"fault: '{recipe['find']}' is not found exactly once in {recipe['file']}")
@@ -65,9 +65,12 @@ def main():
             sources = common.design_files(args.design)
         if args.fault:
             recipe = read_recipe(args.fault)
-            if recipe["file"] not in sources:
-                raise Failed(f"fault: {recipe['file']} is not among the sources")
-            sources = [faulted_copy(recipe, folder) if path == recipe["file"] else path for path in sources]
+            # The recipe names a source as the repository holds it, which a patched copy keeps
+            # below its own folder
+            matches = [path for path in sources if path == recipe["file"] or path.endswith("/" + recipe["file"])]
+            if len(matches) != 1:
+                raise Failed(f"fault: {recipe['file']} is not among the sources exactly once")
+            sources = [faulted_copy(recipe, path, folder) if path == matches[0] else path for path in sources]
 
         files = os.path.join(folder, "files.f")
         with open(files, "w") as out:
