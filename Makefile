@@ -337,21 +337,26 @@ $(CHECK_VIEWS)/%/netlist.v: FORCE
 TILE_NETLIST := $(CHECK_VIEWS)/tseq_tile/netlist.v
 TOP_NETLIST := $(CHECK_VIEWS)/tseq_top/netlist.v
 
+# An ECO's top is built through its final stage before any check reads it, and its patched sources
+# are in place, whatever the order in which make reaches the checks
+SHIPPED_READY := $(SHIPPED_SOURCE_TARGET) $(if $(filter-out $(TOP),$(SHIPPED)),$(SHIPPED)/final.odb)
+$(TOP_NETLIST): $(SHIPPED_READY)
+
 # Scan shift through every chain, chain lengths from the netlist and the flow's stitch log
 check-scan-tile: $(TILE_NETLIST)
 	python3 scripts/scan_shift.py --level tseq_tile --netlist $(TILE_NETLIST) --stitch-log $(TILE)/place.log \
 	  --simulate '$(CHECK_SHIFT_SIM)'
 
-check-scan-top: $(TILE_NETLIST) $(TOP_NETLIST)
+check-scan-top: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
 	python3 scripts/scan_shift.py --level tseq_top --netlist $(TOP_NETLIST) --stitch-log $(SHIPPED_STITCH_LOG) \
 	  --tile-netlist $(TILE_NETLIST) --tile-stitch-log $(TILE)/place.log --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_SHIFT_SIM)'
 
 # Four-state start of the top: RTL, and the last netlists
-check-reset-rtl:
+check-reset-rtl: $(SHIPPED_SOURCE_TARGET)
 	python3 scripts/reset_x.py --design $(SHIPPED_DESIGN) --models $(SRAM_MODEL) --simulate '$(CHECK_RESET_SIM)'
 
-check-reset-netlist: $(TILE_NETLIST) $(TOP_NETLIST)
+check-reset-netlist: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
 	python3 scripts/reset_x.py --design $(SHIPPED_DESIGN) --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_RESET_SIM)'
 
@@ -361,13 +366,13 @@ check-equivalence-tile: $(TILE_NETLIST)
 	  --hints $(TILE)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_tile)' \
 	  --job $(CHECK_EQUIV_JOB_tseq_tile) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS)
 
-check-equivalence-top: $(TOP_NETLIST)
+check-equivalence-top: $(TOP_NETLIST) $(SHIPPED_READY)
 	python3 scripts/equivalence.py --level tseq_top --netlist $(TOP_NETLIST) --design $(SHIPPED_DESIGN) \
 	  --models $(SRAM_MODEL) --hints $(SHIPPED)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_top)' \
 	  --job $(CHECK_EQUIV_JOB_tseq_top) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS)
 
 # Slack, unrouted nets and router violations of each level's last stage, unless signoff/pending lists them
-check-slack-gate:
+check-slack-gate: $(SHIPPED_READY)
 	python3 scripts/slack_gate.py --level tseq_tile=$(TILE) --level tseq_top=$(SHIPPED)
 
 check-slvt: $(TILE_NETLIST) $(TOP_NETLIST)
@@ -379,7 +384,7 @@ check-ir-sum:
 	  --top $(SHIPPED)/signoff/report.json --top-layout $(SHIPPED)/final.def
 
 # Power ratios from the bench's runs on the final netlists
-check-power: $(TILE_NETLIST) $(TOP_NETLIST)
+check-power: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
 	python3 scripts/power_ratio.py --design $(SHIPPED_DESIGN) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)'
 
@@ -389,7 +394,7 @@ check-flat-top: $(TILE_NETLIST) $(TOP_NETLIST)
 
 # Power with the final layouts' delays at TT, against the same runs without delays. It takes about
 # half an hour on three threads, so it stands outside make checks.
-check-power-glitch: $(TILE_NETLIST) $(TOP_NETLIST)
+check-power-glitch: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
 	python3 scripts/power_glitch.py --design $(SHIPPED_DESIGN) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --sdf-session '$(CHECK_TIMER)' \
 	  --simulate '$(CHECK_SDF_SIM)' --simulate-zero '$(CHECK_SDF_ZERO_SIM)' --coverage '$(CHECK_SDF_COVERAGE)' \
