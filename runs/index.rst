@@ -140,6 +140,16 @@ The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed la
      - 0
      - 0
      - 2,796 (top)
+   * - `Release 1.1 <release.rst>`_
+     - 1cf0167
+     - tile, top (``tseq_top_eco1``)
+     - ``make signoff RELEASE=1`` from a clean clone
+     - +125.3 (tile), +62.9 (top)
+     - 0
+     - +9.2 (tile), +10.0 (top)
+     - 0
+     - 0
+     - 3,054 (tile), 2,796 (top)
 
 Other records of the layouts of commit 4b0472c:
 

@@ -1,5 +1,52 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 1cf0167: release 1.0 with the memory BIST's failure log, made as an ECO on release 1.0's routed top (``eco1_bist_log.rst``).
+Its clean-checkout run was ``make -j2 signoff RELEASE=1`` on a fresh clone beside the project's folder, so that the lock check could compare the limits, with ``build/`` a link to an empty folder under ``/var/cache``.
+The run built release 1.0's tile and top from their sources, applied the patch, synthesized the patched top, took the difference and ran the ECO's stages, then ran the whole sign-off of the tile and of ``tseq_top_eco1`` with ``--release``, the own checks on the ECO's top and the hand-off.
+The record that the run wrote at its end is ``make_signoff_1.1.txt``, copied from ``build/signoff_record.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Commit, wall time
+     - 1cf0167, 1 h 05 min
+   * - Threads
+     - tile 6, top 8, own checks 3; make ``-j2``, so the tile's sign-off ran beside the top's layout and the ECO
+   * - tseq_tile
+     - ``SIGNOFF PASS tseq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
+   * - tseq_top_eco1
+     - ``SIGNOFF PASS tseq_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults``, frozen, goals and record included (``excerpts/tseq_top_eco1_signoff.txt``)
+   * - Own checks
+     - 13 of 13 PASS on the ECO's top and the tile, ``release_gds`` included (``make_signoff_1.1.txt``)
+   * - Hand-off GDS, sha256
+     - tile ``813946af4a5bb3e42eec74ae7ae3175b942311912296b5c08dd0061c338bc748``, top (the ECO's) ``7d5e5bc8ed4d8166922062fd442e8afbeb1f6eb4c538fde1389ddf19d7a39f31``
+   * - Release 1.0's levels rebuilt
+     - tile and top GDS equal to release 1.0's checksums (``release_gds``)
+   * - Streams again from the same DEF
+     - byte-identical for the tile, release 1.0's top and the ECO's top (``gds_repro``)
+
+The ECO's GDS equals that of the development build of commit 8f53ed8, whose whole sign-off with ``--record`` wrote the ECO's rows of ``runs/signoff.csv``, and the release run's record check held every main figure to them.
+
+A first clean run at commit 2ce1b83 was stopped after its tile sign-off, because CI on a clean clone of the same commit failed: the own checks ran before the ECO's stages had built the ECO's top.
+Commit 1cf0167 makes every check that reads the shipped top depend on it, and both runs were started again on that commit.
+A second start at 1cf0167 was stopped too, because its clone stood away from the project's folder, where the sign-off's lock check finds nothing to compare (not applicable); the run above was made from a clone beside it.
+
+Release 1.0's top is rebuilt in the run, since the ECO starts from it, but it is not signed off again.
+Its layout is held to release 1.0's GDS checksums by the own check ``release_gds``, so it is the layout whose whole sign-off passed in release 1.0's run, and the ECO's frozen check compares against it as DEF.
+A second whole run would re-judge an unchanged layout for about half an hour.
+
+CI, with the ECO's stages and the shipped top's bench sign-off, passed on a clean clone of 1cf0167 with an empty ``HOME`` in 2,039 s, while the release run used the machine too (``excerpts/ci_release_1.1.txt``).
+To keep CI near its 30 minutes, its bench sign-off (bench, coverage, mutants) runs on the shipped top only: release 1.0's RTL and bench are unchanged, and their bench result stands in release 1.0's record.
+The ECO's synthesis, difference and layout stages add about two minutes, and its early sign-off about three.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 64bae86.
 Its clean-checkout run was ``make -j2 signoff RELEASE=1`` on a fresh clone with an empty ``build/`` folder under ``/var/cache``, with CI running on another clone at the same time.
