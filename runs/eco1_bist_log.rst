@@ -164,7 +164,7 @@ resized. The frozen check does not count fill.
      - 99.6% and 99.0%
    * - Mutants caught
      - 27 of 30, 18 of 20
-     - 28 of 30, 18 of 20
+     - 28 of 30 (one set aside), 18 of 20; 27 of 30 in release 1.1's run
 
 The own checks on the ECO's top (make checks, the same layout) passed: scan shift through all 17
 chains, the four-state start of the patched RTL and of the netlists, equivalence of the ECO's
