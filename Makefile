@@ -239,6 +239,9 @@ $(ECO1)/signoff.verdict: $(ECO1)/signoff.stamp $(TILE)/signoff.verdict
 
 signoff-eco1: $(ECO1)/signoff.verdict
 
+# Speed grade 2: both levels at 1.25 GHz from release 1.1's RTL, in folders of their own
+include flow/g125/g125.mk
+
 # Checks on every landing; the top's make file adds its own to CI_TARGETS
 CI_TARGETS += ci-tile
 .PHONY: ci-tile

@@ -14,7 +14,7 @@ from check_common import Failed
 
 # Stages from the last to the first, each with the database that marks it as reached
 STAGES = (("final", "final.def"), ("grt", "grt.odb"), ("cts", "cts.odb"), ("place", "place.def"))
-SUMMARY = re.compile(r"^(\S+) setup WNS (-?[\d.]+) TNS (-?[\d.]+), hold WNS (-?[\d.]+) TNS (-?[\d.]+)$")
+SUMMARY = re.compile(r"^(functional )?(\S+) setup WNS (-?[\d.]+) TNS (-?[\d.]+), hold WNS (-?[\d.]+) TNS (-?[\d.]+)$")
 WORST = re.compile(r"^worst slack (max|min) (-?[\d.]+|INF|-INF)$")
 
 
@@ -26,22 +26,33 @@ def last_stage(folder):
 
 
 def read_slack(folder, stage):
-    """Worst setup and hold slack in ps over the corners of the stage's timing report."""
+    """Worst setup and hold slack in ps over the corners of the stage's timing report.
+
+    Setup is read in functional mode, with the scan enable held low as sign-off holds it, since a
+    shift path runs at the shift clock and not at the functional period. Hold is read with the
+    scan enable free as well, because shift paths need their hold at any clock.
+    """
     report = common.need(os.path.join(folder, "reports", f"{stage}_timing.txt"), "timing report")
-    setup, hold = [], []
+    setup, hold, functional = [], [], False
     with open(report) as text:
         lines = [line.strip() for line in text]
     for line in lines:
         summary = SUMMARY.match(line)
         if summary:
-            setup.append(float(summary.group(2)))
-            hold.append(float(summary.group(4)))
+            if summary.group(1):
+                functional = True
+                setup.append(float(summary.group(3)))
+            hold.append(float(summary.group(5)))
             continue
         worst = WORST.match(line)
         if worst and not worst.group(2).endswith("INF"):
-            (setup if worst.group(1) == "max" else hold).append(float(worst.group(2)))
-    if not setup or not hold:
-        raise Failed(f"{report} gives no worst setup and hold slack that can be read")
+            if worst.group(1) == "max":
+                functional = True
+                setup.append(float(worst.group(2)))
+            else:
+                hold.append(float(worst.group(2)))
+    if not setup or not hold or not functional:
+        raise Failed(f"{report} gives no functional setup and no hold slack that can be read")
     return min(setup), min(hold), report
 
 

@@ -10,6 +10,17 @@ proc report_stage {build stage} {
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
+  # Functional mode as sign-off reads it, with the scan enable held low. The flow leaves it free for
+  # the repair of hold on shift paths, and those paths would otherwise be timed for setup at the
+  # functional period, while they shift at 100 MHz.
+  set_case_analysis 0 [get_ports scan_en]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    lappend summary [format "functional %s setup WNS %.2f TNS %.2f, hold WNS %.2f TNS %.2f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  unset_case_analysis [get_ports scan_en]
+
   set report [open $file w]
   puts $report [join $summary \n]
   close $report

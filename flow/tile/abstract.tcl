@@ -10,7 +10,7 @@ read_db $build/$abstract_source.odb
 
 # The clocks are propagated, so that every arc carries the tile's own insertion delay
 set ::clock_tree_built 1
-read_sdc constraints/tseq_tile_views.sdc
+read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

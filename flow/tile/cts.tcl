@@ -6,7 +6,7 @@ source flow/common/read_corners.tcl
 source flow/common/stage_reports.tcl
 
 read_db $build/place.odb
-read_sdc constraints/tseq_tile_func.sdc
+read_sdc $func_sdc
 # The scan enable stays free in the flow, so that shift paths are timed and get hold repair
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
@@ -27,7 +27,7 @@ report_cts -out_file $build/reports/cts_tree.txt
 # Port budgets behind the tree
 # Read again, the SDC counts the port delays from the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_sdc constraints/tseq_tile_func.sdc
+read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 

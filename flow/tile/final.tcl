@@ -7,7 +7,7 @@ source flow/common/stage_reports.tcl
 
 read_db $build/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/tseq_tile_func.sdc
+read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

@@ -30,6 +30,10 @@ for {set round 0} {$round < 4} {incr round} {
   set core_side [expr {sqrt(($cell_area * $repair_growth + $tap_area) / $utilization)}]
 }
 set side [expr {ceil(($core_side + 2 * $core_margin) / $side_step) * $side_step}]
+# A grade that keeps an earlier outline gives its side
+if {[info exists fixed_side]} {
+  set side $fixed_side
+}
 puts [format "floorplan: cells %.1f um2, taps about %.1f um2, side %.2f um" $cell_area $tap_area $side]
 
 set inner [expr {$side - $core_margin}]

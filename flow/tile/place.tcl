@@ -6,7 +6,7 @@ source flow/common/read_views.tcl
 read_db $build/floorplan.odb
 set block [ord::get_db_block]
 
-read_sdc constraints/tseq_tile_func.sdc
+read_sdc $func_sdc
 # The scan enable stays free in the flow, so that shift paths are timed and get hold repair
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl

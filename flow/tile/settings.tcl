@@ -2,6 +2,8 @@
 
 set design tseq_tile
 set build build/tseq_tile
+set func_sdc constraints/tseq_tile_func.sdc
+set views_sdc constraints/tseq_tile_views.sdc
 set platform $::env(PLATFORM_DIR)
 
 # Views
@@ -69,3 +71,8 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 # Abstract
 # The views come from the routed tile, with its clock tree propagated
 set abstract_source final
+
+# A speed grade's own settings, sourced last, replace these where it names them
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -6,7 +6,7 @@ set stage $::env(CLOCK_STAGE)
 read_db $build/$stage.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/tseq_top_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(ESTIMATE_HOOK)

@@ -7,7 +7,7 @@ source flow/common/stage_reports.tcl
 
 read_db $build/place.odb
 set block [ord::get_db_block]
-read_sdc constraints/tseq_top_func.sdc
+read_sdc $func_sdc
 # The scan enable stays free in the flow, so that shift paths are timed and get hold repair
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
@@ -140,7 +140,7 @@ balance_tiles $tables $tile_clock_offset $tile_delay_limit $tile_delay_cell -pla
 # Port budgets behind the tree
 # Read again, the SDC counts the port delays from the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_sdc constraints/tseq_top_func.sdc
+read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 

@@ -6,7 +6,7 @@ source flow/top/corner_views.tcl
 
 read_db $build/grt.odb
 set ::clock_tree_built 1
-read_sdc constraints/tseq_top_func.sdc
+read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

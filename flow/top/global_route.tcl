@@ -8,7 +8,7 @@ source flow/top/spine_tracks.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/tseq_top_func.sdc
+read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

@@ -5,7 +5,7 @@ source flow/top/views.tcl
 read_db $build/grid.odb
 set block [ord::get_db_block]
 
-read_sdc constraints/tseq_top_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 source $::env(ESTIMATE_HOOK)
 set_dont_use $dont_use_cells

@@ -3,6 +3,7 @@
 # Design
 set design tseq_top
 set build build/tseq_top
+set func_sdc constraints/tseq_top_func.sdc
 set platform $::env(PLATFORM_DIR)
 set tile_master tseq_tile
 set tile_views $::env(TILE_VIEWS)
@@ -91,3 +92,8 @@ set route_least_slack -20
 # Fill, in each threshold's own implant
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# A speed grade's own settings, sourced last, replace these where it names them
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -1,0 +1,8 @@
+# Two-tile mode of the 1.25 GHz grade (tiles 0 and 1 fed, 10.0 GS/s)
+# MODE.TWOTILE only removes paths, so it is timed exactly as the functional mode, as in the
+# 1.1 GHz grade.
+set clk_period 800
+set hclk_period 2500
+set test_level 0
+source [file join [file dirname [info script]] .. tseq_top_common.sdc]
+source [file join [file dirname [info script]] tseq_top_grade.sdc]
