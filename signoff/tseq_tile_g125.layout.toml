@@ -21,20 +21,25 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Samples from the die's south pins, over a south tile and the spine for the north row
+# Samples from the die's south pins, over a south tile and the spine for the north row, and their
+# valid, which enables the samples' clock gate
 [[timing.port]]
-name = ["smp_data", "smp_prev", "smp_valid"]
-input_pct = [0.0, 54.0]
+name = ["smp_data", "smp_prev"]
+input_pct = [0.0, 72.0]
+
+[[timing.port]]
+name = ["smp_valid"]
+input_pct = [0.0, 60.0]
 
 # Reset and configuration broadcast from the spine
 [[timing.port]]
 name = ["rst_n", "cfg_valid", "cfg_addr", "cfg_data"]
-input_pct = [0.0, 22.0]
+input_pct = [0.0, 64.0]
 
 # Map into the level-1 composer on the spine
 [[timing.port]]
 name = ["map_out"]
-output_pct = [0.0, 55.0]
+output_pct = [0.0, 79.0]
 
 # Scan chains, whose budget serves shift
 [[timing.port]]

@@ -18,15 +18,24 @@ set_timing_derate -late 1.05 -net_delay
 set outside [at_mean_arrival clk]
 
 # Shares of the period outside the tile
-set samples_share 0.54
-set broadcast_share 0.22
-set map_share 0.55
+# Measured on the grade's routed top at SS (make tile-budgets-g125) as the latest arrival at a tile
+# pin, or the time from a map pin to its composer register, against the middle of that tile's
+# register arrivals, over all eight copies: samples 69.4%, valid 57.8%, broadcast 61.1%, map 76.8%.
+# Each share adds about 2% of the period. The arrivals include the hold buffers that the tile's late
+# clock calls for on the top's side. The valid has a share of its own, because it enables the
+# samples' clock gate and is not registered at the edge.
+set samples_share 0.72
+set valid_share 0.60
+set broadcast_share 0.64
+set map_share 0.79
 set scan_share 0.50
 
 # Samples, south edge: 360 ps outside the die and the top's wire up to the north row
-set samples [get_ports {smp_data[*] smp_prev[*] smp_valid}]
+set samples [get_ports {smp_data[*] smp_prev[*]}]
 set_input_delay {*}$outside -max [expr {$samples_share * $period}] $samples
 set_input_delay {*}$outside -min 0 $samples
+set_input_delay {*}$outside -max [expr {$valid_share * $period}] [get_ports smp_valid]
+set_input_delay {*}$outside -min 0 [get_ports smp_valid]
 
 # Reset and configuration broadcast, north edge, from the last broadcast register in the spine
 set broadcast [get_ports {cfg_valid cfg_addr[*] cfg_data[*] rst_n}]

@@ -118,7 +118,7 @@ route-top-g125: $(G125_TOP)/final.def $(G125_TOP)/reports/final_clock_balance_SS
 gds-top-g125: $(G125_TOP)/final.gds
 
 $(G125_TOP)/synth.stamp: $(G125_TOP)/src.stamp $(G125_SRC)/applied.txt $(G125_TOP_SDC) $(G125_TOP_MACRO_LIBS) \
-    flow/g125/g125.mk tools/synth.tcl tools/tools.mk FORCE
+    tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_VT) $(SYNTH_EFFORT))
 
 $(G125_TOP)/synth.v: $(G125_TOP)/synth.stamp
@@ -200,3 +200,41 @@ $(G125_TOP)/reports/%_clock_balance_SS.txt $(G125_TOP)/reports/%_clock_balance_F
 	$(call layout,flow/top/clock_report.tcl,$(G125_TOP)/clock_report_$*_FF.log,$(G125_TOP_ENV) CLOCK_STAGE=$* FLOW_CORNER=FF)
 
 g125: $(G125_TILE)/final.gds abstract-tile-g125 $(G125_TOP)/final.gds
+
+# Bump sources of the grade's grid into its layout configuration
+.PHONY: bump-sources-top-g125
+bump-sources-top-g125: $(G125_TOP)/bump_sources.toml
+	python3 scripts/check_floorplan.py --write-sources --sources $< --layout signoff/tseq_top_g125.layout.toml
+
+# Whole sign-off of the grade's tile, then of its top, whose levels check reads the tile's report
+.PHONY: signoff-tile-g125 signoff-top-g125 early-tile-g125 early-top-g125
+$(G125_TILE)/signoff.stamp: $(G125_TILE)/synth.v $(G125_TILE)/final.def $(G125_TILE)/final.gds $(G125_SRC)/applied.txt \
+    $(SIGNOFF_SOURCES) $(wildcard constraints/g125/*.sdc) FORCE
+	$(call stamp,$(SIGNOFF_FLAGS))
+
+$(G125_TILE)/signoff.verdict: $(G125_TILE)/signoff.stamp
+	$(call signoff_run,signoff/tseq_tile_g125.toml,$(THREADS),$(G125_TILE)/signoff)
+
+$(G125_TOP)/signoff.stamp: $(G125_TOP)/synth.v $(G125_TOP)/final.def $(G125_TOP)/final.gds $(G125_TILE_VIEWS)/tseq_tile_TT.lib \
+    $(G125_TOP_CORNER_VIEWS) $(G125_TILE)/signoff.verdict $(G125_SRC)/applied.txt $(SIGNOFF_SOURCES) \
+    $(wildcard constraints/g125/*.sdc) FORCE
+	$(call stamp,$(SIGNOFF_FLAGS))
+
+$(G125_TOP)/signoff.verdict: $(G125_TOP)/signoff.stamp $(G125_TILE)/signoff.verdict
+	$(call signoff_run,signoff/tseq_top_g125.toml,$(TOP_THREADS),$(G125_TOP)/signoff)
+
+signoff-tile-g125: $(G125_TILE)/signoff.verdict
+signoff-top-g125: $(G125_TOP)/signoff.verdict
+
+early-tile-g125: $(G125_TILE)/place.def $(G125_SRC)/applied.txt
+	signoff run signoff/tseq_tile_g125.toml -j $(THREADS) --out $(G125_TILE)/signoff_early --early $(G125_TILE)/place.def
+
+early-top-g125: $(G125_TOP)/place.def $(G125_SRC)/applied.txt $(G125_TILE_VIEWS)/tseq_tile_TT.lib
+	signoff run signoff/tseq_top_g125.toml -j $(TOP_THREADS) --out $(G125_TOP)/signoff_early --early $(G125_TOP)/place.def
+
+# Tile port budgets measured on the grade's routed top, from which the grade's tile constraints take
+# their shares
+.PHONY: tile-budgets-g125
+tile-budgets-g125: $(G125_TOP)/reports/final_tile_budgets_SS.txt
+$(G125_TOP)/reports/final_tile_budgets_SS.txt: $(G125_TOP)/final.odb flow/top/tile_budgets.tcl flow/top/clock_procs.tcl flow/g125/top.tcl
+	$(call layout,flow/top/tile_budgets.tcl,$(G125_TOP)/tile_budgets_final_SS.log,$(G125_TOP_ENV) CLOCK_STAGE=final FLOW_CORNER=SS)

@@ -8,7 +8,7 @@
 proc module_cells {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && [regexp "^${pattern}\[./\]" [$inst getName]]} {
+    if {![[$inst getMaster] isBlock] && [regexp "^${pattern}\[./\]" [$inst getName]] && [$inst getRegion] eq "NULL"} {
       lappend found $inst
     }
   }
@@ -34,6 +34,35 @@ proc hold_in_region {name box modules} {
   }
   lassign $box x1 y1 x2 y2
   puts [format "Region %-10s %5d cells in x %.1f..%.1f, y %.1f..%.1f" $name $count $x1 $x2 $y1 $y2]
+}
+
+# Cross-trigger registers
+# Where the grade's cross-trigger budget leaves no time for the wire from the spine, these registers
+# stand in the die's north margin above the channel between columns 1 and 2, under their pins. They
+# are taken before the middle box, which would otherwise hold them with the rest of the resolve.
+if {[info exists cross_trigger_registers]} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $cross_trigger_registers {
+      if {[string match $pattern [$inst getName]]} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  if {[llength $registers] != $cross_trigger_count} {
+    error "cross-trigger registers: [llength $registers] found, $cross_trigger_count expected"
+  }
+  set region [odb::dbRegion_create [ord::get_db_block] cross_trigger]
+  $region setRegionType INCLUSIVE
+  set north_edge [expr {$north_y + $tile_height + $tile_halo}]
+  odb::dbBox_create $region [expr {round(($column_east(1) + $tile_halo) * $dbu)}] [expr {round($north_edge * $dbu)}] \
+    [expr {round(($column_west(2) - $tile_halo) * $dbu)}] [expr {round($die_height * $dbu)}]
+  foreach inst $registers {
+    $region addInst $inst
+  }
+  puts [format "Region %-10s %5d cells in x %.1f..%.1f, y %.1f..%.1f" cross_trigger [llength $registers] \
+    [expr {$column_east(1) + $tile_halo}] [expr {$column_west(2) - $tile_halo}] $north_edge $die_height]
 }
 
 # Spans along the spine

@@ -79,15 +79,25 @@ for {set column 0} {$column < 4} {incr column} {
   set column_middle($column) [expr {([$box xMin] + [$box xMax]) / 2}]
   set group($column) {}
 }
-foreach flop $flop_places(clk) {
-  set x [lindex $flop 1]
-  set nearest 0
-  for {set column 1} {$column < 4} {incr column} {
-    if {abs($x - $column_middle($column)) < abs($x - $column_middle($nearest))} {
-      set nearest $column
-    }
+if {[info exists scan_equal_shares] && $scan_equal_shares} {
+  # Equal shares: the clk flops in order of x, cut into four runs of one size, so that no chain
+  # sets the shift time by more than a flop or two
+  set sorted [lsort -integer -index 1 $flop_places(clk)]
+  set count [llength $sorted]
+  for {set column 0} {$column < 4} {incr column} {
+    set group($column) [lrange $sorted [expr {$column * $count / 4}] [expr {($column + 1) * $count / 4 - 1}]]
   }
-  lappend group($nearest) $flop
+} else {
+  foreach flop $flop_places(clk) {
+    set x [lindex $flop 1]
+    set nearest 0
+    for {set column 1} {$column < 4} {incr column} {
+      if {abs($x - $column_middle($column)) < abs($x - $column_middle($nearest))} {
+        set nearest $column
+      }
+    }
+    lappend group($nearest) $flop
+  }
 }
 for {set column 0} {$column < 4} {incr column} {
   lassign [halves $group($column) 2] south north
