@@ -15,6 +15,22 @@ tseq_tile,setup_slack_ns,0.125264
 tseq_tile,synth_cells,15511
 tseq_tile,timed_endpoints,15260
 tseq_tile,wire_length_um,129853
+tseq_tile_g125,bench_groups_per_cycle,1
+tseq_tile_g125,bench_power_from_ns,1618.4
+tseq_tile_g125,bench_power_to_ns,4020
+tseq_tile_g125,bench_trigger_latency_cycles,11
+tseq_tile_g125,cell_area_um2,3005.1
+tseq_tile_g125,core_area_um2,4703.22
+tseq_tile_g125,die_area_um2,5004.15
+tseq_tile_g125,excepted_endpoints,0
+tseq_tile_g125,exceptions,2
+tseq_tile_g125,hold_slack_ns,0.00647
+tseq_tile_g125,period_ns,0.8
+tseq_tile_g125,power_mw,7.8614
+tseq_tile_g125,setup_slack_ns,0.039287
+tseq_tile_g125,synth_cells,14987
+tseq_tile_g125,timed_endpoints,15260
+tseq_tile_g125,wire_length_um,124944
 tseq_top,bench_groups_per_cycle,1
 tseq_top,bench_power_from_ns,1850.7
 tseq_top,bench_power_to_ns,4579.5
@@ -49,3 +65,20 @@ tseq_top_eco1,setup_slack_ns,0.062897
 tseq_top_eco1,synth_cells,14855
 tseq_top_eco1,timed_endpoints,15805
 tseq_top_eco1,wire_length_um,369932
+tseq_top_g125,bench_groups_per_cycle,1
+tseq_top_g125,bench_power_from_ns,1618.4
+tseq_top_g125,bench_power_to_ns,4020
+tseq_top_g125,bench_trigger_latency_cycles,11
+tseq_top_g125,cell_area_um2,2808.21
+tseq_top_g125,core_area_um2,58947.7
+tseq_top_g125,die_area_um2,58947.7
+tseq_top_g125,excepted_endpoints,2842
+tseq_top_g125,exceptions,8
+tseq_top_g125,hold_slack_ns,0.008153
+tseq_top_g125,max_delays_ns,10.8
+tseq_top_g125,period_ns,0.8
+tseq_top_g125,power_mw,82.1275
+tseq_top_g125,setup_slack_ns,0.014075
+tseq_top_g125,synth_cells,15084
+tseq_top_g125,timed_endpoints,15805
+tseq_top_g125,wire_length_um,355220
