@@ -91,8 +91,8 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(call stream_tile,gds,log)
-stream_tile = $(PYTHON_EXE) flow/common/stream_gds.py --def $(TILE)/final.def --top tseq_tile \
+# $(call stream_tile,gds,log[,routed DEF, release 1.0's by default])
+stream_tile = $(PYTHON_EXE) flow/common/stream_gds.py --def $(or $(3),$(TILE)/final.def) --top tseq_tile \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) --out $(1) > $(2) 2>&1 \
   || { tail -20 $(2); exit 1; }
 
@@ -242,12 +242,28 @@ signoff-eco1: $(ECO1)/signoff.verdict
 # Speed grade 2: both levels at 1.25 GHz from release 1.1's RTL, in folders of their own
 include flow/g125/g125.mk
 
+# The floorplan check covers the grade's placed levels too, its own settings read after the shared
+# ones. Its faults run on release 1.0's levels alone.
+.PHONY: check-floorplan-g125
+check-floorplan: check-floorplan-g125
+check-floorplan-g125: $(G125_TILE)/place.def $(G125_TILE_VIEWS)/tseq_tile.lef $(G125_TOP)/place.def \
+    $(G125_TOP)/bump_sources.toml
+	python3 scripts/check_floorplan.py --tile-def $(G125_TILE)/place.def --tile-lef $(G125_TILE_VIEWS)/tseq_tile.lef \
+	  --tile-settings flow/tile/settings.tcl flow/g125/tile.tcl --top-def $(G125_TOP)/place.def \
+	  --top-settings flow/top/settings.tcl flow/g125/top.tcl --sources $(G125_TOP)/bump_sources.toml \
+	  --layout signoff/tseq_top_g125.layout.toml
+	python3 scripts/check_floorplan.py --tile-def $(G125_TILE)/place.def --tile-lef $(G125_TILE_VIEWS)/tseq_tile.lef \
+	  --tile-settings flow/tile/settings.tcl flow/g125/tile.tcl --top-def $(G125_TOP)/place.def \
+	  --top-settings flow/top/settings.tcl flow/g125/top.tcl --sources $(G125_TOP)/bump_sources.toml \
+	  --layout signoff/tseq_top_g125.layout.toml --faults tests/cases/floorplan_faults_g125.tsv
+
 # Checks on every landing; the top's make file adds its own to CI_TARGETS
+# Release 1.0's tile is built, for the release GDS check and the ECO. Its bench and early sign-offs
+# left CI with the 1.25 GHz grade, since its RTL, bench and layout stand unchanged and its GDS is
+# held to the release's checksum; the shipped levels get them in ci-shipped.
 CI_TARGETS += ci-tile
 .PHONY: ci-tile
 ci-tile: route-tile abstract-tile
-	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff_bench --only lock,design,bench,mutants,coverage
-	signoff run signoff/tseq_tile.toml -j $(THREADS) --out $(TILE)/signoff_early --early $(TILE)/place.def
 
 all: abstract-tile gds-tile
 ci: $(CI_TARGETS)
@@ -258,9 +274,44 @@ ci: $(CI_TARGETS)
 # one verdict line to build/checks/NAME/verdict.txt. Their command lines are in tools/checks.mk.
 include tools/checks.mk
 
-# The top that the release ships, which the own checks, the hand-off and the design file follow:
-# release 1.1 ships the ECO's top, and SHIPPED_TOP=tseq_top gives release 1.0's again
-SHIPPED_TOP ?= tseq_top_eco1
+# The levels that the release ships, which the sign-off, the own checks, the hand-off and the
+# record follow. Release 1.2 ships the 1.25 GHz grade. SHIPPED_TOP=tseq_top_eco1 gives release
+# 1.1's levels again (release 1.0's tile and the ECO's top), and SHIPPED_TOP=tseq_top release 1.0's.
+SHIPPED_TOP ?= tseq_top_g125
+ifeq ($(SHIPPED_TOP),tseq_top_g125)
+SHIPPED := $(G125_TOP)
+SHIPPED_CONFIG := signoff/tseq_top_g125.toml
+SHIPPED_DESIGN := designs/tseq_top_g125.json
+SHIPPED_SOURCES := $(G125_SRC)
+SHIPPED_STITCH_LOG := $(G125_TOP)/place.log
+SHIPPED_SOURCE_TARGET := $(G125_SRC)/applied.txt
+SHIPPED_LIMITS := signoff/tseq_top_g125.limits.toml
+SHIPPED_LAYOUT := signoff/tseq_top_g125.layout.toml
+SHIPPED_LEF := $(G125_TOP_LEF)
+SHIPPED_TILE := $(G125_TILE)
+SHIPPED_TILE_LEVEL := tseq_tile_g125
+SHIPPED_TILE_CONFIG := signoff/tseq_tile_g125.toml
+SHIPPED_TILE_DESIGN := designs/tseq_tile_g125.json
+SHIPPED_TILE_VIEWS := $(G125_TILE_VIEWS)
+SHIPPED_TILE_READY := $(G125_TILE)/final.odb
+SHIPPED_SUFFIX := _g125
+
+# Flat timing in the grade's own modes. Shift keeps the 1.1 GHz grade's constraints, since it runs
+# at 100 MHz in both.
+SHIPPED_FLAT_SDC := func=constraints/g125/tseq_top_func.sdc twotile=constraints/g125/tseq_top_twotile.sdc \
+  shift=constraints/tseq_top_shift.sdc
+SHIPPED_EARLY := early-tile-g125 early-top-g125
+
+HANDOFF := build/handoff/g125
+HANDOFF_TILE := tseq_tile$(SHIPPED_SUFFIX)
+HANDOFF_TOP := tseq_top$(SHIPPED_SUFFIX)
+HANDOFF_TILE_SDC := $(G125_TILE_SDC)
+HANDOFF_TOP_SDC := $(G125_TOP_SDC) constraints/tseq_top_shift.sdc
+HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_g125_views.sdc
+HANDOFF_ENV := FLOW_SETTINGS=flow/g125/top.tcl TILE_VIEWS=$(G125_TILE_VIEWS) HANDOFF_TOP=$(SHIPPED) \
+  HANDOFF_OUT=$(HANDOFF)/$(HANDOFF_TOP) HANDOFF_NAME=$(HANDOFF_TOP) HANDOFF_SDC=$(HANDOFF_VIEWS_SDC)
+
+else ifneq ($(filter tseq_top tseq_top_eco1,$(SHIPPED_TOP)),)
 ifeq ($(SHIPPED_TOP),tseq_top)
 SHIPPED := $(TOP)
 SHIPPED_CONFIG := signoff/tseq_top.toml
@@ -268,16 +319,42 @@ SHIPPED_DESIGN := design.json
 SHIPPED_SOURCES := .
 SHIPPED_STITCH_LOG := $(TOP)/place.log
 SHIPPED_SOURCE_TARGET :=
-else ifeq ($(SHIPPED_TOP),tseq_top_eco1)
+else
 SHIPPED := $(ECO1)
 SHIPPED_CONFIG := signoff/tseq_top_eco1.toml
 SHIPPED_DESIGN := designs/tseq_top_eco1.json
 SHIPPED_SOURCES := $(ECO1_SRC)
 SHIPPED_STITCH_LOG := $(ECO1)/edit.log
 SHIPPED_SOURCE_TARGET := $(ECO1_SRC)/applied.txt
-else
-$(error SHIPPED_TOP is tseq_top or tseq_top_eco1, not $(SHIPPED_TOP))
 endif
+SHIPPED_LIMITS := signoff/tseq_top.limits.toml
+SHIPPED_LAYOUT := signoff/tseq_top.layout.toml
+SHIPPED_LEF := $(TOP_LEF)
+SHIPPED_TILE := $(TILE)
+SHIPPED_TILE_LEVEL := tseq_tile
+SHIPPED_TILE_CONFIG := signoff/tseq_tile.toml
+SHIPPED_TILE_DESIGN := designs/tseq_tile.json
+SHIPPED_TILE_VIEWS := $(TILE_VIEWS)
+SHIPPED_TILE_READY :=
+SHIPPED_SUFFIX :=
+SHIPPED_FLAT_SDC :=
+SHIPPED_EARLY :=
+
+HANDOFF := build/handoff
+HANDOFF_TILE := tseq_tile
+HANDOFF_TOP := tseq_top
+HANDOFF_TILE_SDC := $(TILE_SDC)
+HANDOFF_TOP_SDC := $(TOP_SDC)
+HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_views.sdc
+HANDOFF_ENV := TILE_VIEWS=$(TILE_VIEWS) HANDOFF_TOP=$(SHIPPED)
+
+else
+$(error SHIPPED_TOP is tseq_top_g125, tseq_top_eco1 or tseq_top, not $(SHIPPED_TOP))
+endif
+
+# Core period of the shipped top, from its design file, for the bench
+SHIPPED_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  $(SHIPPED_DESIGN))
 
 CHECKS := build/checks
 CHECK_VIEWS := $(CHECKS)/views
@@ -289,12 +366,12 @@ comma := ,
   check-flat-top check-gds-repro check-release-gds check-power-glitch
 
 CI_CHECKS := check-scan-tile check-reset-rtl check-equivalence-tile check-equivalence-top check-slack-gate \
-  check-slvt check-gds-repro check-release-gds
-ALL_CHECKS := $(CI_CHECKS) check-scan-top check-reset-netlist check-ir-sum check-power check-flat-top
+  check-slvt check-gds-repro check-release-gds check-flat-top
+ALL_CHECKS := $(CI_CHECKS) check-scan-top check-reset-netlist check-ir-sum check-power
 
 CI_VERDICTS := scan_shift_tseq_tile reset_x_rtl equivalence_tseq_tile equivalence_tseq_top slack_gate slvt_share \
-  gds_repro release_gds
-ALL_VERDICTS := $(CI_VERDICTS) scan_shift_tseq_top reset_x_netlist ir_sum power_ratio flat_timing_tseq_top
+  gds_repro release_gds flat_timing_tseq_top
+ALL_VERDICTS := $(CI_VERDICTS) scan_shift_tseq_top reset_x_netlist ir_sum power_ratio
 
 # Every check runs even when an earlier one fails, and the verdicts close the output. A check that
 # stopped before its verdict leaves the old one out.
@@ -314,19 +391,22 @@ ci: ci-checks
 
 # Bench, coverage and mutants of the shipped top's RTL and bench, on every landing, with the
 # shipped top built to GDS, which the checks read. An ECO's top also gets the early sign-off, on the
-# DEF that the ECO placed and routed.
+# DEF that the ECO placed and routed. A speed grade's tile gets its own bench sign-off, and both of
+# its levels the early one on their placed DEF.
 .PHONY: ci-shipped
-ci-shipped: $(SHIPPED)/final.gds $(SHIPPED_SOURCE_TARGET) $(TILE_VIEWS)/tseq_tile_TT.lib
+ci-shipped: $(SHIPPED)/final.gds $(SHIPPED_SOURCE_TARGET) $(SHIPPED_TILE_VIEWS)/tseq_tile_TT.lib $(SHIPPED_EARLY)
+	$(if $(filter-out $(TILE),$(SHIPPED_TILE)),signoff run $(SHIPPED_TILE_CONFIG) -j $(THREADS) \
+	  --out $(SHIPPED_TILE)/signoff_bench --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 	signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_bench --only lock,design,bench,mutants,coverage
-	$(if $(filter-out $(TOP),$(SHIPPED)),signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_early \
+	$(if $(filter $(ECO1),$(SHIPPED)),signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_early \
 	  --early $(SHIPPED)/final.def)
 
 ci: ci-shipped
 
-# Views of each level from its last database: the routed one once it exists. The top's come from
-# the shipped top.
+# Views of each level from its last database: the routed one once it exists. Both come from the
+# shipped levels, under the names tseq_tile and tseq_top whichever release or grade they are.
 last_database = $(firstword $(wildcard $(1)/final.odb $(1)/route.odb $(1)/grt.odb $(1)/cts.odb $(1)/place.odb))
-level_folder = $(if $(filter tseq_top,$(1)),$(SHIPPED),build/$(1))
+level_folder = $(if $(filter tseq_top,$(1)),$(SHIPPED),$(SHIPPED_TILE))
 
 $(CHECK_VIEWS)/%/netlist.v: FORCE
 	@db=$(call last_database,$(call level_folder,$*)); \
@@ -340,19 +420,21 @@ $(CHECK_VIEWS)/%/netlist.v: FORCE
 TILE_NETLIST := $(CHECK_VIEWS)/tseq_tile/netlist.v
 TOP_NETLIST := $(CHECK_VIEWS)/tseq_top/netlist.v
 
-# An ECO's top is built through its final stage before any check reads it, and its patched sources
-# are in place, whatever the order in which make reaches the checks
+# An ECO's or a grade's top is built through its final stage before any check reads it, and its
+# patched sources are in place, whatever the order in which make reaches the checks. So is a
+# grade's tile.
 SHIPPED_READY := $(SHIPPED_SOURCE_TARGET) $(if $(filter-out $(TOP),$(SHIPPED)),$(SHIPPED)/final.odb)
 $(TOP_NETLIST): $(SHIPPED_READY)
+$(TILE_NETLIST): $(SHIPPED_TILE_READY)
 
 # Scan shift through every chain, chain lengths from the netlist and the flow's stitch log
 check-scan-tile: $(TILE_NETLIST)
-	python3 scripts/scan_shift.py --level tseq_tile --netlist $(TILE_NETLIST) --stitch-log $(TILE)/place.log \
+	python3 scripts/scan_shift.py --level tseq_tile --netlist $(TILE_NETLIST) --stitch-log $(SHIPPED_TILE)/place.log \
 	  --simulate '$(CHECK_SHIFT_SIM)'
 
 check-scan-top: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
 	python3 scripts/scan_shift.py --level tseq_top --netlist $(TOP_NETLIST) --stitch-log $(SHIPPED_STITCH_LOG) \
-	  --tile-netlist $(TILE_NETLIST) --tile-stitch-log $(TILE)/place.log --models $(SRAM_MODEL) \
+	  --tile-netlist $(TILE_NETLIST) --tile-stitch-log $(SHIPPED_TILE)/place.log --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_SHIFT_SIM)'
 
 # Four-state start of the top: RTL, and the last netlists
@@ -364,9 +446,9 @@ check-reset-netlist: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
 	  --simulate '$(CHECK_RESET_SIM)'
 
 # Equivalence of each level's last netlist with its RTL
-check-equivalence-tile: $(TILE_NETLIST)
-	python3 scripts/equivalence.py --level tseq_tile --netlist $(TILE_NETLIST) --design designs/tseq_tile.json \
-	  --hints $(TILE)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_tile)' \
+check-equivalence-tile: $(TILE_NETLIST) $(SHIPPED_SOURCE_TARGET)
+	python3 scripts/equivalence.py --level tseq_tile --netlist $(TILE_NETLIST) --design $(SHIPPED_TILE_DESIGN) \
+	  --hints $(SHIPPED_TILE)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_tile)' \
 	  --job $(CHECK_EQUIV_JOB_tseq_tile) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS)
 
 check-equivalence-top: $(TOP_NETLIST) $(SHIPPED_READY)
@@ -375,25 +457,27 @@ check-equivalence-top: $(TOP_NETLIST) $(SHIPPED_READY)
 	  --job $(CHECK_EQUIV_JOB_tseq_top) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS)
 
 # Slack, unrouted nets and router violations of each level's last stage, unless signoff/pending lists them
-check-slack-gate: $(SHIPPED_READY)
-	python3 scripts/slack_gate.py --level tseq_tile=$(TILE) --level tseq_top=$(SHIPPED)
+check-slack-gate: $(SHIPPED_READY) $(SHIPPED_TILE_READY)
+	python3 scripts/slack_gate.py --level $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE) --level $(SHIPPED_TOP)=$(SHIPPED)
 
 check-slvt: $(TILE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/slvt_share.py --tile $(TILE_NETLIST) --top $(TOP_NETLIST)
 
-# Drops of both levels from their sign-off reports, each of the layout built now
+# Drops of both levels from their sign-off reports, each of the layout built now. The top's counts
+# the SRAM at the figure of its locked limits.
 check-ir-sum:
-	python3 scripts/ir_sum.py --tile $(TILE)/signoff/report.json --tile-layout $(TILE)/final.def \
+	python3 scripts/ir_sum.py --tile $(SHIPPED_TILE)/signoff/report.json --tile-layout $(SHIPPED_TILE)/final.def \
 	  --top $(SHIPPED)/signoff/report.json --top-layout $(SHIPPED)/final.def
 
 # Power ratios from the bench's runs on the final netlists
 check-power: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
-	python3 scripts/power_ratio.py --design $(SHIPPED_DESIGN) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
-	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)'
+	python3 scripts/power_ratio.py --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) \
+	  --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)'
 
 # Flat timing of the top with every tile copy, each mode at SS and FF
 check-flat-top: $(TILE_NETLIST) $(TOP_NETLIST)
-	python3 scripts/flat_timing.py --level tseq_top --views $(CHECK_VIEWS) --timer '$(CHECK_TIMER)'
+	python3 scripts/flat_timing.py --level tseq_top --views $(CHECK_VIEWS) --timer '$(CHECK_TIMER)' \
+	  $(addprefix --sdc ,$(SHIPPED_FLAT_SDC))
 
 # Power with the final layouts' delays at TT, against the same runs without delays. It takes about
 # half an hour on three threads, so it stands outside make checks.
@@ -403,10 +487,12 @@ check-power-glitch: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
 	  --simulate '$(CHECK_SDF_SIM)' --simulate-zero '$(CHECK_SDF_ZERO_SIM)' --coverage '$(CHECK_SDF_COVERAGE)' \
 	  --timer '$(CHECK_POWER)'
 
-# Each level's GDS streamed a second time from the same routed DEF, against the one built, the
-# shipped top's too
+# Each level's GDS streamed a second time from the same routed DEF, against the one built. Release
+# 1.0's and 1.1's levels are streamed together, a grade's tile and top on their own, since the
+# releases' GDS are held to their checksums below.
 GDS_AGAIN := $(CHECKS)/gds_repro
 
+ifeq ($(SHIPPED_TILE),$(TILE))
 check-gds-repro: $(TILE)/final.gds $(TOP)/final.gds $(SHIPPED)/final.gds
 	@mkdir -p $(GDS_AGAIN)
 	$(call stream_tile,$(GDS_AGAIN)/tseq_tile.gds,$(GDS_AGAIN)/tseq_tile.log)
@@ -415,12 +501,23 @@ check-gds-repro: $(TILE)/final.gds $(TOP)/final.gds $(SHIPPED)/final.gds
 	python3 scripts/gds_repro.py --pair tseq_tile=$(TILE)/final.gds,$(GDS_AGAIN)/tseq_tile.gds \
 	  --pair tseq_top=$(TOP)/final.gds,$(GDS_AGAIN)/tseq_top.gds \
 	  $(if $(filter-out $(TOP),$(SHIPPED)),--pair $(SHIPPED_TOP)=$(SHIPPED)/final.gds$(comma)$(GDS_AGAIN)/$(SHIPPED_TOP).gds)
+else
+check-gds-repro: $(SHIPPED_TILE)/final.gds $(SHIPPED)/final.gds
+	@mkdir -p $(GDS_AGAIN)
+	$(call stream_tile,$(GDS_AGAIN)/$(SHIPPED_TILE_LEVEL).gds,$(GDS_AGAIN)/$(SHIPPED_TILE_LEVEL).log,$(SHIPPED_TILE)/final.def)
+	$(call stream_top,$(GDS_AGAIN)/$(SHIPPED_TOP).gds,$(GDS_AGAIN)/$(SHIPPED_TILE_LEVEL).gds,$(GDS_AGAIN)/$(SHIPPED_TOP).log,$(SHIPPED)/final.def,$(SHIPPED_LEF))
+	python3 scripts/gds_repro.py --pair $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/final.gds,$(GDS_AGAIN)/$(SHIPPED_TILE_LEVEL).gds \
+	  --pair $(SHIPPED_TOP)=$(SHIPPED)/final.gds,$(GDS_AGAIN)/$(SHIPPED_TOP).gds
+endif
 
-# Release 1.0's GDS of both levels, rebuilt from release 1.0's sources, against the checksums of
-# its record
-check-release-gds: $(TILE)/final.gds $(TOP)/final.gds
-	python3 scripts/gds_repro.py --name release_gds --expect eco/release-1.0.sha256 \
-	  --pair tseq_tile=$(TILE)/final.gds --pair tseq_top=$(TOP)/final.gds
+# The released GDS, rebuilt from each release's sources, against the checksums of the releases'
+# records: release 1.0's tile and top, and release 1.1's top (the ECO's), whose tile is release 1.0's
+RELEASE_SUMS := eco/release-1.0.sha256 eco/release-1.1.sha256
+RELEASE_GDS := tseq_tile=$(TILE)/final.gds tseq_top=$(TOP)/final.gds tseq_top_eco1=$(ECO1)/final.gds
+
+check-release-gds: $(TILE)/final.gds $(TOP)/final.gds $(ECO1)/final.gds
+	python3 scripts/gds_repro.py --name release_gds $(addprefix --expect ,$(RELEASE_SUMS)) \
+	  $(addprefix --pair ,$(RELEASE_GDS))
 
 # Each check on its bad input from tests/cases, which must fail with the expected reason
 # $(call expect_failure,name,expected text,command)
@@ -428,17 +525,18 @@ expect_failure = { if $(3) > $(CHECKS)/$(1).out 2>&1; then echo "not seen to fai
   grep -q -- '$(2)' $(CHECKS)/$(1)/verdict.txt || { echo "failed otherwise: $$(cat $(CHECKS)/$(1)/verdict.txt)"; exit 1; }; \
   echo "seen to fail: $$(cat $(CHECKS)/$(1)/verdict.txt)"; }
 
-check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
+check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_TILE)/final.gds $(SHIPPED)/final.gds \
+    $(TILE)/final.gds $(TOP)/final.gds $(ECO1)/final.gds
 	@mkdir -p $(CHECKS)
 	@$(call expect_failure,scan_shift_fault,chain 0,python3 scripts/scan_shift.py --name scan_shift_fault \
-	  --level tseq_tile --netlist $(TILE_NETLIST) --stitch-log $(TILE)/place.log --simulate '$(CHECK_SHIFT_SIM)' \
+	  --level tseq_tile --netlist $(TILE_NETLIST) --stitch-log $(SHIPPED_TILE)/place.log --simulate '$(CHECK_SHIFT_SIM)' \
 	  --fault tests/cases/scan_shift_enable_low.txt)
 	@$(call expect_failure,reset_x_fault,xtr_trig_pos xxxxx,python3 scripts/reset_x.py --name reset_x_fault \
 	  --design $(SHIPPED_DESIGN) --models $(SRAM_MODEL) --simulate '$(CHECK_RESET_SIM)' \
 	  --fault tests/cases/reset_x_lost_reset.txt)
 	@$(call expect_failure,equivalence_fault,exit 1$(comma) not proved,python3 scripts/equivalence.py \
-	  --name equivalence_fault --level tseq_tile --netlist $(TILE_NETLIST) --design designs/tseq_tile.json \
-	  --hints $(TILE)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_tile)' \
+	  --name equivalence_fault --level tseq_tile --netlist $(TILE_NETLIST) --design $(SHIPPED_TILE_DESIGN) \
+	  --hints $(SHIPPED_TILE)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_tile)' \
 	  --job $(CHECK_EQUIV_JOB_tseq_tile) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS) \
 	  --fault tests/cases/equivalence_inverted_map.txt)
 	@$(call expect_failure,slack_gate_fault,unrouted,python3 scripts/slack_gate.py --name slack_gate_fault \
@@ -460,21 +558,25 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST)
 	  --name power_glitch_fault --flat-names --design $(SHIPPED_DESIGN) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --sdf-session '$(CHECK_TIMER)' --simulate '$(CHECK_SDF_SIM)' --simulate-zero '$(CHECK_SDF_ZERO_SIM)' \
 	  --coverage '$(CHECK_SDF_COVERAGE)' --timer '$(CHECK_POWER)')
-	@$(call expect_failure,gds_repro_fault,differs for tseq_tile,python3 scripts/gds_repro.py --name gds_repro_fault \
-	  --pair tseq_tile=$(TILE)/final.gds$(comma)$(TOP)/final.gds)
-	@$(call expect_failure,release_gds_fault,GDS differs from the release,python3 scripts/gds_repro.py \
-	  --name release_gds_fault --expect tests/cases/release_gds_wrong.sha256 --pair tseq_tile=$(TILE)/final.gds \
-	  --pair tseq_top=$(TOP)/final.gds)
+	@$(call expect_failure,gds_repro_fault,differs for $(SHIPPED_TILE_LEVEL),python3 scripts/gds_repro.py \
+	  --name gds_repro_fault --pair $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/final.gds$(comma)$(SHIPPED)/final.gds)
+	@$(call expect_failure,release_gds_fault,GDS differs from the release.* for tseq_tile$$,python3 scripts/gds_repro.py \
+	  --name release_gds_fault --expect tests/cases/release_gds_wrong.sha256 --expect eco/release-1.1.sha256 \
+	  $(addprefix --pair ,$(RELEASE_GDS)))
+	@$(call expect_failure,release_gds_fault_1.1,GDS differs from the release.* for tseq_top_eco1$$,python3 \
+	  scripts/gds_repro.py --name release_gds_fault_1.1 --expect eco/release-1.0.sha256 \
+	  --expect tests/cases/release_gds_wrong_1.1.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
-	  --design $(SHIPPED_DESIGN) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' \
-	  --timer '$(CHECK_POWER)' --run idle=+test=workload)
+	  --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
+	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --run idle=+test=workload)
 
 # Testbench
 # Every run of the bench in the simulator, with one seed; the sign-off command runs them too.
 # Chained parts run in one simulation, as in the sign-off, whose bench has twelve runs at most.
 # timestamp_wrap deposits a count inside the design, which the sign-off's bench may not, and runs
 # here alone.
-# The bench is the shipped top's, release 1.1's from the patched copy.
+# The bench is the shipped top's, from its patched copy of the sources where it has one, and runs
+# at the period of its design file.
 BENCH_RUNS := workload idle twotile ahb stream bist+bist_fail$(if $(SHIPPED_SOURCE_TARGET),+bist_log) core_reset bus_reset \
   rearm valid+saturation quiescent tables timestamp_wrap
 BENCH_SEED ?= 1
@@ -483,69 +585,79 @@ BENCH_SEED ?= 1
 bench: $(SHIPPED_SOURCE_TARGET)
 	@mkdir -p build/bench_runs; status=0; \
 	for run in $(BENCH_RUNS); do \
-	  (cd $(SHIPPED_SOURCES) && $(call simulate,tb/tseq_tb.f,tseq_tb,$(BENCH_SEED),+test=$$run)) \
+	  (cd $(SHIPPED_SOURCES) && $(call simulate,tb/tseq_tb.f,tseq_tb,$(BENCH_SEED),+test=$$run +period_ns=$(SHIPPED_PERIOD_NS))) \
 	    > build/bench_runs/$$run.log 2>&1; \
 	  verdict=$$(tail -1 build/bench_runs/$$run.log); echo "$$run: $$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
 # Hand-off views
-# GDS, LEF, Liberty, netlists, parasitics and constraints of both levels, with the IR maps of the
-# last whole sign-off and the power figures of the three workloads, under build/handoff. Each
-# corner's timing view of the top is written in a session of its own.
-HANDOFF := build/handoff
+# GDS, LEF, Liberty, netlists, parasitics and constraints of the shipped tile and top, with the IR
+# maps of their last whole sign-off and the power figures of the three workloads. Release 1.0's and
+# 1.1's go under build/handoff, and the 1.25 GHz grade's under build/handoff/g125 with the grade's
+# level names in every file name. Each corner's timing view of the top is written in a session of
+# its own.
+SHIPPED_TILE_ABSTRACT := $(SHIPPED_TILE_VIEWS)/tseq_tile.lef $(TILE_CORNERS:%=$(SHIPPED_TILE_VIEWS)/tseq_tile_%.lib)
+
+# $(call handoff_level,view name,hand-off name,build folder,constraints)
+# Constraints keep their places below constraints/, since a grade's mode files read the shared ones
+# from the folder above.
+define handoff_level
+	mkdir -p $(HANDOFF)/$(2)/effective
+	cp $(3)/final.gds $(HANDOFF)/$(2)/$(2).gds
+	cp $(CHECK_VIEWS)/$(1)/netlist.v $(HANDOFF)/$(2)/$(2).v
+	cp $(CHECK_VIEWS)/$(1)/parasitics.spef $(HANDOFF)/$(2)/$(2).spef
+	cd constraints && cp --parents $(patsubst constraints/%,%,$(4)) $(CURDIR)/$(HANDOFF)/$(2)/
+	@set -e; for sdc in $(3)/signoff/timing/*/*/effective.sdc; do \
+	  test -f $$sdc || { echo "handoff: no sign-off constraints in $(3), run make signoff first"; exit 1; }; \
+	  mode_corner=$${sdc#$(3)/signoff/timing/}; \
+	  cp $$sdc $(HANDOFF)/$(2)/effective/$$(dirname $$mode_corner | tr / _).sdc; \
+	done
+	@set -e; for net in VDD VSS; do \
+	  test -f $(3)/signoff/ir/$$net.voltage.csv || { echo "handoff: no IR map of $(3), run make signoff first"; exit 1; }; \
+	  cp $(3)/signoff/ir/$$net.voltage.csv $(HANDOFF)/$(2)/$(2).ir_$$net.csv; \
+	done
+endef
 
 .PHONY: handoff
-handoff: gds-tile abstract-tile $(SHIPPED)/final.gds $(TILE_NETLIST) $(TOP_NETLIST) check-power
-	$(call layout,flow/handoff/top_lef.tcl,$(HANDOFF)/top_lef.log,TILE_VIEWS=$(TILE_VIEWS) HANDOFF_TOP=$(SHIPPED))
-	$(foreach corner,SS TT FF,$(call layout,flow/handoff/top_liberty.tcl,$(HANDOFF)/top_lib_$(corner).log,TILE_VIEWS=$(TILE_VIEWS) HANDOFF_TOP=$(SHIPPED) FLOW_CORNER=$(corner)) &&) true
-	@set -e; for level in tseq_tile tseq_top; do \
-	  folder=build/$$level; [ $$level = tseq_tile ] || folder=$(SHIPPED); \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(CHECK_VIEWS)/$$level/netlist.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(CHECK_VIEWS)/$$level/parasitics.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
-	  for sdc in $$folder/signoff/timing/*/*/effective.sdc; do \
-	    mode_corner=$${sdc#$$folder/signoff/timing/}; mkdir -p $(HANDOFF)/$$level/effective; \
-	    cp $$sdc $(HANDOFF)/$$level/effective/$$(dirname $$mode_corner | tr / _).sdc; \
-	  done; \
-	  for net in VDD VSS; do \
-	    test -f $$folder/signoff/ir/$$net.voltage.csv || \
-	      { echo "handoff: no IR map of $$folder, run make signoff first"; exit 1; }; \
-	    cp $$folder/signoff/ir/$$net.voltage.csv $(HANDOFF)/$$level/$$level.ir_$$net.csv; \
-	  done; \
-	done
-	cp $(TILE_VIEWS)/tseq_tile.lef $(TILE_VIEWS)/tseq_tile_*.lib $(HANDOFF)/tseq_tile/
-	cp constraints/handoff/*.sdc $(HANDOFF)/tseq_top/
-	$(call ir_pictures,$(HANDOFF)/tseq_tile/tseq_tile.ir.png,$(HANDOFF)/tseq_top/tseq_top.ir.png)
+handoff: $(SHIPPED_TILE)/final.gds $(SHIPPED_TILE_ABSTRACT) $(SHIPPED)/final.gds $(TILE_NETLIST) $(TOP_NETLIST) check-power
+	$(call layout,flow/handoff/top_lef.tcl,$(HANDOFF)/top_lef.log,$(HANDOFF_ENV))
+	$(foreach corner,SS TT FF,$(call layout,flow/handoff/top_liberty.tcl,$(HANDOFF)/top_lib_$(corner).log,$(HANDOFF_ENV) FLOW_CORNER=$(corner)) &&) true
+	$(call handoff_level,tseq_tile,$(HANDOFF_TILE),$(SHIPPED_TILE),$(HANDOFF_TILE_SDC))
+	$(call handoff_level,tseq_top,$(HANDOFF_TOP),$(SHIPPED),$(HANDOFF_TOP_SDC))
+	cp $(SHIPPED_TILE_VIEWS)/tseq_tile.lef $(HANDOFF)/$(HANDOFF_TILE)/$(HANDOFF_TILE).lef
+	$(foreach corner,$(TILE_CORNERS),cp $(SHIPPED_TILE_VIEWS)/tseq_tile_$(corner).lib $(HANDOFF)/$(HANDOFF_TILE)/$(HANDOFF_TILE)_$(corner).lib &&) true
+	cp $(HANDOFF_VIEWS_SDC) $(HANDOFF)/$(HANDOFF_TOP)/
+	$(call ir_pictures,$(HANDOFF)/$(HANDOFF_TILE)/$(HANDOFF_TILE).ir.png,$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).ir.png)
 	cp $(CHECKS)/power_ratio/power.txt $(CHECKS)/power_ratio/power.json $(HANDOFF)/
 	python3 scripts/power_table.py --power $(CHECKS)/power_ratio/power.json --run '$(RUN_NAME)' -o $(HANDOFF)/power.rst
 	@echo "hand-off views in $(HANDOFF)"
 
-# Drop maps of the last whole sign-off of each level, and the power table, for runs/
+# Drop maps of the last whole sign-off of each shipped level, and the power table, for runs/
 # $(call ir_pictures,tile png,top png)
 RUN_NAME ?= last whole sign-off
-ir_pictures = python3 scripts/ir_map.py --level tseq_tile --ir $(TILE)/signoff/ir --layout $(TILE)/final.def \
-  --run '$(RUN_NAME)' -o $(1) && \
-  python3 scripts/ir_map.py --level tseq_top --ir $(SHIPPED)/signoff/ir --layout $(SHIPPED)/final.def \
-  --sources signoff/tseq_top.layout.toml --run '$(RUN_NAME)' -o $(2)
+ir_pictures = python3 scripts/ir_map.py --level $(HANDOFF_TILE) --ir $(SHIPPED_TILE)/signoff/ir \
+  --layout $(SHIPPED_TILE)/final.def --run '$(RUN_NAME)' -o $(1) && \
+  python3 scripts/ir_map.py --level $(HANDOFF_TOP) --ir $(SHIPPED)/signoff/ir --layout $(SHIPPED)/final.def \
+  --sources $(SHIPPED_LAYOUT) --run '$(RUN_NAME)' -o $(2)
 
 .PHONY: run-pictures worst-paths
 run-pictures:
-	$(call ir_pictures,runs/ir_tseq_tile.png,runs/ir_tseq_top.png)
-	python3 scripts/power_table.py --power $(CHECKS)/power_ratio/power.json --run '$(RUN_NAME)' -o runs/power.rst
+	$(call ir_pictures,runs/ir_$(HANDOFF_TILE).png,runs/ir_$(HANDOFF_TOP).png)
+	python3 scripts/power_table.py --power $(CHECKS)/power_ratio/power.json --run '$(RUN_NAME)' \
+	  -o runs/power$(SHIPPED_SUFFIX).rst
 
 # Worst path of each level, mode and corner from the last whole sign-off's own reports
 worst-paths:
-	python3 scripts/worst_paths.py --build build --top $(SHIPPED_TOP) --output runs/worst_paths$(if $(filter-out tseq_top,$(SHIPPED_TOP)),_$(SHIPPED_TOP)).rst
+	python3 scripts/worst_paths.py --build build --tile $(SHIPPED_TILE_LEVEL) --top $(SHIPPED_TOP) \
+	  --output runs/worst_paths$(if $(filter-out tseq_top,$(SHIPPED_TOP)),_$(SHIPPED_TOP)).rst
 
 # Sign-off of the whole design
-# Both levels from their sources to GDS, the ECO on release 1.0's top, the whole sign-off of the
-# tile and then of the shipped top, the project's own checks and the hand-off, each step run even
-# when an earlier one fails. Release 1.0's top is rebuilt and held to its release checksums by an own
-# check, and is not signed off again. The record closes the output and build/signoff_record.txt.
-# RELEASE=1 runs both sign-offs with the release bars.
+# The shipped levels from their sources to GDS, the whole sign-off of the shipped tile and then of
+# the shipped top, the project's own checks and the hand-off, each step run even when an earlier one
+# fails. Release 1.0's levels and release 1.1's ECO are rebuilt and held to their release checksums
+# by an own check, and are not signed off again unless they are the shipped ones. The record closes
+# the output and build/signoff_record.txt. RELEASE=1 runs both sign-offs with the release bars.
 .PHONY: signoff
 signoff:
 	@start=$$(date +%s); status=0; \
@@ -555,7 +667,7 @@ signoff:
 	python3 scripts/signoff_record.py --start $$start --status $$status \
 	  --command "make $(filter -j%,$(MAKEFLAGS)) signoff$(if $(RELEASE), RELEASE=$(RELEASE))" \
 	  --threads "tile $(THREADS), top $(TOP_THREADS), own checks $(CHECK_THREADS)" \
-	  --level tseq_tile=$(TILE)/signoff.log --level $(SHIPPED_TOP)=$(SHIPPED)/signoff.log \
+	  --level $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/signoff.log --level $(SHIPPED_TOP)=$(SHIPPED)/signoff.log \
 	  --verdicts $(CHECKS) $(ALL_VERDICTS:%=--check %) \
-	  --gds $(HANDOFF)/tseq_tile/tseq_tile.gds --gds $(HANDOFF)/tseq_top/tseq_top.gds \
+	  --gds $(HANDOFF)/$(HANDOFF_TILE)/$(HANDOFF_TILE).gds --gds $(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds \
 	  > build/signoff_record.txt; status=$$?; cat build/signoff_record.txt; exit $$status

@@ -297,6 +297,14 @@ def design_files(path):
     return files
 
 
+def functional_sdc(design, path):
+    """The functional constraints that a design description names first, those of its grade."""
+    names = design.get("flow", {}).get("sdc") or []
+    if not names:
+        raise Failed(f"{path} names no constraints under flow.sdc")
+    return need(names[0], "constraints")
+
+
 # Views that the check exports from a level's last database: netlist, parasitics once routed, and
 # the database they came from
 

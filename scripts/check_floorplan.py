@@ -24,6 +24,7 @@ KIT_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef"
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SOURCES_START = "[power]"
 SOURCES_END = "# End of bump sources"
+EQUAL_SHARE_SPREAD = 2
 
 
 class Failed(Exception):
@@ -577,8 +578,13 @@ def check_top_chains(context):
     if result.startswith("SKIP"):
         return result
 
-    # One clock domain a chain: the tiles' chains carry clk flops, the last chain the hclk ones
+    # One clock domain a chain: the tiles' chains carry clk flops, the last chain the hclk ones.
+    # With equal shares the top's clk flops are cut in order of x into runs of one size, so the
+    # chains' own flop counts differ by a flop or two and their runs follow the columns from west
+    # to east; otherwise each chain's own flops lie near its tile's column.
     spans = columns(design, context["macros"])
+    equal_shares = context["top_settings"].get("scan_equal_shares", "0") == "1"
+    own_counts, middles = [], []
     for chain in range(count):
         flops, tiles = chain_walk(design, context["macros"], chain)
         clock = "clk" if chain < count - 1 else "hclk"
@@ -587,7 +593,11 @@ def check_top_chains(context):
         others = sorted({clock_root(design, flop) for flop in flops} - {clock}, key=str)
         if others:
             raise Failed(f"chain {chain} holds flops clocked by {others[0]}, not only {clock}")
-        if chain < count - 1:
+        if chain < count - 1 and equal_shares:
+            xs = sorted(design["components"][flop]["at"][0] for flop in flops)
+            own_counts.append(len(flops))
+            middles.append(xs[len(xs) // 2])
+        elif chain < count - 1:
             # The top's flops of a tile's chain lie near that tile's column
             xs = sorted(design["components"][flop]["at"][0] for flop in flops)
             span = spans[chain // tile_chains // 2]
@@ -595,6 +605,17 @@ def check_top_chains(context):
             if not span["west"] - step / 2 <= xs[len(xs) // 2] <= span["east"] + step / 2:
                 raise Failed(f"chain {chain}'s own flops lie about x = {xs[len(xs) // 2]:.1f} um, "
                              f"away from column {chain // tile_chains // 2}")
+    if equal_shares:
+        if max(own_counts) - min(own_counts) > EQUAL_SHARE_SPREAD:
+            raise Failed(f"equal shares, but the core chains hold {min(own_counts)} to {max(own_counts)} own flops")
+        per_column = 2 * tile_chains
+        column_middles = [sorted(middles[c * per_column:(c + 1) * per_column])[per_column // 2]
+                          for c in range(len(middles) // per_column)]
+        for column in range(1, len(column_middles)):
+            if column_middles[column] <= column_middles[column - 1]:
+                raise Failed(f"equal shares, but column {column}'s chains lie about x = {column_middles[column]:.1f} um, "
+                             f"not east of column {column - 1}'s at {column_middles[column - 1]:.1f} um")
+        result += f", equal shares of {min(own_counts)} to {max(own_counts)} own flops"
     return result
 
 
@@ -665,10 +686,16 @@ def run(texts, quiet=False, cache=None):
 
 
 def read_inputs(arguments):
+    """The text of each input. Settings may come in several files, read in order, so that a speed
+    grade's own file replaces the shared values that it names."""
     texts = {}
     for key in INPUTS:
-        with open(getattr(arguments, key)) as stream:
-            texts[key] = stream.read()
+        paths = getattr(arguments, key)
+        parts = []
+        for path in paths if isinstance(paths, list) else [paths]:
+            with open(path) as stream:
+                parts.append(stream.read())
+        texts[key] = "\n".join(parts)
     return texts
 
 
@@ -717,8 +744,8 @@ def main():
     parser.add_argument("--top-def", default="build/tseq_top/place.def")
     parser.add_argument("--tile-def", default="build/tseq_tile/place.def")
     parser.add_argument("--tile-lef", default="build/tseq_tile/abstract/tseq_tile.lef")
-    parser.add_argument("--top-settings", default="flow/top/settings.tcl")
-    parser.add_argument("--tile-settings", default="flow/tile/settings.tcl")
+    parser.add_argument("--top-settings", nargs="+", default=["flow/top/settings.tcl"])
+    parser.add_argument("--tile-settings", nargs="+", default=["flow/tile/settings.tcl"])
     parser.add_argument("--layout", default="signoff/tseq_top.layout.toml")
     parser.add_argument("--sources", default="build/tseq_top/bump_sources.toml")
     parser.add_argument("--package", default="rtl/common/tseq_pkg.sv")

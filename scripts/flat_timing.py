@@ -20,6 +20,7 @@ MODES = {
 CORNERS = ("SS", "FF")
 RESULT = re.compile(r"^FLAT (\w+) (\w+) setup (\S+) tns (\S+) hold (\S+) tns (\S+) endpoints (\d+)$", re.M)
 PORTS = re.compile(r"^FLAT_PORTS \w+ \w+ setup (\S+) hold (\S+)$", re.M)
+CLOCK = re.compile(r"^FLAT_CLOCK \w+ \w+ period ([\d.]+)$", re.M)
 
 
 def main():
@@ -28,7 +29,7 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the exported views of both levels")
     parser.add_argument("--timer", required=True, help="timing session command template")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
-                        help="constraints in place of a mode's own, for a fault case")
+                        help="constraints in place of a mode's default ones, for a speed grade or a fault case")
     parser.add_argument("--name", default=None)
     args = parser.parse_args()
     name = args.name or f"flat_timing_{args.level}"
@@ -47,9 +48,12 @@ def main():
             netlists.insert(0, os.path.abspath(tile_netlist))
             tile_spef = os.path.abspath(tile_spef)
         replaced = dict(item.split("=", 1) for item in args.sdc)
+        unknown = set(replaced) - {mode for mode, _ in MODES[args.level]}
+        if unknown:
+            raise Failed(f"--sdc names modes that {args.level} does not have: {', '.join(sorted(unknown))}")
         modes = [(mode, replaced.get(mode, sdc)) for mode, sdc in MODES[args.level]]
 
-        rows, misses, setups, holds = [], [], [], []
+        rows, misses, setups, holds, periods = [], [], [], [], {}
         for mode, sdc in modes:
             for corner in CORNERS:
                 log = os.path.join(folder, f"{mode}_{corner}.log")
@@ -63,7 +67,8 @@ def main():
                     output = text.read()
                 found = RESULT.findall(output)
                 ports = PORTS.findall(output)
-                if status != 0 or len(found) != 1 or len(ports) != 1:
+                clock = CLOCK.findall(output)
+                if status != 0 or len(found) != 1 or len(ports) != 1 or len(clock) != 1:
                     return False, f"{mode} at {corner}: exit {status}, no result line ({common.tail(log, 1)[:200]})"
                 _, _, setup, setup_tns, hold, hold_tns, endpoints = found[0]
                 setup, hold = float(setup), float(hold)
@@ -71,7 +76,9 @@ def main():
                 holds.append(hold)
                 if int(endpoints) == 0:
                     return False, f"{mode} at {corner}: no register endpoint was timed"
-                rows.append(f"{mode} {corner}: setup {setup:.2f} ps (TNS {setup_tns}), hold {hold:.2f} ps (TNS {hold_tns}); "
+                periods.setdefault(mode, float(clock[0]))
+                rows.append(f"{mode} {corner} ({sdc}, clk {float(clock[0]):g} ps): "
+                            f"setup {setup:.2f} ps (TNS {setup_tns}), hold {hold:.2f} ps (TNS {hold_tns}); "
                             f"with the top's ports, not judged: setup {ports[0][0]} ps, hold {ports[0][1]} ps")
                 if setup < 0:
                     misses.append(f"{mode} {corner} setup {setup:.2f} ps")
@@ -80,8 +87,9 @@ def main():
 
         with open(os.path.join(folder, "slack.txt"), "w") as out:
             out.write("\n".join(rows) + "\n")
+        clocks = ", ".join(f"{mode} {period:g}" for mode, period in periods.items())
         summary = (f"worst setup {min(setups):.2f} ps, worst hold {min(holds):.2f} ps over {len(rows)} mode and "
-                   f"corner runs, the top's port paths left to sign-off")
+                   f"corner runs (clk in ps: {clocks}), the top's port paths left to sign-off")
         if misses:
             return False, f"negative slack: {', '.join(misses)}; {summary}"
         return True, summary

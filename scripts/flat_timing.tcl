@@ -28,6 +28,7 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 set endpoints [llength [all_registers -data_pins]]
+puts [format "FLAT_CLOCK %s %s period %.1f" $mode $corner [get_property [get_clocks clk] period]]
 puts [format "FLAT_PORTS %s %s setup %.2f hold %.2f" $mode $corner [worst_slack -max] [worst_slack -min]]
 
 # Port budgets stay with each level's sign-off, which counts them from the mean clock arrival of

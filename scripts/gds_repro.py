@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Each level's GDS, streamed again from the same database, equals the one built, byte for byte.
 
-With --expect, each level's GDS has instead the checksum that a release's record gives it."""
+With --expect, each level's GDS has instead the checksum that a release's record gives it. Several
+releases' files may be given, and a level that two of them name must have the same checksum in both."""
 
 import argparse
 import hashlib
@@ -25,27 +26,32 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pair", action="append", required=True, metavar="LEVEL=BUILT,AGAIN",
                         help="a level's built GDS and the one streamed again, or with --expect its GDS alone")
-    parser.add_argument("--expect", help="checksums of a release, a line 'SHA256  LEVEL' each")
+    parser.add_argument("--expect", action="append", default=[],
+                        help="checksums of a release, a line 'SHA256  LEVEL' each; once for each release")
     parser.add_argument("--name", default="gds_repro")
     args = parser.parse_args()
 
     def expected():
-        sums = {}
-        with open(common.need(args.expect, "release checksums")) as text:
-            for line in text:
-                if not line.strip() or line.startswith("#"):
-                    continue
-                words = line.split()
-                if len(words) != 2 or len(words[0]) != 64:
-                    raise Failed(f"{args.expect}: cannot read the line '{line.strip()}'")
-                sums[words[1]] = words[0]
+        sums, sources = {}, {}
+        for path in args.expect:
+            with open(common.need(path, "release checksums")) as text:
+                for line in text:
+                    if not line.strip() or line.startswith("#"):
+                        continue
+                    words = line.split()
+                    if len(words) != 2 or len(words[0]) != 64:
+                        raise Failed(f"{path}: cannot read the line '{line.strip()}'")
+                    if sums.get(words[1], words[0]) != words[0]:
+                        raise Failed(f"{sources[words[1]]} and {path} give {words[1]} different checksums")
+                    sums[words[1]] = words[0]
+                    sources.setdefault(words[1], path)
         lines, differ = [], []
         for pair in args.pair:
             level, _, built = pair.partition("=")
             if level not in sums:
-                raise Failed(f"{args.expect} gives no checksum of {level}")
+                raise Failed(f"{', '.join(args.expect)} give no checksum of {level}")
             found = checksum(built)
-            lines.append(f"{level}: {found} {built}, release {sums[level]}")
+            lines.append(f"{level}: {found} {built}, release {sums[level]} ({sources[level]})")
             if found != sums[level]:
                 differ.append(level)
         with open(os.path.join(common.checks_dir(args.name), "checksums.txt"), "w") as out:
@@ -53,7 +59,7 @@ def main():
         levels = ", ".join(pair.partition("=")[0] for pair in args.pair)
         if differ:
             return False, f"the GDS differs from the release's for {', '.join(differ)}"
-        return True, f"the GDS equals the release's, byte for byte, for {levels}"
+        return True, f"the GDS equals the release's, byte for byte, for {levels} ({', '.join(args.expect)})"
 
     def body():
         lines = []

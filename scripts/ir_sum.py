@@ -45,7 +45,7 @@ def drops(report_path, layout):
     missing = [net for net in NETS if net not in result]
     if missing:
         raise Failed(f"{report_path} gives no drop for {', '.join(missing)}")
-    return result
+    return report.get("name", report_path), result
 
 
 def main():
@@ -58,8 +58,8 @@ def main():
     args = parser.parse_args()
 
     def body():
-        tile = drops(args.tile, args.tile_layout)
-        top = drops(args.top, args.top_layout)
+        tile_name, tile = drops(args.tile, args.tile_layout)
+        top_name, top = drops(args.top, args.top_layout)
         lines, over = [], []
         for net in NETS:
             total = tile[net] + top[net]
@@ -67,8 +67,8 @@ def main():
             if total > LIMIT_PCT:
                 over.append(net)
         with open(os.path.join(common.checks_dir(args.name), "sum.txt"), "w") as out:
-            out.write("tile + top\n" + "\n".join(lines) + "\n")
-        text = f"tile + top: {'; '.join(lines)}, against {LIMIT_PCT}%"
+            out.write(f"{tile_name} + {top_name}\n" + "\n".join(lines) + "\n")
+        text = f"{tile_name} + {top_name}: {'; '.join(lines)}, against {LIMIT_PCT}%"
         if over:
             return False, f"over on {', '.join(over)}: {text}"
         return True, text

@@ -21,7 +21,6 @@ from power_ratio import LEAST_ANNOTATED, LIMITS_PCT, RUNS, digest, read_figures
 HERE = os.path.dirname(os.path.abspath(__file__))
 MODES = ("zero", "delays")
 DESIGN = "tseq_top"
-SDC = "constraints/tseq_top_func.sdc"
 
 # The power session again, with every leaf cell on its own for the split between top and tiles
 SPLIT_SCRIPT = """source {power_script}
@@ -34,10 +33,10 @@ TILE_PREFIX = re.compile(r"\b(u_tile_\d+)\\/")
 PORT_WIRE = re.compile(r"^(\s*\(INTERCONNECT )([^\s/]+)( \S+ )(.*)$")
 
 
-def write_delays(args, folder, netlists, parasitics):
+def write_delays(args, folder, netlists, parasitics, sdc):
     """Delays of the top with every tile copy in place, in a folder keyed by the views and the script."""
     script = os.path.join(HERE, "write_sdf.tcl")
-    key_files = netlists + parasitics[1::2] + [script, "flow/common/read_views.tcl", SDC]
+    key_files = netlists + parasitics[1::2] + [script, "flow/common/read_views.tcl", sdc]
     work = os.path.join(folder, "sdf", digest(sorted(set(key_files)), ["flat"] if args.flat_names else []))
     delays = os.path.join(work, "delays_annotated.sdf")
     summary_file = os.path.join(work, "summary.json")
@@ -48,7 +47,7 @@ def write_delays(args, folder, netlists, parasitics):
     os.makedirs(work)
 
     log = os.path.join(work, "write_sdf.log")
-    env = {"SDF_OUT": work, "SDF_NETLISTS": " ".join(netlists), "SDF_DESIGN": DESIGN, "SDF_SDC": SDC,
+    env = {"SDF_OUT": work, "SDF_NETLISTS": " ".join(netlists), "SDF_DESIGN": DESIGN, "SDF_SDC": sdc,
            "SDF_PARASITICS": " ".join(parasitics)}
     started = time.monotonic()
     status = common.run(args.sdf_session, log, 3600, env=env, script=script)
@@ -165,6 +164,7 @@ def main():
         with open(common.need(args.design, "design description")) as text:
             design = json.load(text)
         period = design["clocks"][0]["period_ns"]
+        sdc = common.functional_sdc(design, args.design)
         bench = [common.need(path, "bench source") for path in design["bench"]["files"]]
         tile_netlist, tile_spef, _ = common.views(args.views, common.TILE, routed=True)
         top_netlist, top_spef, _ = common.views(args.views, DESIGN, routed=True)
@@ -173,7 +173,7 @@ def main():
         for copy in range(common.TILE_COPIES):
             parasitics += [f"u_tile_{copy}", os.path.abspath(tile_spef)]
 
-        delays, sdf_summary = write_delays(args, folder, netlists, parasitics)
+        delays, sdf_summary = write_delays(args, folder, netlists, parasitics, sdc)
 
         sources = common.kit_cell_models(os.path.join(folder, "models"))
         sources += [os.path.abspath(path) for path in args.models + [top_netlist, tile_netlist] + bench]
@@ -250,7 +250,7 @@ def main():
 
             log = os.path.join(work, "power.log")
             env = {"POWER_OUT": work, "POWER_NETLISTS": " ".join(netlists), "POWER_DESIGN": DESIGN,
-                   "POWER_SDC": SDC, "POWER_PARASITICS": " ".join(parasitics),
+                   "POWER_SDC": sdc, "POWER_PARASITICS": " ".join(parasitics),
                    "POWER_SCOPE": "power_dump/bench/dut", "POWER_VCD": dump}
             started = time.monotonic()
             status = common.run(args.timer, log, 7200, env=env, script=split_script)

@@ -11,6 +11,7 @@ import os
 import re
 import shutil
 import sys
+import tomllib
 
 # The shared module is imported without leaving compiled files in the source tree
 sys.dont_write_bytecode = True
@@ -31,8 +32,8 @@ report_power -instances [get_cells -hierarchical -filter "is_hierarchical == fal
 
 # Leaf sums may differ from the session's total by the rounding of six digits
 SPLIT_TOLERANCE = 1e-4
-SRAM_SOURCE = "the kit's typical-only Liberty of fakeregfile_128x64 with the run's activity on its pins"
-SRAM_SPECIFICATION_MW = 2.5
+SRAM = "fakeregfile_128x64"
+SRAM_SOURCE = f"the kit's typical-only Liberty of {SRAM} with the run's activity on its pins"
 
 
 def digest(paths, words):
@@ -92,6 +93,16 @@ def split_power(work, groups, routed_top):
     return {"tiles_w": tiles, "top_w": standard - sum(tiles), "sram_w": groups["Macro"]["total"]}
 
 
+def sram_budget(path):
+    """The SRAM's power in mW as the top's locked limits count it for IR drop."""
+    with open(common.need(path, "locked limits"), "rb") as text:
+        limits = tomllib.load(text)
+    try:
+        return float(limits["power"]["macro_mw"][SRAM])
+    except (KeyError, TypeError, ValueError):
+        raise Failed(f"{path} gives no power.macro_mw.{SRAM}")
+
+
 def milliwatts(watts):
     return None if watts is None else 1000 * watts
 
@@ -109,6 +120,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the exported views of both levels")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--limits", required=True, help="the top's locked limits, for the SRAM's counted power")
     parser.add_argument("--models", nargs="*", default=[], help="models of macros")
     parser.add_argument("--simulate", required=True, help="bench simulation command template")
     parser.add_argument("--timer", required=True, help="power session command template")
@@ -125,6 +137,7 @@ def main():
             design = json.load(text)
         period = design["clocks"][0]["period_ns"]
         bench = [common.need(path, "bench source") for path in design["bench"]["files"]]
+        sram_mw = sram_budget(args.limits)
         tile_netlist, tile_spef, tile_source = common.views(args.views, common.TILE, routed=True)
         view_sources = {common.TILE: tile_source}
 
@@ -137,11 +150,12 @@ def main():
             scope_text = "the top's own cells and the eight tiles"
             design_files = [top_netlist, tile_netlist]
             power_netlists = [tile_netlist, top_netlist]
-            power_design, power_sdc = "tseq_top", "constraints/tseq_top_func.sdc"
+            power_design, power_sdc = "tseq_top", common.functional_sdc(design, args.design)
             parasitics = [".", top_spef]
         else:
             scope_text = "the eight tiles only, because " + reason
-            design_files = [path for path in design["files"] if not path.startswith("rtl/tile/")] + [tile_netlist]
+            # The tile's RTL leaves, also from a patched copy of the sources
+            design_files = [path for path in design["files"] if "/rtl/tile/" not in "/" + path] + [tile_netlist]
             power_netlists = [tile_netlist, tile_copies(tile_netlist, folder)]
             power_design, power_sdc = "tile_copies", ""
             parasitics = []
@@ -266,16 +280,16 @@ def main():
                      "SRAM": split[figure]["sram_mw"], "standard cells": split[figure]["standard_cell_mw"]}
             lines.append(f"split of {figure}: " + ", ".join(
                 f"{part} {'not measured' if value is None else f'{value:.3f} mW'}" for part, value in parts.items()))
-        lines.append(f"SRAM power is an estimate from {SRAM_SOURCE}, against {SRAM_SPECIFICATION_MW} mW in the "
-                     f"specification")
+        lines.append(f"SRAM power is an estimate from {SRAM_SOURCE}, against {sram_mw:g} mW in the "
+                     f"locked limits ({args.limits})")
         with open(os.path.join(folder, "power.txt"), "w") as out:
             out.write("\n".join(lines) + "\n")
         with open(os.path.join(folder, "power.json"), "w") as out:
             json.dump({"corner": "TT", "scope": scope_text, "views": view_sources, "limits_pct": LIMITS_PCT,
-                       "sram_source": SRAM_SOURCE, "sram_specification_mw": SRAM_SPECIFICATION_MW, "runs": split},
+                       "sram_source": SRAM_SOURCE, "sram_specification_mw": sram_mw, "runs": split},
                       out, indent=1)
 
-        text = f"{', '.join(ratios)} of full load {1000 * power['workload']:.2f} mW, {scope_text}"
+        text = f"{', '.join(ratios)} of full load {1000 * power['workload']:.2f} mW at {period} ns, {scope_text}"
         if over:
             return False, f"{'; '.join(over)}: {text}"
         if not top_netlist:

@@ -414,14 +414,15 @@ def print_case(case):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", help="folder holding LEVEL/signoff of both levels")
-    parser.add_argument("--top", default="tseq_top", help="build folder of the top: release 1.0's or an ECO's")
+    parser.add_argument("--tile", default="tseq_tile", help="build folder of the tile: release 1.0's or a speed grade's")
+    parser.add_argument("--top", default="tseq_top", help="build folder of the top: release 1.0's, an ECO's or a speed grade's")
     parser.add_argument("--output", default="runs/worst_paths.rst")
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL/MODE/CORNER/CHECK=FILE",
                         help="read this file in place of one of the sign-off's reports")
     args = parser.parse_args()
 
     try:
-        levels = {"tseq_tile": MODES["tseq_tile"], args.top: MODES["tseq_top"]}
+        levels = {args.tile: MODES["tseq_tile"], args.top: MODES["tseq_top"]}
         swaps = {}
         keys = {f"{level}/{mode}/{corner}/{side}" for level, modes in levels.items() for mode in modes
                 for side, corner in CHECKS}

@@ -201,6 +201,10 @@ $(G125_TOP)/reports/%_clock_balance_SS.txt $(G125_TOP)/reports/%_clock_balance_F
 
 g125: $(G125_TILE)/final.gds abstract-tile-g125 $(G125_TOP)/final.gds
 
+.PHONY: picture-tile-g125 picture-top-g125
+picture-tile-g125: $(G125_TILE)/tseq_tile.png
+picture-top-g125: $(G125_TOP)/tseq_top.png
+
 # Bump sources of the grade's grid into its layout configuration
 .PHONY: bump-sources-top-g125
 bump-sources-top-g125: $(G125_TOP)/bump_sources.toml

@@ -101,9 +101,9 @@ $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp
 # The SRAM has no layout in the kit and stays a black box.
 TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/tseq_tile.lef
 
-# $(call stream_top,gds,tile gds,log[,routed DEF, release 1.0's by default])
+# $(call stream_top,gds,tile gds,log[,routed DEF and LEF, release 1.0's by default])
 stream_top = $(PYTHON_EXE) flow/common/stream_gds.py --def $(or $(4),$(TOP)/final.def) --top tseq_top \
-  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEF) --gds $(KIT_GDS) \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(or $(5),$(TOP_LEF)) --gds $(KIT_GDS) \
   --allow-empty '^(tseq_tile|fakeregfile_128x64)$$' --out $(1).cells > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
   $(PYTHON_EXE) flow/top/merge_gds.py --top-gds $(1).cells --block tseq_tile=$(2) \
   --black-box '^fakeregfile_128x64$$' --out $(1) >> $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
@@ -151,7 +151,7 @@ signoff-top: $(TOP)/signoff.verdict
 
 CI_TARGETS += ci-top
 .PHONY: ci-top
-# The bench's sign-off runs on the shipped top (ci-shipped in the Makefile), since release 1.0's RTL
-# and bench stand unchanged
+# Release 1.0's top is built for the release GDS check and the ECO, and the floorplan check covers
+# it. The bench's and the early sign-offs run on the shipped levels (ci-shipped in the Makefile),
+# since release 1.0's RTL, bench and layout stand unchanged.
 ci-top: route-top check-floorplan $(TILE_VIEWS)/tseq_tile_TT.lib
-	signoff run signoff/tseq_top.toml -j $(TOP_THREADS) --out $(TOP)/signoff_early --early $(TOP)/place.def
