@@ -5,6 +5,7 @@ The plan was read twice against the requirements, by working concrete cases thro
 The first reading took the architecture, and the second took the revised plan.
 Each row below is a fault that was shown with a failing case.
 The fixes are now part of the Kintail-TSEQ specification and the Kintail-TSEQ interface.
+The plans of the late change and of the 1.25 GHz grade were later read in the same way, and the grade's fixes are also carried by its constraints and sign-off limits.
 The last column names the testbench run (``test=NAME``) or the flow result that must show the fix, and the results of those runs are kept with the run records.
 
 Architecture
@@ -185,3 +186,72 @@ The plan for the failure log (Kintail-TSEQ specification, section "Late change 1
      - minor
      - The element field holds 1 to 5. The log joins the chain that already holds the BIST's flops, and slew and capacitance are repaired on new nets.
      - the bench's check of the element field, and the scan shift check on the ECO's top
+
+Speed grade 2: 1.25 GHz
+-----------------------
+
+The plan for the grade (Kintail-TSEQ specification, section "Speed grade 2: 1.25 GHz") was read against the requirements and the run records of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - Every port budget was scaled with the period, as if the blocks around the die got faster too.
+       The cross-trigger port is a wire to the trigger-distribution block at the far edge of the die, which does not.
+       Held at 591 ps it leaves 179 ps inside after the uncertainty, and the cross-trigger output from its register in the spine needs about 180 ps (-1 ps).
+       Held at 455 ps instead, the record stream would take ``rec_ready`` to ``ren_in`` from +62.9 ps to about -46 ps, and a further stage would change the latencies that the bench checks.
+     - serious
+     - The cross-trigger budget stays at 591 ps as a time.
+       The south samples and the record stream keep their shares (45% and 50%), because the deserializers and the capture controller run on the same clock beside the block and are closed for the same grade.
+       The cross-trigger output registers move up the channel between columns 1 and 2 under the north pins, in the same cycle.
+       The input register stays in the spine, where its wire from the pin gives the delay that hold asks for.
+     - the grade's top sign-off, cross-trigger port paths in func and twotile at SS, and the budget table of the specification
+   * - 23
+     - The plan expected to gain on ``rec_ready`` to the SRAM's ``ren_in`` from the SRAM's clock arrival and the places of the hold buffers.
+       The path is set by the hold buffers that the SRAM's 50 ps hold time forces at FF on its typical-only view.
+       A moved buffer keeps its delay, and one moved onto ``rec_ready`` ahead of its fork also slows the path from ``rec_ready`` to ``rec_data``.
+       About +8 ps are expected, and about -9 ps if the SRAM's setup time scales as the kit's buffers do.
+     - moderate
+     - The specification gives +8 ps as an estimate.
+       The levers are a hold buffer whose delay grows less from FF to SS and an earlier SRAM clock.
+       If the path still fails, it is listed in ``signoff/pending`` with its figure, and an RTL change that keeps the stream's behaviour at the ports is the next attempt.
+     - the grade's top sign-off, setup at ``ren_in`` at SS and hold at FF, and the grade's run record
+   * - 24
+     - The plan started from the two levels' sign-off slacks.
+       The whole design's flat timing (own check) had +66.4 ps in release 1.1, about -43 ps at 800 ps, the largest deficit, and neither level's sign-off sees it.
+       The slack gate in CI read the flow's own tile timing (+84.1 ps, about -25 ps at 800 ps), which could be a shift path timed at the functional period.
+     - moderate
+     - The specification lists the starting points, the flat and flow figures included, and trials are judged against them.
+       The flow's mode setup was checked first.
+       The +84.1 ps were the scan enable into a clock gate, and each stage's timing report now adds the functional mode with the scan enable held low, from which the slack gate reads setup (+115.4 ps in release 1.1's tile).
+     - the flat timing own check on the grade at SS and FF, the slack gate in ``make ci``, and the grade's table of trials
+   * - 25
+     - The SRAM is counted at 2.85 mW, while the requirements count 2.5 mW.
+     - moderate
+     - Not a fault as stated.
+       The 2.5 mW belong to the 1.1 GHz grade, and the grade's sign-off limits are a file of their own that includes none of the 1.1 GHz grade's.
+       Full load writes and reads the SRAM in step with the clock, so the scaled figure is the conservative one for IR drop, and the project's IR sum uses the same figure as the sign-off.
+     - the grade's top sign-off (IR drop), and the IR sum own check on the grade
+   * - 26
+     - Two-tile mode takes 8 samples a cycle, which is 10.0 GS/s at 800 ps and not the 8.8 GS/s that the requirements give for 1.1 GHz.
+     - minor
+     - The specification gives 10.0 GS/s for the grade's two-tile mode.
+     - the specification, section "Speed grade 2: 1.25 GHz"
+   * - 27
+     - Release 1.1's CI already took 2,039 s (``runs/excerpts/ci_release_1.1.txt``), and the grade adds two levels of full size.
+     - minor
+     - CI stays within its time. Release 1.0's tile and top are still built and held to their checksums there, but their bench and early sign-offs left CI, and the README says so.
+     - the CI record of the grade's release
+   * - 28
+     - 909 ps is written in the constraints of each mode and in the design files, so editing them in place would change release 1.0's layouts.
+       Release 1.1's top checksum is not stored, so nothing holds it.
+     - minor
+     - The grade has its own mode files, design files and build folders, so that release 1.0's and 1.1's stay byte for byte as they are.
+       Release 1.1's top GDS is held to its checksum beside release 1.0's.
+     - the release GDS own check on releases 1.0 and 1.1

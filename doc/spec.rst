@@ -5,6 +5,7 @@ Kintail-TSEQ is the trigger sequencer of a 35.2 GS/s logic-analyzer acquisition 
 Each core cycle it takes a group of 32 consecutive samples of 32 channels, steps a trigger state machine of up to 16 states through all 32 samples, and reports the new state, the trigger and the trigger's position in the group.
 Each change of state is written as a record with a 48-bit timestamp into a queue, which is read over AHB-Lite or streamed to the capture controller.
 It takes one group each cycle and does not stall its input.
+A second speed grade of the same design runs at 1.25 GHz (800 ps), and section "Speed grade 2: 1.25 GHz" gives what it changes.
 
 The ports and registers, and what can be seen at them, are given in the Kintail-TSEQ interface, which the RTL, the testbench and the constraints all follow.
 This specification explains how the design produces that behaviour and derives its main sizes and margins.
@@ -699,3 +700,342 @@ We estimate the change from the RTL, and the ECO's own targets follow from that 
 
 Fill is taken out and placed again around the new cells, which the frozen check does not count, and every removed cell is listed there as an exception, with the reason.
 The scan chain that takes the log grows from 146 to 228 of the top's own flops.
+
+Speed grade 2: 1.25 GHz
+-----------------------
+
+The second speed grade is the same design with the core clock at 1.25 GHz (800 ps), timed for setup at SS, 0.63 V, 100 C as before.
+One 32-sample group a cycle then makes 40.0 GS/s, and two-tile mode, with 8 samples a cycle, makes 10.0 GS/s.
+The grade is built from release 1.1's RTL with the late change's patch applied, and it drops into the same die.
+``NUM_STATES`` stays 16, and the outline, pins, SRAM place, power grid, channels, scan architecture and bench runs are those of release 1.1.
+
+What changes is the core period with the port budgets that follow from it, the implementation of both levels, which is rebuilt from the RTL at 800 ps, and the place of the cross-trigger registers.
+These leave the middle of the spine and stand at the north end of the channel between columns 1 and 2, under their pins.
+They stay in the same pipeline stage, so the trigger still leaves 11 cycles after its group reached the south pins.
+``hclk`` (2.5 ns), the scan shift clock (10 ns) and every clock uncertainty stay as they are.
+
+Port budgets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget follows from what lies outside that edge of the block.
+The south and east neighbours run on the same core clock beside the block and are closed for the same grade, so their budgets keep their shares of the period.
+The north port is a wire to a block at the far edge of the die, so its budget is kept as a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+     - Kept as
+     - Reason
+   * - south samples
+     - 360 ps (45%)
+     - 440 ps
+     - share
+     - The front-end deserializers run on the core clock and are closed for the same grade.
+   * - cross-trigger
+     - 591 ps (74%)
+     - 209 ps
+     - time
+     - The port is a wire to the trigger-distribution block at the far edge of the die, which does not get faster with the clock.
+   * - record stream
+     - 400 ps (50%)
+     - 400 ps
+     - share
+     - The capture controller runs on the core clock and is closed for the same grade.
+   * - AHB-Lite
+     - 1,000 ps (40% of ``hclk``)
+     - 1,500 ps
+     - unchanged
+     - ``hclk`` keeps its 2.5 ns.
+
+The cross-trigger port has 209 ps inside, or 179 ps after the 30 ps setup uncertainty, for its input and for its outputs.
+We count the output with the planning figures of "Timing budgets" and the distances of the floorplan.
+In the spine the registers sit at the middle of its height (y = 88 um), about 88 um below the north edge (y = 176.04 um).
+Under the pins they stand in the die's margin above the channel, within about 5 um of their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cross-trigger output
+     - Registers in the spine
+     - Registers under the pins
+   * - inside, less the uncertainty
+     - 179 ps
+     - 179 ps
+   * - clock to output
+     - 80 ps
+     - 80 ps
+   * - wire to the pins at 0.6 ps/um
+     - 53 ps (88 um)
+     - 3 ps (5 um)
+   * - left
+     - about 46 ps
+     - about 96 ps
+
+The table of top ports allowed 180 ps for this output from the spine at 1.1 GHz, which would leave -1 ps at 800 ps.
+Our sum leaves out the register's drive into the pin's 5 fF load and the 5% late derate, so 46 ps is too thin a margin for an estimate, and the registers are placed under the pins.
+The 88 um then lie between the resolve's registers and the cross-trigger registers, where they take about 80 + 53 + 15 = 148 ps of the 770 ps that a cycle leaves after the uncertainty.
+``arm_port``, the register of ``xtr_arm``, stays in the spine, because the input needs only about 80 ps there and its wire from the pin gives the delay that hold asks for.
+Under the pin the same register needed hold buffers and kept 11 ps of setup and 3 ps of hold in sign-off, against +14.1 ps and more than +8 ps in the spine.
+Like every port register they are clocked near the mean clock arrival, which the flow's clock report checks, so the budgets still count from there.
+In the grade's recorded sign-off the outputs have +126 ps under the pins.
+
+Tile port budgets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's budgets are derived again from the top's routed wires at 800 ps and are written in the grade's tile constraints.
+``make tile-budgets-g125`` measures, over all eight copies at SS, the latest arrival at each input pin and the time from each map pin to the composer register that takes it, both against the middle of that tile's register arrivals and without the uncertainty, which the tile's own constraints count.
+Each share adds about 2% of the period to the measured need.
+The needs settled in three rounds of tile and top, and the last round is in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Dir
+     - Budget
+     - Measured need
+     - 1.1 GHz grade
+   * - ``smp_data``, ``smp_prev``
+     - in
+     - 576 ps (72%)
+     - 569 ps (71.1%)
+     - 54%
+   * - ``smp_valid``
+     - in
+     - 480 ps (60%)
+     - 477 ps (59.6%)
+     - 54%
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``rst_n``
+     - in
+     - 512 ps (64%)
+     - 492 ps (61.5%)
+     - 22%
+   * - ``map_out``
+     - out
+     - 632 ps (79%)
+     - 574 ps (71.7%)
+     - 55%
+   * - scan ports
+     - both
+     - 50% of the period
+     - not measured
+     - 50%
+
+The needs are far above the 1.1 GHz grade's shares, which came from the floorplan's wire lengths.
+An input's need includes the top's repeaters and the hold buffers that the top's repair puts on its wire, since the tile's registers are clocked 12 to 39 ps after the top's mean (the flow's clock report at SS).
+Such inputs cost the tile nothing, because they are registered at its edge.
+The valid has a share of its own, because it enables the samples' clock gate and is not registered at the edge: inside the samples' first share of 76% it missed by 52 ps at the tile's global route.
+The map leaves the tile 138 ps for a register at its edge and its output buffer.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so full load at 800 ps is about 909 / 800 = 1.14 times release 1.1's 68.45 mW, about 77.8 mW, plus the leakage of the cells that are swapped to SLVT.
+The SRAM counts at 2.85 mW, release 1.1's 2.5 mW scaled by the clock and rounded up, because full load writes and reads it in step with the clock.
+This is the conservative figure for IR drop, and the project's IR sum uses the same figure as the sign-off.
+The drop limits and the power ratios' limits are those of the 1.1 GHz grade, and the ratios are measured from the bench's runs with the core clock at 800 ps.
+
+The expected figures below are estimates of the plan.
+They scale release 1.1's figures from its ``make signoff`` (``runs/make_signoff_1.1.txt``) by 1.14, and the two ratios add the leakage of the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1
+     - Expected at 800 ps
+     - Measured at 800 ps
+   * - full-load standard-cell power
+     -
+     - 68.45 mW
+     - about 77.8 mW, plus SLVT leakage
+     - 79.08 mW
+   * - static IR drop, tile
+     - 0.8%
+     - 0.37% VDD, 0.40% VSS
+     - about 0.45%
+     - 0.50% VDD, 0.56% VSS
+   * - static IR drop, top
+     - 1.6%
+     - 1.04% VDD, 1.07% VSS
+     - about 1.2%
+     - 1.33% VDD, 1.02% VSS
+   * - static IR drop, sum at full load
+     - 2.4%
+     - 1.41% VDD, 1.47% VSS
+     - about 1.7%
+     - 1.83% VDD, 1.58% VSS
+   * - idle standard-cell power
+     - 15% of full load
+     - 12.8%
+     - about 13.6%
+     - 12.4%
+   * - two-tile standard-cell power
+     - 35% of full load
+     - 29.2%
+     - about 29.9%
+     - 29.0%
+
+The measured figures come from the whole sign-off of both levels with ``--record`` on the layouts of commit 15bbbe1 (drops) and from ``make checks`` on the same layouts (power and ratios).
+The top's VDD drop peaks at the east end beside the SRAM, whose 2.85 mW are counted there.
+The ratios came out below release 1.1's, because idle power grew less than full load: the stopped tiles and gated composers leak about the same at either clock.
+
+Threshold voltages at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the kit the SLVT and LVT variants of a cell share one footprint, so a swap costs no area and leaves the floorplan as it is.
+An SLVT cell leaks about ten times as much as its LVT variant at TT (section "Threshold voltages"), and the idle ratio counts the leakage of the stopped tiles and the gated composers.
+SLVT therefore goes only onto paths that need it.
+Its share is counted at each level against the 35% limit, in the tile, in the top's own cells and in the whole design, and the idle and two-tile ratios are watched at every trial.
+
+Our estimate of the leakage's effect scales all of release 1.1's power with the clock and adds the leakage ``L`` of the swapped cells, which is nearly the same in all three workloads:
+
+::
+
+   full load   68.45 mW x 909/800  =  77.8 mW + L
+   idle         8.75 mW x 909/800  =   9.9 mW + L
+   two-tile    20.01 mW x 909/800  =  22.7 mW + L
+
+With ``L`` = 0 the ratios stay at 12.8% and 29.2%.
+We take BUFx4's 21.6 nW (24 less 2.4 nW) as the extra leakage of every swapped cell, which is rough.
+About 34,000 swapped cells, a fifth of the design's 172,000, then give ``L`` of about 0.74 mW, and the ratios become (9.9 + 0.74) / (77.8 + 0.74) = 13.6% and (22.7 + 0.74) / (77.8 + 0.74) = 29.9%.
+SLVT on 35% of the whole design (about 60,000 cells, 1.3 mW) would give 14.2% and 30.4%.
+Idle reaches its 15% at about 2.0 mW and two-tile its 35% at about 6.9 mW, so idle is the ratio that bounds SLVT.
+All of these are estimates of the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - SLVT share
+   * - tile
+     - 35% of cells
+     - 1.2%
+   * - top's own cells
+     - 35% of cells
+     - 0.6%
+   * - whole design
+     - 35% of cells
+     - 1.1%
+
+The shares are from ``make checks`` on the layouts of commit 15bbbe1.
+The repairs took SLVT only where a path asked for it, so the estimate of 34,000 swapped cells above was never approached.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We start from release 1.1's slacks.
+Each estimate below takes the 109 ps of the shorter period off, except for ``rec_ready``, whose input delay shrinks with the period (see "Record stream into the SRAM").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.1
+     - At 800 ps, estimate
+     - At 800 ps, measured
+     - Source
+   * - tile, setup
+     - +125.3 ps
+     - about +16 ps
+     - +39.3 ps
+     - tile sign-off
+   * - tile, the flow's functional timing, which the slack gate reads
+     - +115.4 ps
+     - about +6 ps
+     - +11.8 ps
+     - the flow's final timing report of the tile
+   * - whole design, flat timing
+     - +66.4 ps
+     - about -43 ps
+     - +37.0 ps
+     - flat timing own check
+   * - top, ``rec_ready`` to the SRAM's ``ren_in``
+     - +62.9 ps
+     - about +8 ps
+     - +27.5 ps
+     - top sign-off
+   * - top, cross-trigger output
+     - about 108 ps left
+     - about -1 ps from the spine
+     - +126 ps under the pins
+     - top sign-off
+
+The measured column is the grade's final layouts of commit 15bbbe1, and the run record of the grade gives each trial on the way.
+The tile's measured setup is lower than its estimate, because its derived budgets give the map output far less time than the 1.1 GHz grade's shares did.
+
+The flow's own tile figure at 1.1 GHz was +84.1 ps, from the scan enable into a clock gate timed at the functional period.
+Each stage's timing report now adds the functional mode with the scan enable held low, as the sign-off holds it, and the slack gate reads setup from that.
+The whole design's flat timing has the largest deficit, and neither level's sign-off sees it, so trials are judged against all of these figures.
+
+We take the time in this order:
+
+1. Threshold voltage, as in "Threshold voltages at 800 ps" above.
+2. Sizing and buffering, within the floorplan check's band of 60% to 64% around the tile's 62% utilization, since the tile keeps its 70.74 um side.
+3. Placement that shortens the known long wires: the tile's code lookup fan-out, the top's composer chain and the cross-trigger registers.
+4. RTL changes, each with a reason from a timing report, and only those that keep the behaviour at every port in every cycle (retiming inside a stage, or a copy of a register with a high fan-out), because the grade runs release 1.1's bench unchanged.
+   Each is a patch of its own, which make applies to the grade's copy of the sources after the late change's patch (``G125_PATCHES`` in ``flow/g125/g125.mk``).
+
+Record stream into the SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path from ``rec_ready`` to the SRAM's read enable ``ren_in`` is set by hold buffers, not by logic.
+The SRAM has only a typical view, so its 50 ps hold time applies at FF as well, and the buffers that meet it at FF are slower at SS.
+At 800 ps the period is 109 ps shorter and the input delay of ``rec_ready`` (50% of the period) is 54.5 ps shorter, so the slack falls from +62.9 ps to about +8 ps.
+If the SRAM's setup time grew from TT to SS as the kit's buffers do, it would be about -9 ps.
+Both figures are estimates.
+The grade's sign-off measured +27.5 ps at SS on the layouts of commit 15bbbe1, so neither lever below was needed.
+
+Neither SLVT nor moving the buffers shortens the path, because the delay that hold needs at FF stays.
+Two levers are left.
+A hold buffer whose delay grows less from FF to SS meets the same hold at FF for less delay at SS.
+An earlier SRAM clock costs at SS as much as it moves the clock, but it removes as much hold buffering at FF, and each ps of that buffering is worth more than a ps at SS.
+If the path still fails, it is listed in ``signoff/pending`` with its figure, and the next attempt is an RTL change that keeps the stream's behaviour at the ports.
+
+What stays, and where the grade's files are
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Both grades
+   * - function
+     - release 1.1's RTL with the late change's patch, ``NUM_STATES`` = 16
+   * - outline
+     - tile 70.74 um square, top 334.85 x 176.04 um
+   * - pins, SRAM place, channels, power grid
+     - as in "Floorplan" and "Power grid and IR drop"
+   * - scan
+     - 17 chains at the top and two in the tile, shift at 100 MHz
+   * - bench
+     - the twelve runs of release 1.1, full load from ``test=workload``
+   * - clocks
+     - ``hclk`` at 2.5 ns, uncertainties 30 and 8 ps on ``clk`` and 75 ps on ``hclk``
+   * - latency
+     - 11 cycles from the south pins to the trigger, at most 14
+   * - limits
+     - IR drop shares, power ratios and the SLVT share
+
+The grade has files and folders of its own, so that release 1.0's and 1.1's constraints, design files and layouts stay byte for byte as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - What
+   * - ``constraints/g125``
+     - The grade's mode files. The top's read the shared top constraints and then ``tseq_top_grade.sdc``, which holds the cross-trigger budget at 591 ps.
+   * - ``flow/g125``
+     - The grade's settings for each level, sourced after the shared ones, and its make rules
+   * - ``designs/tseq_tile_g125.json``, ``designs/tseq_top_g125.json``
+     - Design files
+   * - ``signoff/*_g125.toml``
+     - Sign-off configuration and limits of each level
+   * - ``build/tseq_tile_g125``, ``build/tseq_top_g125``
+     - Build folders, with the grade's copy of the sources in ``build/tseq_top_g125/src``
