@@ -150,6 +150,16 @@ The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed la
      - 0
      - 0
      - 3,054 (tile), 2,796 (top)
+   * - `Speed grade 2 <grade_1g25.rst>`_
+     - 15bbbe1
+     - tile, top at 800 ps (``tseq_tile_g125``, ``tseq_top_g125``)
+     - whole sign-off with ``--record``
+     - +39.3 (tile), +14.1 (top)
+     - 0
+     - +6.5 (tile), +8.2 (top)
+     - 0
+     - 0
+     - 3,005 (tile), 2,808 (top)
 
 Other records of the layouts of commit 4b0472c:
 
@@ -162,3 +172,9 @@ Records of the ECO's top, layouts of commit 8f53ed8:
 
 * ``eco1_bist_log.rst``, the ECO and its sign-off, with ``tseq_top_eco1.png``, the top with the ECO's cells marked (``make eco1-picture``).
 * ``worst_paths_tseq_top_eco1.rst``, the worst path of each level, mode and corner from the ECO's recorded sign-off (``make worst-paths``, which follows ``SHIPPED_TOP``).
+
+Records of the 1.25 GHz grade, layouts of commit 15bbbe1:
+
+* ``grade_1g25.rst``, the trials, the whole sign-off and the own checks of both levels at 800 ps, with ``tseq_tile_g125.png`` and ``tseq_top_g125.png`` (``make picture-tile-g125 picture-top-g125``).
+* ``worst_paths_tseq_top_g125.rst``, the worst path of each level, mode and corner from the grade's recorded sign-off (``make worst-paths``).
+* ``power_g125.rst``, the three workloads at 800 ps split into the top's own cells, the tiles and the SRAM, and ``ir_tseq_tile_g125.png`` and ``ir_tseq_top_g125.png``, the drop maps (``make checks``, then ``make run-pictures``).
