@@ -646,3 +646,372 @@ The power check splits its own figures into the top's cells, the tiles and the S
 With the final layouts' delays at TT, full-load power rises by 7.7% and the ratios fall to 11.8% and 29.0% (``runs/power_glitch.rst``), while the zero-delay figures above stay the sign-off figures.
 
 ``make signoff`` ends with ``make handoff``, which collects every view above from that run.
+
+Release 1.2: the 1.25 GHz grade
+-------------------------------
+
+Release 1.2 ships the second speed grade, whose core clock runs at 1.25 GHz (800 ps).
+It is release 1.1's design, BIST failure log included, with both levels synthesized, placed and routed again at 800 ps as ``tseq_tile_g125`` and ``tseq_top_g125`` (built in ``build/tseq_tile_g125`` and ``build/tseq_top_g125``).
+The Kintail-TSEQ specification, section "Speed grade 2: 1.25 GHz", gives the reasons for each change.
+
+The figures in this section belong to the layouts of commit 15bbbe1.
+Both levels gave SIGNOFF PASS on them in whole sign-off runs with ``--record``, whose figures stand in ``runs/signoff.csv``.
+Each figure names its run, where "whole sign-off of 15bbbe1" stands for those runs and "make checks on 15bbbe1" for ``make checks`` on the same layouts.
+The flow's clock report is the one that the grade's final stage wrote for the top (``build/tseq_top_g125/reports``).
+
+What stays
+~~~~~~~~~~
+
+The block drops into the place of release 1.1's top, and the sections above hold for it unchanged:
+
+* the outline, the origin, R0 as the only orientation, the placement grid and the keep-outs (see Outline and orientation)
+* the 1,235 signal pins, their edges, layers and positions (see Pins), since the final layout of 15bbbe1 has the same pins as release 1.1's top, at the same places and on the same layers
+* the power grid, the bump array and the feed points of the drop analysis (see Power)
+* the two resets, their order and the behaviour of the ports during reset (see Resets)
+* the scan architecture and its sequence, and the memory BIST with its failure log (see Test), with new chain lengths below
+* two-tile mode and its unused sample pins (see Two-tile mode), at the new rate below
+
+The drive of BUFx4 and the 5 fF load at every port, the minimum delay of 0, and the clock uncertainties also stay.
+Port budgets still count from the mean clock arrival at the top's registers.
+
+Clocks and rates
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``clk`` period, timed at SS (0.63 V, 100 C)
+     - 909 ps (1.1 GHz)
+     - 800 ps (1.25 GHz)
+   * - Sample rate, 32 samples a cycle
+     - 35.2 GS/s
+     - 40.0 GS/s
+   * - Sample rate in two-tile mode, 8 samples a cycle
+     - 8.8 GS/s
+     - 10.0 GS/s
+   * - ``hclk`` period, and both clocks while shifting
+     - 2.5 ns, 10 ns
+     - 2.5 ns, 10 ns
+   * - South pins to trigger
+     - 11 cycles (10.0 ns)
+     - 11 cycles (8.8 ns)
+
+Release 1.2's latency is the bench's figure in the whole sign-off of 15bbbe1.
+
+Port budgets
+~~~~~~~~~~~~
+
+The south and east neighbours run on the core clock and are closed for the same grade, so their budgets keep their shares of the period.
+The cross-trigger port is a wire to the trigger-distribution block at the far edge of the die, which does not get faster with the clock, so it keeps release 1.1's 591 ps as a time.
+The table gives the functional and two-tile budgets at 800 ps.
+Shift keeps release 1.1's constraints and budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Outside the block
+     - Kept as
+   * - ``smp_data``, ``smp_valid``
+     - in
+     - ``clk``
+     - 360 ps (45%)
+     - share
+   * - ``xtr_arm``
+     - in
+     - ``clk``
+     - 591 ps (74%)
+     - time
+   * - ``xtr_trig``, ``xtr_trig_pos``, ``xtr_state``
+     - out
+     - ``clk``
+     - 591 ps (74%)
+     - time
+   * - ``rec_ready``
+     - in
+     - ``clk``
+     - 400 ps (50%)
+     - share
+   * - ``rec_valid``, ``rec_data``
+     - out
+     - ``clk``
+     - 400 ps (50%)
+     - share
+   * - AHB-Lite inputs, ``hresetn`` included
+     - in
+     - ``hclk``
+     - 1,000 ps (40%)
+     - unchanged
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - out
+     - ``hclk``
+     - 1,000 ps (40%)
+     - unchanged
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - ``clk``
+     - 80 ps (10%)
+     - share
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - in, out
+     - ``hclk``
+     - 250 ps (10%)
+     - unchanged
+   * - ``rst_n``
+     - in
+     -
+     - at most 800 ps to the reset synchronizers, no hold check
+     - period
+
+The cross-trigger port leaves only 209 ps inside the block, so its output registers have moved.
+In release 1.1 they sat in the middle of the spine, and in release 1.2 they stand in the die's north margin above the channel between columns 1 and 2, within about 12 um of their pins in the final layout of 15bbbe1.
+The input register of ``xtr_arm`` stays in the spine, about 77 um below its pin, because the wire from the pin gives the delay that its hold check needs.
+Both keep their pipeline stage, so the trigger still leaves 11 cycles after its group reached the south pins.
+
+The port paths with the least slack in the whole sign-off of 15bbbe1 are these.
+The first and third are the worst setup and hold paths of the whole top, and two-tile mode gives the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Slack
+   * - ``xtr_arm`` to its register in the spine
+     - setup, func, SS
+     - +14.1 ps
+   * - ``rec_ready`` to the SRAM's read enable
+     - setup, func, SS
+     - +27.5 ps
+   * - ``smp_data[215]`` to tile 1's sample input
+     - hold, func, FF
+     - +8.2 ps
+   * - ``xtr_trig_pos[3]`` from its output register
+     - output setup, func, SS
+     - +72.7 ps
+   * - ``hrdata[22]`` from its output register
+     - output hold, func, FF
+     - +19.9 ps
+   * - ``rst_n`` to the AHB-Lite side's reset synchronizer
+     - recovery, func, SS
+     - +548 ps
+
+Three of these need care at the chip level.
+The 591 ps outside the block at ``xtr_arm`` is a firm limit with 14 ps to spare, and the 400 ps at ``rec_ready`` leaves 27.5 ps.
+The sample inputs hold by 8.2 ps at FF against a minimum delay of 0, so a new sample must not reach its pin before the block's mean clock arrival, as in release 1.1.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clk``
+     - ``hclk``
+     - Run
+   * - Mean arrival at the registers, SS / TT / FF
+     - 335 / 248 / 199 ps
+     - 77 / 56 / 45 ps
+     - whole sign-off of 15bbbe1
+   * - Port registers, furthest from the mean, SS / TT / FF
+     - 10.1 / 6.6 / 7.3 ps, of 136 registers (limit 40 ps)
+     - 1.4 / 1.8 / 2.1 ps, of 83 registers (limit 125 ps)
+     - whole sign-off of 15bbbe1
+   * - Late arrival at the registers, SS
+     - 348.5 to 366.1 ps, 1,620 registers
+     - 81.7 to 84.2 ps, 86 registers
+     - flow's clock report
+   * - Late arrival at the registers, FF
+     - 203.1 to 219.4 ps
+     - 46.0 to 49.8 ps
+     - flow's clock report
+   * - Port registers around the late mean, SS / FF
+     - -4.5 to +6.8 / -6.7 to +3.7 ps, of 120 registers
+     - -1.5 to +1.0 / -2.3 to +1.5 ps, of 82 registers
+     - flow's clock report
+   * - Clock slew at the registers, TT
+     - 26.5 ps at worst over both clocks (limit 60 ps)
+     -
+     - whole sign-off of 15bbbe1
+
+The sign-off's mean lies midway between the early and late arrivals, while the flow's clock report gives late arrivals alone, with their own mean (357.4 ps at SS and 211.3 ps at FF for ``clk``).
+The flow's report counts the registers of the functional ports only (120 and 82), and the sign-off counts more (136 and 83).
+No register range is known at TT, because the flow's clock report covers SS and FF only.
+In the flow's report the tiles' registers stand 12.1 to 38.7 ps after the top's late mean at SS (2.0 to 20.5 ps at FF), and the SRAM's clock pins 37.5 ps after it (20.3 ps at FF).
+Neither holds a port register.
+A chip tree balanced to the clock pin rather than to the mean arrival would leave the cross-trigger outputs about 256 ps of their 591 ps at SS.
+The pin capacitances and the clock tree paths that release 1.1 reads from the top's Liberty are not given here (see Hand-off views of release 1.2).
+
+Scan chains
+~~~~~~~~~~~
+
+In this grade the top's own ``clk`` flops are cut, in order of x, into runs of equal size.
+Each core chain therefore holds its tile chain's 1,855 flops and 101 or 102 of the top's, in place of the share of a column in release 1.1.
+The lengths below are those that make checks on 15bbbe1 traced and shifted through the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Through tiles
+     - Length (flops)
+   * - 0 to 3
+     - ``clk``
+     - 0 and 1
+     - 1,956 each
+   * - 4 to 7
+     - ``clk``
+     - 2 and 3
+     - 1,956 each
+   * - 8 to 11
+     - ``clk``
+     - 4 and 5
+     - 1,956, 1,956, 1,956, 1,957
+   * - 12 to 15
+     - ``clk``
+     - 6 and 7
+     - 1,956, 1,956, 1,956, 1,957
+   * - 16
+     - ``hclk``
+     -
+     - 84
+
+A load of the longest chain at 100 MHz takes about 20 us.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Every workload of the bench runs the core clock at 800 ps.
+The SRAM counts at 2.85 mW in this grade, release 1.1's 2.5 mW scaled by the clock and rounded up, and the whole sign-off and its drop analysis use that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power at TT
+     - Share of full load
+     - Limit
+     - Run
+   * - full load (``test=workload``), standard cells
+     - 79.08 mW
+     - 100%
+     -
+     - make checks on 15bbbe1
+   * - idle (``test=idle``), standard cells
+     - 9.82 mW
+     - 12.4%
+     - 15%
+     - make checks on 15bbbe1
+   * - two-tile (``test=twotile``), standard cells
+     - 22.94 mW
+     - 29.0%
+     - 35%
+     - make checks on 15bbbe1
+   * - full load, whole block
+     - 82.1 mW, an estimate
+     -
+     -
+     - whole sign-off of 15bbbe1
+
+The whole sign-off's figure counts the top's own cells (9.52 mW), each tile at its own run's 7.86 mW, and the SRAM at 9.71 mW, its Liberty's power with the 2.85 mW added.
+Its standard cells come to 72.4 mW against the 79.08 mW of make checks, and as in release 1.1 that difference between the two methods was not traced.
+The power check's split of its figures, with its own SRAM estimate from the kit's Liberty beside them, is in ``runs/power_g125.rst``.
+As in release 1.1, the two-tile figure was measured with the unused sample pins held at 0.
+Power with the final layouts' delays was not measured for this grade, because that check failed in make checks on 15bbbe1 when 5 of the 679,292 wire delays could not be annotated.
+
+The drop shares are those of release 1.1 (see Drop budget), and the drops below are at TT (0.7 V) with the activity of ``test=workload`` at 800 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at full load
+     - VDD
+     - VSS
+     - Worst point
+     - Run
+   * - tile
+     - 0.8% (5.6 mV)
+     - 0.500% (3.50 mV)
+     - 0.562% (3.93 mV)
+     - VDD at a clock leaf buffer (45.20, 67.77), VSS at a composer register (48.03, 67.50), in um in the tile
+     - whole sign-off of 15bbbe1
+   * - top
+     - 1.6% (11.2 mV)
+     - 1.334% (9.34 mV)
+     - 1.021% (7.15 mV)
+     - VDD at a buffer of the SRAM's clock (315.74, 99.09), VSS at the SRAM (325.59, 87.79)
+     - whole sign-off of 15bbbe1
+   * - sum
+     - 2.4%
+     - 1.834%
+     - 1.583%
+     -
+     - make checks on 15bbbe1 (IR sum)
+   * - sum at 1.25 times full load
+     - 3.0%
+     - 2.29%
+     - 1.98%
+     -
+     - the sum above, scaled by 1.25
+
+The full load behind the top's drop is the whole sign-off's 82.1 mW, about 117 mA at 0.7 V or 8.4 mA per bump of each net.
+Both worst points of the top lie at or beside the SRAM, so the top's drop rests on the SRAM's estimated power.
+``runs/ir_tseq_top_g125.png`` shows the top's drop map.
+
+Hand-off views of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` with the default ``SHIPPED_TOP`` (``tseq_top_g125``) collects release 1.2's views in ``build/handoff/g125``, the tile's in ``tseq_tile_g125`` and the top's in ``tseq_top_g125``, with the power figures beside them.
+Every file name carries the grade's level name, but the cells keep theirs.
+The GDS top cells, the LEF macros, the Liberty cells and the netlist modules are still ``tseq_top`` and ``tseq_tile``, as in release 1.1, so a chip library can hold only one release of the block at a time.
+Each view is made as in release 1.1, with the limits given there.
+The grade's views have not yet been written from the layouts of 15bbbe1, so no figure in this section is read from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Against release 1.1
+   * - Layout
+     - ``tseq_top_g125.gds``, ``tseq_tile_g125.gds``
+     - new, from the layouts of 15bbbe1
+   * - Abstract
+     - ``tseq_top_g125.lef``, ``tseq_tile_g125.lef``
+     - new, with release 1.1's outline and pins
+   * - Netlist
+     - ``tseq_top_g125.v``, ``tseq_tile_g125.v``
+     - new, each proved equal to its RTL with ``scan_en`` at 0 by make checks on 15bbbe1
+   * - Liberty
+     - ``tseq_top_g125_SS.lib``, ``_TT.lib``, ``_FF.lib`` (libraries ``tseq_top_g125_SS``, ``_TT``, ``_FF``), and ``tseq_tile_g125_SS.lib``, ``_TT.lib``, ``_FF.lib`` (libraries ``tseq_tile_SS``, ``_TT``, ``_FF``)
+     - new, at 800 ps. The tile's library names are those of release 1.1's tile views.
+   * - Parasitics
+     - ``tseq_top_g125.spef``, ``tseq_tile_g125.spef``
+     - new
+   * - Constraints of the top
+     - ``g125/tseq_top_func.sdc``, ``g125/tseq_top_twotile.sdc``, ``g125/tseq_top_grade.sdc``, ``tseq_top_common.sdc``, ``tseq_top_shift.sdc``, ``tseq_top_g125_views.sdc`` and ``effective/MODE_CORNER.sdc``
+     - new, except ``tseq_top_common.sdc`` and ``tseq_top_shift.sdc``, which are release 1.1's files unchanged
+   * - Constraints of the tile
+     - ``g125/tseq_tile_func.sdc``, ``_ports.sdc``, ``_shift.sdc``, ``_views.sdc`` and ``effective/MODE_CORNER.sdc``
+     - new, with the tile's port budgets taken from the top's wires at 800 ps
+   * - IR maps
+     - ``tseq_top_g125.ir_VDD.csv``, ``_VSS.csv``, ``tseq_top_g125.ir.png``, and the same for ``tseq_tile_g125``
+     - new, from the whole sign-off of 15bbbe1
+   * - Power
+     - ``power.txt``, ``power.json``, ``power.rst``
+     - new, from make checks on 15bbbe1
+
+The grade's mode files read ``tseq_top_common.sdc`` from the folder above them, so the constraint folders must be kept as shipped.
+The top's Liberty is written under ``tseq_top_g125_views.sdc``, which holds the budgets above without driving cells.
+
+Release 1.1's views stay as they were.
+``make handoff SHIPPED_TOP=tseq_top_eco1`` still writes them to ``build/handoff/tseq_tile`` and ``build/handoff/tseq_top`` under their old names, from release 1.0's tile and the ECO's top.
+The same make checks on 15bbbe1 found the GDS of both equal to release 1.1's, byte for byte.

@@ -777,10 +777,10 @@ Under the pins they stand in the die's margin above the channel, within about 5 
 The table of top ports allowed 180 ps for this output from the spine at 1.1 GHz, which would leave -1 ps at 800 ps.
 Our sum leaves out the register's drive into the pin's 5 fF load and the 5% late derate, so 46 ps is too thin a margin for an estimate, and the registers are placed under the pins.
 The 88 um then lie between the resolve's registers and the cross-trigger registers, where they take about 80 + 53 + 15 = 148 ps of the 770 ps that a cycle leaves after the uncertainty.
-``arm_port``, the register of ``xtr_arm``, stays in the spine, because the input needs only about 80 ps there and its wire from the pin gives the delay that hold asks for.
+``arm_port``, the register of ``xtr_arm``, stays in the spine, because its data path from the pin is only about 100 ps long there, and the wire from the pin gives the delay that hold asks for.
 Under the pin the same register needed hold buffers and kept 11 ps of setup and 3 ps of hold in sign-off, against +14.1 ps and more than +8 ps in the spine.
 Like every port register they are clocked near the mean clock arrival, which the flow's clock report checks, so the budgets still count from there.
-In the grade's recorded sign-off the outputs have +126 ps under the pins.
+In the grade's recorded sign-off the outputs have +72.7 ps at SS under the pins.
 
 Tile port budgets at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -963,7 +963,7 @@ Each estimate below takes the 109 ps of the shorter period off, except for ``rec
    * - top, cross-trigger output
      - about 108 ps left
      - about -1 ps from the spine
-     - +126 ps under the pins
+     - +72.7 ps under the pins
      - top sign-off
 
 The measured column is the grade's final layouts of commit 15bbbe1, and the run record of the grade gives each trial on the way.

@@ -99,7 +99,7 @@ figure that the trial did not measure.
    * - 5
      - ``arm_port`` back in the spine, where its wire from the pin gives the hold delay, the outputs still under their pins
      - as trial 4
-     - flow +16.9 / +9.9; sign-off +14.1 / +8.2; outputs +126
+     - flow +16.9 / +9.9; sign-off +14.1 / +8.2; outputs +72.7
      - +37.0 / +9.9
      - 1.2% / 0.6% / 1.1%
      - 12.4% / 29.0%
@@ -206,3 +206,7 @@ What was not done
 * The tile's hold at FF (+6.5 ps) is below release 1.1's +9.2 ps. It is a sample input, whose
   flat hold, with the top's wire in front, was part of the flat check's +9.9 ps.
 * Setup at FF and TT is not in the worst-path list.
+* Power with the layouts' delays at TT (``make check-power-glitch``) failed on the grade: the
+  simulator applied 679,287 of the 679,292 wire delays of the delay file (0 unresolved, all 164,837
+  cells matched) and does not name the five it left out, so the check stops before it gives a
+  figure. The five were not found in the time of this work; the check stays in as a listed miss.
