@@ -558,6 +558,10 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_
 	  --name power_glitch_fault --flat-names --design $(SHIPPED_DESIGN) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --sdf-session '$(CHECK_TIMER)' --simulate '$(CHECK_SDF_SIM)' --simulate-zero '$(CHECK_SDF_ZERO_SIM)' \
 	  --coverage '$(CHECK_SDF_COVERAGE)' --timer '$(CHECK_POWER)')
+	@$(call expect_failure,power_glitch_listing_short,not every delay was taken,python3 scripts/power_glitch.py \
+	  --name power_glitch_listing_short --coverage-listing tests/cases/power_glitch_listing_short.txt 5)
+	@$(call expect_failure,power_glitch_listing_all,not every delay was taken,python3 scripts/power_glitch.py \
+	  --name power_glitch_listing_all --coverage-listing tests/cases/power_glitch_listing_all.txt 5)
 	@$(call expect_failure,gds_repro_fault,differs for $(SHIPPED_TILE_LEVEL),python3 scripts/gds_repro.py \
 	  --name gds_repro_fault --pair $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/final.gds$(comma)$(SHIPPED)/final.gds)
 	@$(call expect_failure,release_gds_fault,GDS differs from the release.* for tseq_tile$$,python3 scripts/gds_repro.py \

@@ -31,13 +31,24 @@ SPLIT_TOLERANCE = 1e-4
 
 TILE_PREFIX = re.compile(r"\b(u_tile_\d+)\\/")
 PORT_WIRE = re.compile(r"^(\s*\(INTERCONNECT )([^\s/]+)( \S+ )(.*)$")
+WIRE = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) (.*)$")
+TRIPLE = re.compile(r"\(([\d.]+):([\d.]+):([\d.]+)\)")
+
+# Both simulations run every module at 1 ps (the --timescale-override of the command lines). A port
+# whose every wire has a typical delay below half of that is zero at that precision, and the
+# simulator counts such a port's wires as not applied. Probes on the grade's delay file showed
+# this: its five such wires (xtr_state[3:0] and xtr_trig, 0.06 to 0.475 ps) were the ones left out;
+# one bit of xtr_state raised to 0.501 ps made all four count as applied, and xtr_trig counted at
+# 0.501 ps and not at 0.499 ps. The check expects exactly those wires to be left out.
+PRECISION_PS = 1.0
 
 
 def write_delays(args, folder, netlists, parasitics, sdc):
     """Delays of the top with every tile copy in place, in a folder keyed by the views and the script."""
     script = os.path.join(HERE, "write_sdf.tcl")
     key_files = netlists + parasitics[1::2] + [script, "flow/common/read_views.tcl", sdc]
-    work = os.path.join(folder, "sdf", digest(sorted(set(key_files)), ["flat"] if args.flat_names else []))
+    words = ["below-precision", str(PRECISION_PS)] + (["flat"] if args.flat_names else [])
+    work = os.path.join(folder, "sdf", digest(sorted(set(key_files)), words))
     delays = os.path.join(work, "delays_annotated.sdf")
     summary_file = os.path.join(work, "summary.json")
     if os.path.isfile(summary_file):
@@ -73,6 +84,7 @@ def write_delays(args, folder, netlists, parasitics, sdc):
     header = ""
     renamed = 0
     shifted = dict.fromkeys(shifts, 0)
+    port_wires = {}
     with open(common.need(flat, "delay file"), errors="replace") as source, open(delays, "w") as out:
         for number, line in enumerate(source):
             if number < 20:
@@ -86,6 +98,15 @@ def write_delays(args, folder, netlists, parasitics, sdc):
                 values = re.sub(r"[\d.]+", lambda value: f"{float(value.group()) + shift:.3f}", wire.group(4))
                 line = f"{wire.group(1)}{wire.group(2)}{wire.group(3)}{values}\n"
                 shifted[wire.group(2)] += 1
+            ends = WIRE.match(line)
+            if ends:
+                ports = [name for name in ends.group(1, 2) if "/" not in name]
+                typical = [float(value[1]) for value in TRIPLE.findall(ends.group(3))]
+                if len(ports) > 1 or not typical:
+                    raise Failed(f"{flat}: cannot read the wire in line {number + 1}: {line.strip()}")
+                if ports:
+                    port = re.sub(r"\[\d+\]$", "", ports[0])
+                    port_wires.setdefault(port, []).append((ports[0], max(typical)))
             out.write(line)
     if "(TIMESCALE 1ps)" not in header or f'(DESIGN "{DESIGN}")' not in header:
         raise Failed(f"{flat}: the header names another design or time unit")
@@ -95,19 +116,29 @@ def write_delays(args, folder, netlists, parasitics, sdc):
     if missing:
         raise Failed(f"{flat}: no wire from the inputs {' '.join(missing[:5])}")
     os.remove(flat)
+    below = {port: wires for port, wires in port_wires.items()
+             if all(value < PRECISION_PS / 2 for _, value in wires)}
 
     summary = {"arrival_ps": arrivals, "inputs_shifted": len(shifts), "wires_shifted": sum(shifted.values()),
-               "inputs_untimed": untimed.group(1).split(), "names_renamed": renamed, "seconds": round(seconds)}
+               "inputs_untimed": untimed.group(1).split(), "names_renamed": renamed, "seconds": round(seconds),
+               "port_wires": sum(len(wires) for wires in port_wires.values()),
+               "below_precision": {"precision_ps": PRECISION_PS, "wires": sum(len(wires) for wires in below.values()),
+                                   "ports": {port: dict(wires) for port, wires in sorted(below.items())}}}
     with open(summary_file, "w") as out:
         json.dump(summary, out, indent=1)
     return delays, summary
 
 
-def coverage(args, log):
+def coverage(args, log, below):
     """Cells and wires that took delays, and timing-check violations, as the tool layer reads them
-    from a simulator log. Every cell and wire must have taken its delay."""
+    from a simulator log. Every cell must have taken its delay, and every wire but the port wires
+    below the simulation's precision, whose number is given."""
     listing = log + ".coverage"
     status = common.run(args.coverage, listing, 600, output=log)
+    return coverage_listing(listing, status, log, below)
+
+
+def coverage_listing(listing, status, log, below):
     with open(listing, errors="replace") as text:
         output = text.read()
     cells = re.findall(r"^SDF_CELLS (\d+) (\d+)$", output, re.M)
@@ -117,9 +148,11 @@ def coverage(args, log):
         raise Failed(f"cannot read the annotation of {log} (see {listing})")
     result = {"cells": [int(value) for value in cells[0]], "wires": [int(value) for value in wires[0]],
               "violations": int(checks[0][0]), "violating_instances": int(checks[0][1])}
-    if result["cells"][0] != result["cells"][1] or result["wires"][0] != result["wires"][1]:
+    result["wires_below_precision"] = below
+    if result["cells"][0] != result["cells"][1] or result["wires"][0] != result["wires"][1] - below:
         raise Failed(f"not every delay was taken: cells {result['cells'][0]} of {result['cells'][1]}, "
-                     f"wires {result['wires'][0]} of {result['wires'][1]} (log {log})")
+                     f"wires {result['wires'][0]} of {result['wires'][1]}, where all but the {below} port wires below "
+                     f"the {PRECISION_PS:g} ps precision must be taken (log {log})")
     return result
 
 
@@ -144,19 +177,35 @@ def split(work, groups):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--views", required=True, help="folder of the exported views of both levels")
+    parser.add_argument("--views", help="folder of the exported views of both levels")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--models", nargs="*", default=[], help="models of macros")
-    parser.add_argument("--sdf-session", required=True, help="layout session command template")
-    parser.add_argument("--simulate", required=True, help="bench simulation with delays, command template")
-    parser.add_argument("--simulate-zero", required=True, help="the same simulation without delays")
-    parser.add_argument("--coverage", required=True, help="annotation summary of a simulator log")
-    parser.add_argument("--timer", required=True, help="power session command template")
+    parser.add_argument("--sdf-session", help="layout session command template")
+    parser.add_argument("--simulate", help="bench simulation with delays, command template")
+    parser.add_argument("--simulate-zero", help="the same simulation without delays")
+    parser.add_argument("--coverage", help="annotation summary of a simulator log")
+    parser.add_argument("--timer", help="power session command template")
     parser.add_argument("--keep-dumps", action="store_true")
     parser.add_argument("--flat-names", action="store_true",
                         help="keep the tile cells' flat names in the delays, for a fault case")
     parser.add_argument("--name", default="power_glitch")
+    parser.add_argument("--coverage-listing", nargs=2, metavar=("LISTING", "BELOW"),
+                        help="only judge an annotation listing with the given number of port wires below the "
+                             "precision, for a fault case")
     args = parser.parse_args()
+    if args.coverage_listing:
+        listing, below = args.coverage_listing
+
+        def judge():
+            result = coverage_listing(common.need(listing, "annotation listing"), 0, listing, int(below))
+            return True, (f"annotation listing {listing}: cells {result['cells'][0]} of {result['cells'][1]}, "
+                          f"wires {result['wires'][0]} of {result['wires'][1]}, {below} below the precision")
+        common.finish(args.name, judge)
+        return
+    missing = [name for name in ("views", "sdf_session", "simulate", "simulate_zero", "coverage", "timer")
+               if not getattr(args, name)]
+    if missing:
+        parser.error("the arguments " + ", ".join("--" + name.replace("_", "-") for name in missing) + " are required")
 
     def body():
         folder = os.path.abspath(common.checks_dir(args.name))
@@ -227,7 +276,7 @@ def main():
             status = simulate(mode, log, files, "tseq_tb", plusargs)
             seconds["bench"] = round(time.monotonic() - started)
             try:
-                annotation = coverage(args, log) if mode == "delays" else None
+                annotation = coverage(args, log, sdf_summary["below_precision"]["wires"]) if mode == "delays" else None
             except Failed as fault:
                 raise Failed(f"{mode} {figure}: {fault}")
             passed, window = read_figures(log)
@@ -302,7 +351,8 @@ def main():
                 annotation = result["delays"]
                 if annotation:
                     text += (f", cells with delays {annotation['cells'][0]} of {annotation['cells'][1]}, wires "
-                             f"{annotation['wires'][0]} of {annotation['wires'][1]}, "
+                             f"{annotation['wires'][0]} of {annotation['wires'][1]} "
+                             f"({annotation['wires_below_precision']} port wires below {PRECISION_PS:g} ps), "
                              f"timing-check violations {annotation['violations']} "
                              f"(instances {annotation['violating_instances']})")
                 lines.append(text)
