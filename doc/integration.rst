@@ -924,7 +924,7 @@ The whole sign-off's figure counts the top's own cells (9.52 mW), each tile at i
 Its standard cells come to 72.4 mW against the 79.08 mW of make checks, and as in release 1.1 that difference between the two methods was not traced.
 The power check's split of its figures, with its own SRAM estimate from the kit's Liberty beside them, is in ``runs/power_g125.rst``.
 As in release 1.1, the two-tile figure was measured with the unused sample pins held at 0.
-Power with the final layouts' delays was not measured for this grade, because that check failed in make checks on 15bbbe1 when 5 of the 679,292 wire delays could not be annotated.
+With the final layouts' delays at TT, full-load power of the grade rises by 7.4% to 84.92 mW and the ratios fall to 11.6% and 28.9% (``runs/power_glitch_g125.rst``), while the zero-delay figures above stay the sign-off figures.
 
 The drop shares are those of release 1.1 (see Drop budget), and the drops below are at TT (0.7 V) with the activity of ``test=workload`` at 800 ps.
 

@@ -206,7 +206,8 @@ What was not done
 * The tile's hold at FF (+6.5 ps) is below release 1.1's +9.2 ps. It is a sample input, whose
   flat hold, with the top's wire in front, was part of the flat check's +9.9 ps.
 * Setup at FF and TT is not in the worst-path list.
-* Power with the layouts' delays at TT (``make check-power-glitch``) failed on the grade: the
-  simulator applied 679,287 of the 679,292 wire delays of the delay file (0 unresolved, all 164,837
-  cells matched) and does not name the five it left out, so the check stops before it gives a
-  figure. The five were not found in the time of this work; the check stays in as a listed miss.
+* Power with the layouts' delays at TT (``make check-power-glitch``) first failed on the grade: the
+  simulator applied 679,287 of the delay file's 679,292 wires. The five are the wires of
+  ``xtr_state[3:0]`` and ``xtr_trig`` under their pins, whose delays round to 0 ps at the runs' 1 ps
+  precision. The check now expects exactly those to be left out, and then passed on the grade's
+  layouts: full load 84.92 mW (+7.4%), idle 11.6%, two-tile 28.9% (``power_glitch_g125.rst``).

@@ -160,6 +160,16 @@ The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed la
      - 0
      - 0
      - 3,005 (tile), 2,808 (top)
+   * - `Release 1.2 <release.rst>`_
+     - 463f943
+     - tile, top at 800 ps (``tseq_tile_g125``, ``tseq_top_g125``)
+     - ``make signoff RELEASE=1`` from a clean clone
+     - +39.3 (tile), +14.1 (top)
+     - 0
+     - +6.5 (tile), +8.2 (top)
+     - 0
+     - 0
+     - 3,005 (tile), 2,808 (top)
 
 Other records of the layouts of commit 4b0472c:
 
@@ -178,3 +188,4 @@ Records of the 1.25 GHz grade, layouts of commit 15bbbe1:
 * ``grade_1g25.rst``, the trials, the whole sign-off and the own checks of both levels at 800 ps, with ``tseq_tile_g125.png`` and ``tseq_top_g125.png`` (``make picture-tile-g125 picture-top-g125``).
 * ``worst_paths_tseq_top_g125.rst``, the worst path of each level, mode and corner from the grade's recorded sign-off (``make worst-paths``).
 * ``power_g125.rst``, the three workloads at 800 ps split into the top's own cells, the tiles and the SRAM, and ``ir_tseq_tile_g125.png`` and ``ir_tseq_top_g125.png``, the drop maps (``make checks``, then ``make run-pictures``).
+* ``power_glitch_g125.rst``, power with the layouts' delays at TT on the grade and on release 1.1's top, run on the databases of release 1.2's clean-clone run, and the port wires below the simulation's precision (``make check-power-glitch``).

@@ -1,6 +1,47 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 463f943: the 1.25 GHz grade, release 1.1's function built again at 800 ps (``grade_1g25.rst``).
+Its clean-checkout run was ``make -j2 signoff RELEASE=1`` on a fresh clone beside the project's folder, so that the lock check could compare the limits, with ``build/`` a link to an empty folder under ``/var/cache``.
+The run built release 1.0's tile and top, the ECO's top of release 1.1 and the grade's tile and top from their sources, then ran the whole sign-off of ``tseq_tile_g125`` and of ``tseq_top_g125`` with ``--release``, the own checks on the grade's levels and their hand-off.
+The record that the run wrote at its end is ``make_signoff_1.2.txt``, copied from ``build/signoff_record.txt``, and the check lines of both sign-offs are in ``excerpts/tseq_tile_g125_signoff.txt`` and ``excerpts/tseq_top_g125_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Commit, wall time
+     - 463f943, 1 h 11 min
+   * - Threads
+     - tile 6, top 8, own checks 3; make ``-j2``, so the tile's sign-off ran beside the top's layout
+   * - tseq_tile_g125
+     - ``SIGNOFF PASS tseq_tile_g125: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
+   * - tseq_top_g125
+     - ``SIGNOFF PASS tseq_top_g125: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, levels, goals and record included
+   * - Own checks
+     - 13 of 13 PASS on the grade's levels, ``release_gds`` included (``make_signoff_1.2.txt``)
+   * - Hand-off GDS, sha256
+     - tile ``996e3a2fb9b465dfe961f91ed81c25d15c8f9daab8a795e9f0df5b5fa51b2b84``, top ``9ae3d9fa8db163d0156e20766355b71697cb6fda611ee46efab4e6be07d3b501``
+   * - Releases 1.0 and 1.1 rebuilt
+     - release 1.0's tile and top and release 1.1's top equal to their release checksums (``release_gds``)
+   * - Streams again from the same DEF
+     - byte-identical for the grade's tile and top (``gds_repro``)
+
+The grade's GDS equal those of the development build of commit 15bbbe1, whose whole sign-off with ``--record`` wrote the grade's rows of ``runs/signoff.csv`` (``worst_paths_tseq_top_g125.rst`` names the same checksums), and both record checks held every main figure to those rows.
+The mutant figures of the release run are those of the recorded run: 29 of 30 and 19 of 20 in the tile, 27 of 30 and 18 of 20 at the top.
+Commits 588c477 and 463f943 changed only documents after the layouts of 15bbbe1, so the release commit is the later one.
+
+Release 1.0's and 1.1's levels are rebuilt in the run but not signed off again: their layouts are held to their release checksums by ``release_gds``, so they are the layouts whose whole sign-offs passed in those releases' runs.
+
+CI passed on a clean clone of commit 4550db0 with an empty ``HOME``, exit 0 after 2,191 s, while the release run's databases served the power runs with delays (``excerpts/ci_release_1.2.txt``).
+Commit 4550db0 adds to 463f943 only the rule of the power check with delays for port wires below the simulation's precision, its two fault cases and a log excerpt, none of which ``make ci`` or ``make signoff`` runs.
+A first CI run on 463f943, beside the release run, printed every verdict line with PASS and no error from make, but its exit status was not kept, so it is not the record.
+With the grade, CI no longer runs release 1.0's tile bench and early sign-offs or the early sign-offs of release 1.0's and 1.1's tops: their RTL, bench and layouts are unchanged and held to the release checksums, and ``make signoff SHIPPED_TOP=tseq_top_eco1`` still runs them.
+
 Release 1.1
 -----------
 
