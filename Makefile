@@ -549,8 +549,9 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_
 	  --tile tests/cases/ir_sum_tile.json --top tests/cases/ir_sum_top.json)
 	@$(call expect_failure,flat_timing_fault,func SS setup -,python3 scripts/flat_timing.py --name flat_timing_fault \
 	  --level tseq_tile --views $(CHECK_VIEWS) --timer '$(CHECK_TIMER)' --sdc func=tests/cases/flat_timing_fast_clock.sdc)
-	@if python3 scripts/worst_paths.py --build build --output $(CHECKS)/worst_paths_fault.rst \
-	    --report tseq_top/func/SS/setup=tests/cases/worst_paths_truncated.rpt > $(CHECKS)/worst_paths_fault.out 2>&1; \
+	@if python3 scripts/worst_paths.py --build build --tile $(SHIPPED_TILE_LEVEL) --top $(SHIPPED_TOP) \
+	    --output $(CHECKS)/worst_paths_fault.rst --report $(SHIPPED_TOP)/func/SS/setup=tests/cases/worst_paths_truncated.rpt \
+	    > $(CHECKS)/worst_paths_fault.out 2>&1; \
 	  then echo "not seen to fail: worst_paths"; exit 1; fi; \
 	  grep -q "ends before" $(CHECKS)/worst_paths_fault.out || { echo "failed otherwise: worst_paths"; exit 1; }; \
 	  echo "seen to fail: $$(tail -1 $(CHECKS)/worst_paths_fault.out)"
