@@ -37,8 +37,8 @@ Commits 588c477 and 463f943 changed only documents after the layouts of 15bbbe1,
 
 Release 1.0's and 1.1's levels are rebuilt in the run but not signed off again: their layouts are held to their release checksums by ``release_gds``, so they are the layouts whose whole sign-offs passed in those releases' runs.
 
-CI passed on a clean clone of commit 4550db0 with an empty ``HOME``, exit 0 after 2,191 s, while the release run's databases served the power runs with delays (``excerpts/ci_release_1.2.txt``).
-Commit 4550db0 adds to 463f943 only the rule of the power check with delays for port wires below the simulation's precision, its two fault cases and a log excerpt, none of which ``make ci`` or ``make signoff`` runs.
+CI passed on clean clones with an empty ``HOME``: on commit 4550db0 (exit 0 after 2,191 s), on 1a69469 (2,039 s), and on d539f1f (2,124 s), whose verdict lines are in ``excerpts/ci_release_1.2.txt``.
+After 463f943 these commits add the rule of the power check with delays for port wires below the simulation's precision, its two fault cases, the shipped levels in the worst-path fault case, a log excerpt and records. ``make ci`` and ``make signoff`` run none of them.
 A first CI run on 463f943, beside the release run, printed every verdict line with PASS and no error from make, but its exit status was not kept, so it is not the record.
 With the grade, CI no longer runs release 1.0's tile bench and early sign-offs or the early sign-offs of release 1.0's and 1.1's tops: their RTL, bench and layouts are unchanged and held to the release checksums, and ``make signoff SHIPPED_TOP=tseq_top_eco1`` still runs them.
 
