@@ -242,6 +242,9 @@ signoff-eco1: $(ECO1)/signoff.verdict
 # Speed grade 2: both levels at 1.25 GHz from release 1.1's RTL, in folders of their own
 include flow/g125/g125.mk
 
+# Base of the grade's top with spare cells, and late change 2 made on it by metal alone
+include flow/spares/spares.mk
+
 # The floorplan check covers the grade's placed levels too, its own settings read after the shared
 # ones. Its faults run on release 1.0's levels alone.
 .PHONY: check-floorplan-g125

@@ -11,8 +11,11 @@ source $::env(ESTIMATE_HOOK)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Chains from a first placement
+# Chains from a first placement, with the spares of a base that carries them
 global_placement -density $place_density -random_seed $place_seed
+if {[info exists spare_clusters]} {
+  source flow/top/spares.tcl
+}
 source flow/top/scan_chains.tcl
 
 # Port buffers
@@ -77,11 +80,26 @@ while {[llength $nets]} {
   }
   set nets $next
 }
+# Spares take their legal places with the rest, then hold them
+if {[info exists spare_clusters]} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+if {[info exists spare_clusters]} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
 
 # Reports
 estimate_parasitics -placement
