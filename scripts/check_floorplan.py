@@ -25,6 +25,8 @@ OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SOURCES_START = "[power]"
 SOURCES_END = "# End of bump sources"
 EQUAL_SHARE_SPREAD = 2
+SPARE_REACH = 12.0
+SPARE_NAME = re.compile(r"spare_(\w+?)_(\d+)$")
 
 
 class Failed(Exception):
@@ -619,6 +621,90 @@ def check_top_chains(context):
     return result
 
 
+# Spare cells of a base for metal-only changes
+
+def spare_plan(text):
+    """The spare mix and clusters of the top's settings: {cluster: (clock, {master: count})}."""
+    common = re.search(r"^set spare_common \{(.*?)^\}", text, re.M | re.S)
+    clusters = re.search(r"^set spare_clusters \{(.*?)^\}", text, re.M | re.S)
+    if not common or not clusters:
+        return None
+    words = common.group(1).split()
+    mix = {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}
+    plan = {}
+    for name, clock, _, extra in re.findall(r"^\s*(\w+)\s+(\w+)\s+\{([^}]*)\}\s*\{([^}]*)\}", clusters.group(1), re.M):
+        counts = dict(mix)
+        words = extra.split()
+        for i in range(0, len(words), 2):
+            counts[words[i]] = counts.get(words[i], 0) + int(words[i + 1])
+        plan[name] = (clock, counts)
+    return plan
+
+
+def clock_gated(design, inst):
+    """Whether a clock gate lies between a flop and its clock port."""
+    pins_of = design["pins_of"]
+    net = pins_of[inst].get("CLK")
+    for _ in range(100):
+        drivers = [(name, pin) for name, pin in design["nets"].get(net, []) if name == "PIN" or pin in OUTPUTS]
+        if not drivers or drivers[0][0] == "PIN":
+            return False
+        name = drivers[0][0]
+        master = design["components"][name]["master"]
+        if master.startswith("ICG"):
+            return True
+        net = pins_of[name].get("A")
+    return True
+
+
+def check_top_spares(context):
+    plan = spare_plan(context["top_settings_text"])
+    if plan is None:
+        return "SKIP: the top carries no spare cells"
+    design = context["top"]
+    if "pins_of" not in design:
+        chain_walk(design, context["macros"], 0)
+    found = {}
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if match and not name.startswith(f"spare_{match.group(1).removesuffix('_tie')}_tie_"):
+            found.setdefault(match.group(1), []).append(name)
+    if sorted(found) != sorted(plan):
+        raise Failed(f"spare clusters {sorted(found)}, the settings name {sorted(plan)}")
+    total = 0
+    for cluster, (clock, counts) in plan.items():
+        masters = {}
+        for name in found[cluster]:
+            masters[design["components"][name]["master"]] = masters.get(design["components"][name]["master"], 0) + 1
+        if masters != counts:
+            raise Failed(f"cluster {cluster} holds {masters}, the settings give {counts}")
+        places = [design["components"][name]["at"] for name in found[cluster]]
+        middle = (sorted(x for x, _ in places)[len(places) // 2], sorted(y for _, y in places)[len(places) // 2])
+        for name, (x, y) in zip(found[cluster], places):
+            if abs(x - middle[0]) + abs(y - middle[1]) > SPARE_REACH:
+                raise Failed(f"spare {name} lies {abs(x - middle[0]) + abs(y - middle[1]):.1f} um from the middle "
+                             f"of cluster {cluster}, beyond {SPARE_REACH} um")
+        for name in found[cluster]:
+            pins = design["pins_of"].get(name, {})
+            if design["components"][name]["master"].startswith("SDFH"):
+                root = clock_root(design, name)
+                if root != clock or clock_gated(design, name):
+                    raise Failed(f"spare flop {name} is clocked by {root}{' through a gate' if root == clock else ''}, "
+                                 f"not by an ungated leaf of {clock}")
+                inputs = {"D": pins.get("D")}
+            else:
+                lef_pins = context["macros"][design["components"][name]["master"]]["pins"]
+                inputs = {pin: pins.get(pin) for pin in lef_pins if pin not in OUTPUTS | {"VDD", "VSS"}}
+            for pin, net in inputs.items():
+                drivers = [inst for inst, p in design["nets"].get(net, []) if inst != "PIN" and p in OUTPUTS]
+                if not drivers or not design["components"][drivers[0]]["master"].startswith("TIE"):
+                    raise Failed(f"spare {name}/{pin} is not tied")
+        total += len(found[cluster])
+    own = sum(1 for name, c in design["components"].items()
+              if not re.match(r"(TAPCELL|FILLER|DECAP|TIE)", c["master"]) and c["master"] not in (SRAM, TILE))
+    return f"{total} spares in {len(plan)} clusters, {100 * total / own:.1f}% of the {own} own cells, all tied and in place"
+
+
 CHECKS = [
     ("top.outline", check_top_outline), ("top.tiles", check_top_tiles), ("top.channels", check_top_channels),
     ("top.spine", check_top_spine), ("top.sram", check_top_sram), ("top.keepout", check_top_keepout),
@@ -626,6 +712,7 @@ CHECKS = [
     ("top.pins.samples", check_top_samples), ("top.pins.north", check_top_north),
     ("top.pins.east", check_top_east), ("top.pins.west", check_top_west), ("top.layers", check_top_layers),
     ("top.settings", check_top_settings), ("top.sources", check_top_sources), ("top.chains", check_top_chains),
+    ("top.spares", check_top_spares),
     ("tile.outline", check_tile_outline), ("tile.abstract", check_tile_abstract),
     ("tile.utilization", check_tile_utilization), ("tile.pins", check_tile_pins),
     ("tile.layers", check_tile_layers), ("tile.settings", check_tile_settings), ("tile.chains", check_tile_chains),
@@ -653,6 +740,7 @@ def load(texts, cache=None):
     for name in KIT_LEFS:
         with open(os.path.join(platform, "lef", name)) as stream:
             read_lef(stream.read(), context["macros"])
+    context["top_settings_text"] = texts.get("top_settings", "")
     for key, text in texts.items():
         if cache is not None and key != "tile_lef" and cache.get(key, (None,))[0] == text:
             context[INPUTS[key]] = cache[key][1]
