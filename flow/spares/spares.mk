@@ -106,3 +106,5 @@ signoff-spares: $(SPARES)/signoff.verdict
 
 early-spares: $(SPARES)/place.def $(G125_SRC)/applied.txt $(G125_TILE_VIEWS)/tseq_tile_TT.lib
 	signoff run signoff/tseq_top_spares.toml -j $(TOP_THREADS) --out $(SPARES)/signoff_early --early $(SPARES)/place.def
+
+include flow/eco2/eco2.mk
