@@ -11,10 +11,12 @@ FORCE:
 # A stage's stamp is a hash of its inputs' content, its settings and the tool versions. It is
 # rewritten only when that hash changes, so a stage is redone when an input's content changes,
 # never for a date alone.
+# The hash goes to a file of the shell's own, so that two makes that reach one stamp at once (CI
+# runs its checks in a make of their own) never share a file.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(TOOL_VERSIONS) $(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(TOOL_VERSIONS) $(1)'; } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Tile
@@ -260,13 +262,30 @@ check-floorplan-g125: $(G125_TILE)/place.def $(G125_TILE_VIEWS)/tseq_tile.lef $(
 	  --top-settings flow/top/settings.tcl flow/g125/top.tcl --sources $(G125_TOP)/bump_sources.toml \
 	  --layout signoff/tseq_top_g125.layout.toml --faults tests/cases/floorplan_faults_g125.tsv
 
-# Checks on every landing; the top's make file adds its own to CI_TARGETS
-# Release 1.0's tile is built, for the release GDS check and the ECO. Its bench and early sign-offs
-# left CI with the 1.25 GHz grade, since its RTL, bench and layout stand unchanged and its GDS is
-# held to the release's checksum; the shipped levels get them in ci-shipped.
-CI_TARGETS += ci-tile
-.PHONY: ci-tile
-ci-tile: route-tile abstract-tile
+# The floorplan check covers the base with spare cells as well, its spares included, with the
+# grade's faults and its own
+.PHONY: check-floorplan-spares
+check-floorplan: check-floorplan-spares
+check-floorplan-spares: $(G125_TILE)/place.def $(G125_TILE_VIEWS)/tseq_tile.lef $(SPARES)/place.def \
+    $(SPARES)/bump_sources.toml
+	python3 scripts/check_floorplan.py --tile-def $(G125_TILE)/place.def --tile-lef $(G125_TILE_VIEWS)/tseq_tile.lef \
+	  --tile-settings flow/tile/settings.tcl flow/g125/tile.tcl --top-def $(SPARES)/place.def \
+	  --top-settings flow/top/settings.tcl flow/g125/top.tcl flow/spares/top.tcl --sources $(SPARES)/bump_sources.toml \
+	  --layout signoff/tseq_top_g125.layout.toml
+	$(foreach faults,tests/cases/floorplan_faults_g125.tsv tests/cases/floorplan_faults_spares.tsv,\
+	  python3 scripts/check_floorplan.py --tile-def $(G125_TILE)/place.def --tile-lef $(G125_TILE_VIEWS)/tseq_tile.lef \
+	  --tile-settings flow/tile/settings.tcl flow/g125/tile.tcl --top-def $(SPARES)/place.def \
+	  --top-settings flow/top/settings.tcl flow/g125/top.tcl flow/spares/top.tcl --sources $(SPARES)/bump_sources.toml \
+	  --layout signoff/tseq_top_g125.layout.toml --faults $(faults) &&) true
+
+# Checks on every landing
+# CI builds the shipped release's chain through detailed routing: the grade's tile, the base with
+# spare cells and the ECO's top, and holds the base's placement to the floorplan and scan targets.
+# The earlier releases' levels, rebuilt and held to their release checksums, and their floorplan
+# check moved to make signoff with release 1.3.
+CI_TARGETS += ci-flow
+.PHONY: ci-flow
+ci-flow: $(G125_TILE)/final.gds abstract-tile-g125 $(SPARES)/final.gds $(ECO2)/final.gds check-floorplan-spares
 
 all: abstract-tile gds-tile
 ci: $(CI_TARGETS)
@@ -278,9 +297,13 @@ ci: $(CI_TARGETS)
 include tools/checks.mk
 
 # The levels that the release ships, which the sign-off, the own checks, the hand-off and the
-# record follow. Release 1.2 ships the 1.25 GHz grade. SHIPPED_TOP=tseq_top_eco1 gives release
-# 1.1's levels again (release 1.0's tile and the ECO's top), and SHIPPED_TOP=tseq_top release 1.0's.
-SHIPPED_TOP ?= tseq_top_g125
+# record follow. Release 1.3 ships the 1.25 GHz grade's tile and late change 2's top, made on the
+# base with spare cells, which it signs off too. SHIPPED_TOP=tseq_top_spares runs the own checks on
+# that base, in build/checks_spares. SHIPPED_TOP=tseq_top_g125 gives release 1.2's levels again,
+# SHIPPED_TOP=tseq_top_eco1 release 1.1's (release 1.0's tile and the ECO's top), and
+# SHIPPED_TOP=tseq_top release 1.0's.
+SHIPPED_TOP ?= tseq_top_eco2
+ifneq ($(filter tseq_top_g125 tseq_top_spares tseq_top_eco2,$(SHIPPED_TOP)),)
 ifeq ($(SHIPPED_TOP),tseq_top_g125)
 SHIPPED := $(G125_TOP)
 SHIPPED_CONFIG := signoff/tseq_top_g125.toml
@@ -288,6 +311,36 @@ SHIPPED_DESIGN := designs/tseq_top_g125.json
 SHIPPED_SOURCES := $(G125_SRC)
 SHIPPED_STITCH_LOG := $(G125_TOP)/place.log
 SHIPPED_SOURCE_TARGET := $(G125_SRC)/applied.txt
+SHIPPED_SETTINGS := flow/g125/top.tcl
+SHIPPED_EARLY := early-tile-g125 early-top-g125
+SHIPPED_VERDICTS := $(G125_TOP)/signoff.verdict
+HANDOFF := build/handoff/g125
+else ifeq ($(SHIPPED_TOP),tseq_top_spares)
+SHIPPED := $(SPARES)
+SHIPPED_CONFIG := signoff/tseq_top_spares.toml
+SHIPPED_DESIGN := designs/tseq_top_g125.json
+SHIPPED_SOURCES := $(G125_SRC)
+SHIPPED_STITCH_LOG := $(SPARES)/place.log
+SHIPPED_SOURCE_TARGET := $(G125_SRC)/applied.txt
+SHIPPED_SETTINGS := flow/spares/top.tcl
+SHIPPED_EARLY := early-tile-g125 early-spares
+SHIPPED_VERDICTS := $(SPARES)/signoff.verdict
+HANDOFF := build/handoff/spares
+CHECKS := build/checks_spares
+else
+SHIPPED := $(ECO2)
+SHIPPED_CONFIG := signoff/tseq_top_eco2.toml
+SHIPPED_DESIGN := designs/tseq_top_eco2.json
+SHIPPED_SOURCES := $(ECO2_SRC)
+SHIPPED_STITCH_LOG := $(SPARES)/place.log
+SHIPPED_SOURCE_TARGET := $(ECO2_SRC)/applied.txt
+SHIPPED_SETTINGS := flow/eco2/settings.tcl
+SHIPPED_EARLY := early-tile-g125 early-spares
+# The base is signed off ahead of the ECO's top, one whole run at a time, and its own checks run too
+SHIPPED_VERDICTS := $(SPARES)/signoff.verdict $(ECO2)/signoff.verdict
+SHIPPED_BASE := tseq_top_spares
+HANDOFF := build/handoff/1.3
+endif
 SHIPPED_LIMITS := signoff/tseq_top_g125.limits.toml
 SHIPPED_LAYOUT := signoff/tseq_top_g125.layout.toml
 SHIPPED_LEF := $(G125_TOP_LEF)
@@ -303,15 +356,13 @@ SHIPPED_SUFFIX := _g125
 # at 100 MHz in both.
 SHIPPED_FLAT_SDC := func=constraints/g125/tseq_top_func.sdc twotile=constraints/g125/tseq_top_twotile.sdc \
   shift=constraints/tseq_top_shift.sdc
-SHIPPED_EARLY := early-tile-g125 early-top-g125
 
-HANDOFF := build/handoff/g125
 HANDOFF_TILE := tseq_tile$(SHIPPED_SUFFIX)
-HANDOFF_TOP := tseq_top$(SHIPPED_SUFFIX)
+HANDOFF_TOP := $(SHIPPED_TOP)
 HANDOFF_TILE_SDC := $(G125_TILE_SDC)
 HANDOFF_TOP_SDC := $(G125_TOP_SDC) constraints/tseq_top_shift.sdc
 HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_g125_views.sdc
-HANDOFF_ENV := FLOW_SETTINGS=flow/g125/top.tcl TILE_VIEWS=$(G125_TILE_VIEWS) HANDOFF_TOP=$(SHIPPED) \
+HANDOFF_ENV := FLOW_SETTINGS=$(SHIPPED_SETTINGS) TILE_VIEWS=$(G125_TILE_VIEWS) HANDOFF_TOP=$(SHIPPED) \
   HANDOFF_OUT=$(HANDOFF)/$(HANDOFF_TOP) HANDOFF_NAME=$(HANDOFF_TOP) HANDOFF_SDC=$(HANDOFF_VIEWS_SDC)
 
 else ifneq ($(filter tseq_top tseq_top_eco1,$(SHIPPED_TOP)),)
@@ -330,6 +381,7 @@ SHIPPED_SOURCES := $(ECO1_SRC)
 SHIPPED_STITCH_LOG := $(ECO1)/edit.log
 SHIPPED_SOURCE_TARGET := $(ECO1_SRC)/applied.txt
 endif
+SHIPPED_VERDICTS := $(SHIPPED)/signoff.verdict
 SHIPPED_LIMITS := signoff/tseq_top.limits.toml
 SHIPPED_LAYOUT := signoff/tseq_top.layout.toml
 SHIPPED_LEF := $(TOP_LEF)
@@ -352,14 +404,15 @@ HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_views.sdc
 HANDOFF_ENV := TILE_VIEWS=$(TILE_VIEWS) HANDOFF_TOP=$(SHIPPED)
 
 else
-$(error SHIPPED_TOP is tseq_top_g125, tseq_top_eco1 or tseq_top, not $(SHIPPED_TOP))
+$(error SHIPPED_TOP is tseq_top_eco2, tseq_top_spares, tseq_top_g125, tseq_top_eco1 or tseq_top, not $(SHIPPED_TOP))
 endif
 
 # Core period of the shipped top, from its design file, for the bench
 SHIPPED_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
   $(SHIPPED_DESIGN))
 
-CHECKS := build/checks
+CHECKS ?= build/checks
+export CHECKS_FOLDER := $(CHECKS)
 CHECK_VIEWS := $(CHECKS)/views
 SRAM_MODEL := $(SHIPPED_SOURCES)/macros/fakeregfile_128x64.sv
 comma := ,
@@ -368,13 +421,14 @@ comma := ,
   check-equivalence-tile check-equivalence-top check-slack-gate check-slvt check-ir-sum check-power \
   check-flat-top check-gds-repro check-release-gds check-power-glitch
 
+# The release GDS check rebuilds every earlier release, so it runs in make signoff alone
 CI_CHECKS := check-scan-tile check-reset-rtl check-equivalence-tile check-equivalence-top check-slack-gate \
-  check-slvt check-gds-repro check-release-gds check-flat-top
-ALL_CHECKS := $(CI_CHECKS) check-scan-top check-reset-netlist check-ir-sum check-power
+  check-slvt check-gds-repro check-flat-top
+ALL_CHECKS := $(CI_CHECKS) check-release-gds check-scan-top check-reset-netlist check-ir-sum check-power
 
 CI_VERDICTS := scan_shift_tseq_tile reset_x_rtl equivalence_tseq_tile equivalence_tseq_top slack_gate slvt_share \
-  gds_repro release_gds flat_timing_tseq_top
-ALL_VERDICTS := $(CI_VERDICTS) scan_shift_tseq_top reset_x_netlist ir_sum power_ratio
+  gds_repro flat_timing_tseq_top
+ALL_VERDICTS := $(CI_VERDICTS) release_gds scan_shift_tseq_top reset_x_netlist ir_sum power_ratio
 
 # Every check runs even when an earlier one fails, and the verdicts close the output. A check that
 # stopped before its verdict leaves the old one out.
@@ -387,21 +441,28 @@ run_checks = status=0; rm -f $(patsubst %,$(CHECKS)/%/verdict.txt,$(2)); \
 checks:
 	@$(call run_checks,$(ALL_CHECKS),$(ALL_VERDICTS))
 
-ci-checks:
+# In CI the checks start once the shipped chain is built, so that their make finds every layout
+# stage done
+ci-checks: $(if $(filter ci,$(MAKECMDGOALS)),ci-flow)
 	@$(call run_checks,$(CI_CHECKS),$(CI_VERDICTS))
 
 ci: ci-checks
 
-# Bench, coverage and mutants of the shipped top's RTL and bench, on every landing, with the
-# shipped top built to GDS, which the checks read. An ECO's top also gets the early sign-off, on the
-# DEF that the ECO placed and routed. A speed grade's tile gets its own bench sign-off, and both of
-# its levels the early one on their placed DEF.
-.PHONY: ci-shipped
-ci-shipped: $(SHIPPED)/final.gds $(SHIPPED_SOURCE_TARGET) $(SHIPPED_TILE_VIEWS)/tseq_tile_TT.lib $(SHIPPED_EARLY)
-	$(if $(filter-out $(TILE),$(SHIPPED_TILE)),signoff run $(SHIPPED_TILE_CONFIG) -j $(THREADS) \
+# Bench, coverage and mutants of the shipped top's RTL and bench, and of the grade's tile, on every
+# landing. They read no layout, so they start at once and run beside the flow (make -j). The early
+# sign-offs run on each shipped level's placed DEF, and an ECO's top's on the DEF that the ECO
+# routed.
+.PHONY: ci-shipped ci-bench-tile ci-bench-top
+CI_BENCH_THREADS := 4
+ci-bench-tile: $(SHIPPED_SOURCE_TARGET) $(G125_SRC)/applied.txt
+	$(if $(filter-out $(TILE),$(SHIPPED_TILE)),signoff run $(SHIPPED_TILE_CONFIG) -j $(CI_BENCH_THREADS) \
 	  --out $(SHIPPED_TILE)/signoff_bench --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
+
+ci-bench-top: $(SHIPPED_SOURCE_TARGET)
 	signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_bench --only lock,design,bench,mutants,coverage
-	$(if $(filter $(ECO1),$(SHIPPED)),signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_early \
+
+ci-shipped: ci-bench-tile ci-bench-top ci-flow $(SHIPPED)/final.gds $(SHIPPED_TILE_VIEWS)/tseq_tile_TT.lib $(SHIPPED_EARLY)
+	$(if $(filter $(ECO1) $(ECO2),$(SHIPPED)),signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_early \
 	  --early $(SHIPPED)/final.def)
 
 ci: ci-shipped
@@ -461,7 +522,8 @@ check-equivalence-top: $(TOP_NETLIST) $(SHIPPED_READY)
 
 # Slack, unrouted nets and router violations of each level's last stage, unless signoff/pending lists them
 check-slack-gate: $(SHIPPED_READY) $(SHIPPED_TILE_READY)
-	python3 scripts/slack_gate.py --level $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE) --level $(SHIPPED_TOP)=$(SHIPPED)
+	python3 scripts/slack_gate.py --level $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE) \
+	  $(if $(SHIPPED_BASE),--level $(SHIPPED_BASE)=$(SPARES)) --level $(SHIPPED_TOP)=$(SHIPPED)
 
 check-slvt: $(TILE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/slvt_share.py --tile $(TILE_NETLIST) --top $(TOP_NETLIST)
@@ -514,11 +576,13 @@ check-gds-repro: $(SHIPPED_TILE)/final.gds $(SHIPPED)/final.gds
 endif
 
 # The released GDS, rebuilt from each release's sources, against the checksums of the releases'
-# records: release 1.0's tile and top, and release 1.1's top (the ECO's), whose tile is release 1.0's
-RELEASE_SUMS := eco/release-1.0.sha256 eco/release-1.1.sha256
-RELEASE_GDS := tseq_tile=$(TILE)/final.gds tseq_top=$(TOP)/final.gds tseq_top_eco1=$(ECO1)/final.gds
+# records: release 1.0's tile and top, release 1.1's top (the ECO's), whose tile is release 1.0's,
+# and release 1.2's tile and top, the 1.25 GHz grade
+RELEASE_SUMS := eco/release-1.0.sha256 eco/release-1.1.sha256 eco/release-1.2.sha256
+RELEASE_GDS := tseq_tile=$(TILE)/final.gds tseq_top=$(TOP)/final.gds tseq_top_eco1=$(ECO1)/final.gds \
+  tseq_tile_g125=$(G125_TILE)/final.gds tseq_top_g125=$(G125_TOP)/final.gds
 
-check-release-gds: $(TILE)/final.gds $(TOP)/final.gds $(ECO1)/final.gds
+check-release-gds: $(TILE)/final.gds $(TOP)/final.gds $(ECO1)/final.gds $(G125_TILE)/final.gds $(G125_TOP)/final.gds
 	python3 scripts/gds_repro.py --name release_gds $(addprefix --expect ,$(RELEASE_SUMS)) \
 	  $(addprefix --pair ,$(RELEASE_GDS))
 
@@ -529,7 +593,7 @@ expect_failure = { if $(3) > $(CHECKS)/$(1).out 2>&1; then echo "not seen to fai
   echo "seen to fail: $$(cat $(CHECKS)/$(1)/verdict.txt)"; }
 
 check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_TILE)/final.gds $(SHIPPED)/final.gds \
-    $(TILE)/final.gds $(TOP)/final.gds $(ECO1)/final.gds
+    $(TILE)/final.gds $(TOP)/final.gds $(ECO1)/final.gds $(G125_TILE)/final.gds $(G125_TOP)/final.gds
 	@mkdir -p $(CHECKS)
 	@$(call expect_failure,scan_shift_fault,chain 0,python3 scripts/scan_shift.py --name scan_shift_fault \
 	  --level tseq_tile --netlist $(TILE_NETLIST) --stitch-log $(SHIPPED_TILE)/place.log --simulate '$(CHECK_SHIFT_SIM)' \
@@ -570,23 +634,27 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_
 	  --name gds_repro_fault --pair $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/final.gds$(comma)$(SHIPPED)/final.gds)
 	@$(call expect_failure,release_gds_fault,GDS differs from the release.* for tseq_tile$$,python3 scripts/gds_repro.py \
 	  --name release_gds_fault --expect tests/cases/release_gds_wrong.sha256 --expect eco/release-1.1.sha256 \
-	  $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect eco/release-1.2.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,release_gds_fault_1.1,GDS differs from the release.* for tseq_top_eco1$$,python3 \
 	  scripts/gds_repro.py --name release_gds_fault_1.1 --expect eco/release-1.0.sha256 \
-	  --expect tests/cases/release_gds_wrong_1.1.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect tests/cases/release_gds_wrong_1.1.sha256 --expect eco/release-1.2.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	@$(call expect_failure,release_gds_fault_1.2,GDS differs from the release.* for tseq_top_g125$$,python3 \
+	  scripts/gds_repro.py --name release_gds_fault_1.2 --expect eco/release-1.0.sha256 --expect eco/release-1.1.sha256 \
+	  --expect tests/cases/release_gds_wrong_1.2.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
 	  --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --run idle=+test=workload)
 
 # Testbench
-# Every run of the bench in the simulator, with one seed; the sign-off command runs them too.
-# Chained parts run in one simulation, as in the sign-off, whose bench has twelve runs at most.
+# Every run of the bench in the simulator, with one seed; the sign-off command runs them too. The
+# runs are those of the shipped top's design file, whose chained parts run in one simulation, as in
+# the sign-off, whose bench has twelve runs at most.
 # timestamp_wrap deposits a count inside the design, which the sign-off's bench may not, and runs
 # here alone.
 # The bench is the shipped top's, from its patched copy of the sources where it has one, and runs
 # at the period of its design file.
-BENCH_RUNS := workload idle twotile ahb stream bist+bist_fail$(if $(SHIPPED_SOURCE_TARGET),+bist_log) core_reset bus_reset \
-  rearm valid+saturation quiescent tables timestamp_wrap
+BENCH_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(arg.removeprefix("+test=") for arg in \
+  json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SHIPPED_DESIGN)) timestamp_wrap
 BENCH_SEED ?= 1
 
 .PHONY: bench
@@ -638,6 +706,8 @@ handoff: $(SHIPPED_TILE)/final.gds $(SHIPPED_TILE_ABSTRACT) $(SHIPPED)/final.gds
 	cp $(HANDOFF_VIEWS_SDC) $(HANDOFF)/$(HANDOFF_TOP)/
 	$(call ir_pictures,$(HANDOFF)/$(HANDOFF_TILE)/$(HANDOFF_TILE).ir.png,$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).ir.png)
 	cp $(CHECKS)/power_ratio/power.txt $(CHECKS)/power_ratio/power.json $(HANDOFF)/
+	$(if $(SHIPPED_BASE),cd $(SPARES) && sha256sum final.gds | sed 's/final.gds/$(SHIPPED_BASE).gds/' \
+	  > $(CURDIR)/$(HANDOFF)/$(SHIPPED_BASE).gds.sha256)
 	python3 scripts/power_table.py --power $(CHECKS)/power_ratio/power.json --run '$(RUN_NAME)' -o $(HANDOFF)/power.rst
 	@echo "hand-off views in $(HANDOFF)"
 
@@ -669,13 +739,17 @@ worst-paths:
 .PHONY: signoff
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory $(SHIPPED)/signoff.verdict || status=1; \
+	for verdict in $(SHIPPED_VERDICTS); do $(MAKE) --no-print-directory $$verdict || status=1; done; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(if $(SHIPPED_BASE),$(MAKE) --no-print-directory checks SHIPPED_TOP=$(SHIPPED_BASE) || status=1;) \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	python3 scripts/signoff_record.py --start $$start --status $$status \
 	  --command "make $(filter -j%,$(MAKEFLAGS)) signoff$(if $(RELEASE), RELEASE=$(RELEASE))" \
 	  --threads "tile $(THREADS), top $(TOP_THREADS), own checks $(CHECK_THREADS)" \
-	  --level $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/signoff.log --level $(SHIPPED_TOP)=$(SHIPPED)/signoff.log \
+	  --level $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/signoff.log $(if $(SHIPPED_BASE),--level $(SHIPPED_BASE)=$(SPARES)/signoff.log) \
+	  --level $(SHIPPED_TOP)=$(SHIPPED)/signoff.log \
 	  --verdicts $(CHECKS) $(ALL_VERDICTS:%=--check %) \
+	  $(if $(SHIPPED_BASE),--base $(SHIPPED_BASE) --base-verdicts build/checks_spares --base-gds $(SPARES)/final.gds) \
 	  --gds $(HANDOFF)/$(HANDOFF_TILE)/$(HANDOFF_TILE).gds --gds $(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds \
 	  > build/signoff_record.txt; status=$$?; cat build/signoff_record.txt; exit $$status

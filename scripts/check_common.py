@@ -23,7 +23,8 @@ class Failed(Exception):
 
 
 def checks_dir(name):
-    path = os.path.join("build", "checks", name)
+    # The own checks of a base for metal-only changes go to a folder of their own
+    path = os.path.join(os.environ.get("CHECKS_FOLDER", os.path.join("build", "checks")), name)
     os.makedirs(path, exist_ok=True)
     return path
 

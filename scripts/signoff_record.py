@@ -40,6 +40,9 @@ def main():
     parser.add_argument("--verdicts", required=True, help="folder of the own checks' verdicts")
     parser.add_argument("--check", action="append", required=True)
     parser.add_argument("--gds", action="append", required=True)
+    parser.add_argument("--base", help="name of the base with spare cells whose own checks run too")
+    parser.add_argument("--base-verdicts", help="folder of the base's own checks' verdicts")
+    parser.add_argument("--base-gds", help="GDS of the base, whose checksum goes beside the hand-off's")
     args = parser.parse_args()
 
     faults = 0
@@ -74,12 +77,29 @@ def main():
             faults += 1
         lines.append(f"  {verdict}")
 
+    if args.base:
+        lines += ["", f"own checks on the base, {args.base}:"]
+        for name in args.check:
+            verdict = last_line(os.path.join(args.base_verdicts, name, "verdict.txt"))
+            if not verdict:
+                verdict = f"FAIL {name}: no verdict"
+            if not verdict.startswith("PASS "):
+                faults += 1
+            lines.append(f"  {verdict}")
+
     lines += ["", "hand-off GDS (sha256):"]
     for path in args.gds:
         if os.path.isfile(path):
             lines.append(f"  {checksum(path)}  {path}")
         else:
             lines.append(f"  missing  {path}")
+            faults += 1
+    if args.base_gds:
+        lines += ["", f"base GDS, {args.base} (sha256):"]
+        if os.path.isfile(args.base_gds):
+            lines.append(f"  {checksum(args.base_gds)}  {args.base_gds}")
+        else:
+            lines.append(f"  missing  {args.base_gds}")
             faults += 1
 
     passed = args.status == 0 and faults == 0

@@ -8,7 +8,7 @@ import re
 import sys
 
 MODES = {"tseq_tile": ("func", "shift"), "tseq_top": ("func", "twotile", "shift")}
-CHECKS = (("setup", "SS"), ("hold", "SS"), ("hold", "FF"))
+CHECKS = (("setup", "SS"), ("setup", "TT"), ("setup", "FF"), ("hold", "SS"), ("hold", "FF"))
 PATH_TYPE = {"setup": "max", "hold": "min"}
 ITEM_KINDS = {"setup": ("setup", "recovery", "output_setup", "gating_setup"),
               "hold": ("hold", "removal", "output_hold", "gating_hold")}
@@ -353,8 +353,8 @@ def write_rst(output, shown_build, cases, runs):
         "Worst paths of the sign-off",
         "===========================",
         "",
-        "Each row is the path of lowest slack in the sign-off's own path report of one mode and corner, setup at SS "
-        "and hold at SS and FF.",
+        "Each row is the path of lowest slack in the sign-off's own path report of one mode and corner, setup at SS, "
+        "TT and FF and hold at SS and FF.",
         "The script reads every path of the report, and the slack it finds agrees within 0.1 ps with the figure "
         "that the same run wrote into its report.json, which is given beside it (Figure).",
         "The reports are those of the runs whose report.json names these layouts (sha256 of the GDS, "

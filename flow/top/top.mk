@@ -149,9 +149,7 @@ $(TOP)/signoff.verdict: $(TOP)/signoff.stamp $(TILE)/signoff.verdict
 
 signoff-top: $(TOP)/signoff.verdict
 
-CI_TARGETS += ci-top
-.PHONY: ci-top
 # Release 1.0's top is built for the release GDS check and the ECO, and the floorplan check covers
-# it. The bench's and the early sign-offs run on the shipped levels (ci-shipped in the Makefile),
-# since release 1.0's RTL, bench and layout stand unchanged.
+# it, in make signoff since release 1.3
+.PHONY: ci-top
 ci-top: route-top check-floorplan $(TILE_VIEWS)/tseq_tile_TT.lib
