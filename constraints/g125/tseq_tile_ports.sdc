@@ -18,11 +18,12 @@ set_timing_derate -late 1.05 -net_delay
 set outside [at_mean_arrival clk]
 
 # Shares of the period outside the tile
-# Measured on the grade's routed top at SS (make tile-budgets-g125) as the latest arrival at a tile
-# pin, or the time from a map pin to its composer register, against the middle of that tile's
-# register arrivals, over all eight copies: samples 69.4%, valid 57.8%, broadcast 61.1%, map 76.8%.
-# Each share adds about 2% of the period. The arrivals include the hold buffers that the tile's late
-# clock calls for on the top's side. The valid has a share of its own, because it enables the
+# Measured on the grade's final routed top at SS (make tile-budgets-g125) as the latest arrival at a
+# tile pin, or the time from a map pin to its composer register, against the middle of that tile's
+# register arrivals, over all eight copies: samples 71.1%, valid 59.6%, broadcast 61.5%, map 71.7%.
+# Each share below stands above its need, with the margin that the rounds before the final one
+# called for. The arrivals include the hold buffers that the tile's late clock calls for on the
+# top's side. The valid has a share of its own, because it enables the
 # samples' clock gate and is not registered at the edge.
 set samples_share 0.72
 set valid_share 0.60
