@@ -5,7 +5,7 @@ The plan was read twice against the requirements, by working concrete cases thro
 The first reading took the architecture, and the second took the revised plan.
 Each row below is a fault that was shown with a failing case.
 The fixes are now part of the Kintail-TSEQ specification and the Kintail-TSEQ interface.
-The plans of the late change and of the 1.25 GHz grade were later read in the same way, and the grade's fixes are also carried by its constraints and sign-off limits.
+The plans of both late changes and of the 1.25 GHz grade were later read in the same way, and the grade's fixes are also carried by its constraints and sign-off limits.
 The last column names the testbench run (``test=NAME``) or the flow result that must show the fix, and the results of those runs are kept with the run records.
 
 Architecture
@@ -255,3 +255,70 @@ The plan for the grade (Kintail-TSEQ specification, section "Speed grade 2: 1.25
      - The grade has its own mode files, design files and build folders, so that release 1.0's and 1.1's stay byte for byte as they are.
        Release 1.1's top GDS is held to its checksum beside release 1.0's.
      - the release GDS own check on releases 1.0 and 1.1
+
+Late change 2: held cross-trigger as a metal-only ECO
+-----------------------------------------------------
+
+The plan for the held cross-trigger and its base with spare cells (Kintail-TSEQ specification, section "Late change 2: held cross-trigger") was read against the requirements and the rest of the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - ``TRIG_HOLD`` is set and the arm has not triggered yet when the arm request falls, and a group still in the pipeline triggers four cycles later.
+       The plan's first equation let that hit raise ``xtr_trig`` for one cycle, which is the pulse that the change exists to avoid.
+       After a re-arm within two cycles its hold term kept the old group's trigger high into the new arm.
+     - serious
+     - With the bit set, ``xtr_trig(n+1) = arm_request(n) and (record_hit(n) or xtr_trig(n))``, so a trigger after a disarm shows only in the records and ``STATUS``.
+       The specification derives the minimum low time of ``xtr_arm`` for the level contract (11 core cycles), and the equation gives the outcome of a faster re-arm, which the interface states.
+       With the bit clear the block behaves as release 1.2.
+     - the late change 2 bench parts (held release, disarm with a trigger in flight and a slow re-arm, the same with a re-arm after two cycles)
+   * - 30
+     - The incremental route of about twenty changed nets moves their neighbours and the clock trunk that climbs the same channel.
+       The frozen check's ``clock_tree`` keep compares cells, places and sinks only, so a moved trunk would pass it, and a new hold miss could then be mended only with the cluster's delay cell.
+     - serious
+     - Every net outside the change keeps its wiring, clock nets first, held as fixed wiring while the changed nets are routed.
+       ``nets_rerouted`` is bounded at the number of nets that the change names, so any moved neighbour or trunk fails.
+     - ``tseq_top_eco2``'s whole sign-off (frozen, goals, timing at SS and FF)
+   * - 31
+     - A second trigger in the same arm would load a new position under a held ``xtr_trig``.
+     - none
+     - Not a fault as stated.
+       One arm gives at most one trigger, and the sequencer halts until the arm request has been low, which first drops a held trigger.
+       The specification now gives that reason.
+       A re-arm faster than the minimum low time can still load the new arm's position under a level that the old arm raised, and the interface gives that outcome.
+     - the late change 2 bench parts (the position sampled through the whole held level against the model)
+   * - 32
+     - The base was to be built from release 1.1's RTL.
+       Had the grade shipped a timing patch, the base would have lost it, or the change's patch would have been applied to the wrong sources.
+     - minor
+     - The base is built from release 1.2's sources, which are ``rtl/`` with the late change 1 patch because the grade has no patch of its own.
+       The change's patch is applied last, and the equivalence reference is synthesized from the same stack.
+     - equivalence of the base and of the ECO's top with their patched RTL
+   * - 33
+     - The AHB-Lite cluster held only scan flops on a core leaf.
+       A later bus-side change that needs one ``hclk`` state bit would have to move a spare flop's clock pin to the tree of ``hclk``, which the frozen clock tree forbids.
+     - minor
+     - Every spare flop sits on an ungated leaf of its cluster's clock (``hclk`` in the AHB-Lite cluster) and is stitched into a chain of that clock.
+     - the scan shift check on the base, and the spare table of the specification
+   * - 34
+     - M1, M8 and M9 were to be held as whole layers.
+       The kit's cell pins are M1 shapes, so every taken spare input, cut tie and re-pointed pin changes a via landing on M1 and may fail the frozen check.
+       The M2 rails and the M5 to M7 straps lie on routing layers in any case.
+     - minor
+     - One trial connection on the base settles whether the landings count before the ECO is scripted.
+       Only layers that no change needs are held as layers, and a changed pin that must be listed stands among the frozen check's exceptions with its reason.
+       The power nets stay untouched.
+     - the trial connection in the ECO's run record, ``tseq_top_eco2``'s frozen check, and the grid and IR drop checks
+   * - 35
+     - CI took 2,039 s in release 1.1 and 2,124 s in release 1.2, over its 30 minutes, and the chain of tile, base and ECO runs in series.
+     - minor
+     - CI builds only the shipped release's chain, with the ECO routing its changed nets alone.
+       The rebuilds of earlier releases move to ``make signoff``, and the README says so.
+     - the CI record of release 1.3

@@ -1015,3 +1015,54 @@ The top's Liberty is written under ``tseq_top_g125_views.sdc``, which holds the 
 Release 1.1's views stay as they were.
 ``make handoff SHIPPED_TOP=tseq_top_eco1`` still writes them to ``build/handoff/tseq_tile`` and ``build/handoff/tseq_top`` under their old names, from release 1.0's tile and the ECO's top.
 The same make checks on 15bbbe1 found the GDS of both equal to release 1.1's, byte for byte.
+
+Release 1.3: held cross-trigger
+-------------------------------
+
+Release 1.3 is the 1.25 GHz grade with a level trigger behind a new control bit, ``CTRL.TRIG_HOLD``.
+The change is made by metal alone (``tseq_top_eco2``) on a base of the grade's top that carries spare cells (``tseq_top_spares``), built from release 1.2's sources with the grade's constraints and the same tile (``tseq_tile_g125``).
+The Kintail-TSEQ specification, section "Late change 2: held cross-trigger", describes both steps, and the Kintail-TSEQ interface, section "Held trigger", gives the behaviour cycle by cycle.
+
+The clocks, rates, port budgets and resets of release 1.2 hold unchanged.
+The base is placed and routed again with its spares, so release 1.2's figures of timing, clock insertion, scan chain lengths, power and drop do not carry over to it.
+Release 1.3's figures come from the base's and the ECO's own runs, and none of them is given here yet.
+
+Level trigger
+~~~~~~~~~~~~~
+
+With ``TRIG_HOLD`` clear nothing changes, and ``xtr_trig`` is release 1.2's one-cycle pulse.
+To get the level, software writes ``CTRL`` with both ``ENABLE`` and ``TRIG_HOLD`` set (0x3) before the arm.
+A write of ``CTRL`` stores both bits, so software that changes one of them writes the other's value again.
+
+``xtr_trig`` then rises with the trigger, 11 cycles after its group reached the south pins as before, and stays high with ``xtr_trig_pos`` until the arm request is seen low.
+It falls at the first ``clk`` edge after the edge at which ``xtr_arm`` is seen low, or after the edge that stores a write clearing ``ENABLE``.
+A trigger that a group still in the pipeline gives after the disarm does not reach ``xtr_trig``, but it still loads ``xtr_trig_pos``.
+The trigger-distribution block should therefore take the position only while ``xtr_trig`` is high.
+The output still leaves from its register under the north pins, so its 591 ps budget outside the block is unchanged.
+
+The core reset clears ``TRIG_HOLD`` and drops a held trigger, so software sets the bit again after every core reset.
+``hresetn`` leaves both as they are.
+
+Minimum low time of xtr_arm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between two arms ``xtr_arm`` must be low for at least 11 core cycles (8.8 ns), that is at 11 consecutive ``clk`` edges at which the block samples it.
+The last group of the old arm needs that long to leave the pipeline and meet the arm request at the trigger's register.
+The same holds for a disarm by ``ENABLE``.
+A faster re-arm gets what the interface's equation gives.
+For example, after only two cycles low, a trigger of a group of the old arm can raise ``xtr_trig`` in the new arm and hold it there, while the records show that trigger as the old arm's.
+
+Changes after release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile has no spare cells.
+It is held at 62% utilization within its locked outline, so any change inside it is a respin of the tile and of every top that instantiates it.
+The top's spares allow metal-only changes of the classes in the spare plan (Kintail-TSEQ specification, section "Spare cells in the base"), such as a control register bit and its read-back, a record field, a counter bit or a select in front of a cross-trigger register.
+A change that its cluster's spares cannot build is not a metal-only change.
+
+Hand-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's hand-off is the ECO's top (``tseq_top_eco2``) with the grade's tile (``tseq_tile_g125``), which does not change.
+The base's GDS checksum stands beside the views, because the base layers that are fabricated are the base's, and the ECO's top differs from the base in its metal alone.
+The ECO's frozen check and its goals compare it with the base's routed layout in every cell, the clock tree, the ports, the pins and the outline, and in the wiring of every net outside the change.

@@ -45,7 +45,7 @@ Top ports
      - out
      - 1
      - clk
-     - One-cycle trigger pulse
+     - Trigger, a one-cycle pulse, or a level with ``CTRL.TRIG_HOLD`` set (release 1.3)
    * - ``xtr_trig_pos``
      - out
      - 5
@@ -151,15 +151,79 @@ Otherwise the arm waits until these hold.
 If ``xtr_arm`` is seen low at edge ``d``, the group captured at edge ``d+1`` is the last live one.
 A group is live when the sequencer was armed at its capture and the group is valid.
 Groups already in the pipeline at a disarm are still resolved, so a trigger can follow a disarm by up to ten cycles.
+With ``CTRL.TRIG_HOLD`` set such a trigger reaches ``xtr_trig`` only after a re-arm within 11 cycles (see Held trigger).
 
 Groups whose fed ``smp_valid`` bits disagree are dropped whole and counted in ``DROP_COUNT``, armed or not.
 Invalid and dropped groups leave the state alone.
+
+Held trigger
+~~~~~~~~~~~~
+
+From release 1.3 ``CTRL.TRIG_HOLD`` selects how ``xtr_trig`` shows a trigger.
+With the bit clear it is the one-cycle pulse of "Latency and throughput", as in release 1.2.
+With the bit set it rises at the same edge and stays high until the arm request falls.
+``TRIG_HOLD`` can be written at any time, like ``ENABLE``.
+The core reset clears it, and ``hresetn`` leaves it as it is.
+
+At each edge ``n+1`` the output takes the value below, where every term is its value after edge ``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRIG_HOLD``
+     - ``xtr_trig`` after edge ``n+1``
+   * - 0
+     - ``hit``
+   * - 1
+     - ``arm and (hit or xtr_trig)``
+
+``hit`` is high when the sequencer triggered on the group captured at edge ``n-9``, whether or not it is still armed.
+``arm`` is the arm request, that is ``xtr_arm`` as seen at edge ``n`` AND ``CTRL.ENABLE``.
+``xtr_trig_pos`` loads at edge ``n+1`` whenever ``hit`` is high, in both settings, and holds otherwise.
+
+With the bit set, the trigger of a group captured at edge ``t`` raises ``xtr_trig`` from edge ``t+10`` when the arm request is high after edge ``t+9``.
+If ``xtr_arm`` is then seen low at edge ``d``, ``xtr_trig`` is low from edge ``d+1``.
+A trigger of a group that was still in the pipeline at the disarm meets a low arm request and never reaches ``xtr_trig``.
+It is recorded and shown in ``STATUS`` as with the bit clear, and it loads ``xtr_trig_pos`` although ``xtr_trig`` stays low.
+Within one arm the position holds through the whole level, because one arm gives at most one trigger and the sequencer halts until the arm request has been low, which first drops the level.
+
+For the level to belong to the current arm, ``xtr_arm`` must be seen low at the 11 consecutive edges ``d`` to ``d+10`` before it is seen high again.
+This is 11 core cycles (8.8 ns at 800 ps).
+The group captured at edge ``d+1`` is the last live one, its ``hit`` is high after edge ``d+10``, and the arm request after that edge decides whether it reaches ``xtr_trig``.
+A disarm by a write that clears ``ENABLE`` needs the same 11 cycles, counted from the edge that stores the write.
+
+A faster re-arm gets what the table gives.
+For example, with ``xtr_arm`` seen low at edges ``d`` and ``d+1`` and high from edge ``d+2``, the new arm is taken at edge ``d+3``, when the conditions of Arming hold, and its first live group is captured at edge ``d+4``.
+A trigger of the group captured at edge ``d+1`` then raises ``xtr_trig`` at edge ``d+11``, in the new arm, and holds it until the next disarm.
+Its record is the last record of the old arm, and it leaves ``STATUS.TRIGGERED`` clear for the new arm.
+If the new arm triggers too, its trigger sets ``STATUS.TRIGGERED`` and loads ``xtr_trig_pos`` while ``xtr_trig`` is already high.
+
+A write of ``CTRL`` stores ``ENABLE`` and ``TRIG_HOLD`` at the same edge, so software writes the value of ``ENABLE`` with every change of ``TRIG_HOLD``.
+In the table, ``w`` is the edge at which the core stores a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``TRIG_HOLD`` cleared while a trigger is held
+     - ``xtr_trig`` follows ``hit`` from edge ``w+1``, so the held trigger drops at that edge
+   * - ``TRIG_HOLD`` set while ``xtr_trig`` is low
+     - The next trigger is held
+   * - ``TRIG_HOLD`` set with ``xtr_trig`` high after edge ``w`` (a pulse)
+     - The pulse is held from edge ``w+1`` if the arm request is high, as if the bit had been set before it
+   * - ``ENABLE`` cleared while a trigger is held
+     - ``xtr_trig`` is low from edge ``w+1``, as after ``xtr_arm`` seen low at edge ``w``
+   * - Core reset while a trigger is held
+     - ``xtr_trig`` is low from the second ``clk`` edge after ``rst_n`` falls, and ``TRIG_HOLD`` is 0 afterwards
+   * - ``hresetn`` low while a trigger is held
+     - ``TRIG_HOLD`` and ``xtr_trig`` are unchanged. A ``CTRL`` write that meets ``hresetn`` may or may not take effect
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A group is captured at edge ``t`` when its samples and valids are on the pins before that edge.
-Its trigger raises ``xtr_trig`` from edge ``t+10`` for one cycle, with ``xtr_trig_pos``, so the trigger latency is 11 cycles.
+Its trigger raises ``xtr_trig`` from edge ``t+10`` for one cycle (with ``CTRL.TRIG_HOLD`` clear), with ``xtr_trig_pos``, so the trigger latency is 11 cycles.
 ``xtr_state`` shows the state after that group from the same edge. It changes only when a live group is resolved, so after an arm it keeps the old state until the first live group of the arm arrives.
 One group is taken every cycle. Nothing stalls the samples.
 
@@ -254,7 +318,7 @@ Register map
    * - 0x200
      - ``CTRL``
      - RW
-     - Bit 0 ``ENABLE``, reset 0
+     - Bit 0 ``ENABLE``, bit 1 ``TRIG_HOLD`` (release 1.3), reset 0
    * - 0x204
      - ``MODE``
      - RW, quiescent
@@ -308,6 +372,7 @@ Tile configuration (0x000 to 0x160) is write-only and reads return zero with OKA
 Writes to ``STATUS``, ``REC_LO``, ``REC_HI`` and the three log registers end with ERROR.
 Every other address (0x164 to 0x1FC, 0x234 and up) ends with ERROR, read or write.
 Release 1.0 has no log registers, and 0x228 to 0x230 end with ERROR there like the other unmapped addresses.
+Before release 1.3 ``CTRL`` bit 1 is not named, so it reads as zero and is ignored on write.
 Bits not named read as zero and are ignored on write.
 At ``NUM_STATES`` below 16 only the low state bits of ``NEXT`` and ``INIT_STATE`` are kept, and rows and mask bits of states above the last are ignored.
 Software writes no ``NEXT`` or ``INIT_STATE`` value at or above ``NUM_STATES``, because the sequencer's behaviour after one is undefined.

@@ -1039,3 +1039,281 @@ The grade has files and folders of its own, so that release 1.0's and 1.1's cons
      - Sign-off configuration and limits of each level
    * - ``build/tseq_tile_g125``, ``build/tseq_top_g125``
      - Build folders, with the grade's copy of the sources in ``build/tseq_top_g125/src``
+
+Late change 2: held cross-trigger
+---------------------------------
+
+The trigger-distribution block re-times the trigger of each analyzer module before it combines them.
+A trigger that is high for one cycle at 1.25 GHz leaves it no slack for that, so integration asks for a level trigger behind a new control bit.
+With ``CTRL.TRIG_HOLD`` set, ``xtr_trig`` rises with the trigger and stays high, with ``xtr_trig_pos``, until the arm request is seen low.
+With the bit clear the block behaves exactly as release 1.2 does.
+The Kintail-TSEQ interface, section "Held trigger", gives what can be seen at the ports, including the outcome wherever a write, a disarm or a reset meets a held trigger.
+
+Function
+~~~~~~~~
+
+``TRIG_HOLD`` is bit 1 of ``CTRL``.
+Like ``ENABLE`` it can be read and written at any time, and it is cleared by the core reset and kept over a bus reset.
+It selects what the register of ``xtr_trig`` loads at the end of each core cycle ``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRIG_HOLD``
+     - ``xtr_trig(n+1)``
+   * - 0
+     - ``record_hit(n)``, as in release 1.2
+   * - 1
+     - ``arm_request(n) and (record_hit(n) or xtr_trig(n))``
+
+``record_hit`` is the resolve loop's registered hit, which is the register that fed ``xtr_trig`` in release 1.2.
+``arm_request`` is the registered ``xtr_arm`` ANDed with ``CTRL.ENABLE``, which the arm logic already uses.
+With the bit set, a trigger is held for as long as the arm request stays high and drops in the cycle after it falls.
+A trigger that a group still in the pipeline gives after a disarm meets a low arm request.
+It shows in the records and in ``STATUS`` but not at the port, and the port never gives a one-cycle pulse while the bit is set.
+
+``STATUS``, the records, ``xtr_state``, the queue, the BIST and its log, both modes, and every port and pin are unchanged.
+
+Minimum low time of xtr_arm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A held level belongs to the current arm only if no trigger of the previous arm can reach ``xtr_trig`` after ``xtr_arm`` has risen again.
+When ``xtr_arm`` is seen low at edge ``d``, the group captured at edge ``d+1`` is the last live one (Kintail-TSEQ interface, section "Arming").
+Its live bit travels ``RESOLVE_DEPTH`` = 8 stages to the resolve loop, its hit is in ``record_hit`` after edge ``d+10``, and ``xtr_trig`` would load it at edge ``d+11``.
+The arm request in the cycle after edge ``d+10`` is ``xtr_arm`` as sampled at edge ``d+10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``d``
+     - ``xtr_arm`` sampled low, and the arm request is low from this edge
+   * - ``d+1``
+     - last live group captured, and the sequencer is disarmed
+   * - ``d+9``
+     - the group's live bit reaches the eighth stage, and the resolve loop works on the group in the next cycle
+   * - ``d+10``
+     - its hit is loaded into ``record_hit``, and ``xtr_arm`` is sampled for the arm request that meets it
+   * - ``d+11``
+     - ``xtr_trig`` loads ``arm_request`` and ``record_hit``
+
+For the level contract ``xtr_arm`` must therefore be sampled low at the 11 consecutive edges ``d`` to ``d+10``, which is 11 core cycles or 8.8 ns at 800 ps.
+A disarm by a write that clears ``ENABLE`` needs the same 11 cycles, counted from the edge that stores the write.
+The count is derived from the RTL's pipeline and has not yet been checked by a run of the change's bench.
+
+A faster re-arm gets what the equation gives.
+For example, with ``xtr_arm`` sampled low at edges ``d`` and ``d+1`` and high from ``d+2``, the new arm is taken at edge ``d+3``.
+A trigger of the group captured at edge ``d+1`` then raises ``xtr_trig`` at edge ``d+11`` in the new arm and holds it there until the next disarm, while the records show that trigger as the old arm's.
+
+Trigger position
+~~~~~~~~~~~~~~~~
+
+``xtr_trig_pos`` already loads only on a trigger, in both settings.
+One arm gives at most one trigger, and the sequencer halts until the arm request has been low, which first drops a held ``xtr_trig``.
+The position therefore holds through the whole level without any change to its register.
+Two cases still change it.
+A trigger after a disarm loads the position while ``xtr_trig`` stays low, and after a re-arm faster than 11 cycles the new arm's trigger can load its position under a level that the old arm raised.
+
+Spare cells in the base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's top has no spare cells, so no change can be made on it by metal alone.
+The change is therefore made in two steps.
+First we build a base of the 1.25 GHz top that carries spare cells (level ``tseq_top_spares``).
+It is built from release 1.2's sources, which are ``rtl/`` with the late change 1 patch because the grade has no patch of its own, with the grade's constraints and the same tile ``tseq_tile_g125``.
+The spares are added after the first global placement.
+The change is then made on that base by metal alone (level ``tseq_top_eco2``), and release 1.3 ships both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO
+   * - level
+     - ``tseq_top_spares``
+     - ``tseq_top_eco2``
+   * - built from
+     - release 1.2's sources, the grade's constraints and ``tseq_tile_g125``
+     - the base's routed layout (``build/tseq_top_spares/final.def``)
+   * - build folder
+     - ``build/tseq_top_spares``
+     - ``build/tseq_top_eco2``
+
+The tile gets no spares.
+It is held at 62% utilization within its locked outline, so a change inside the tile remains a tile respin.
+
+The spares stand in nine clusters where changes land, found from the data flow.
+After the first global placement a pattern of instance names finds each cluster's cells, and the cluster is placed at their middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Clock
+     - Placed at the middle of
+     - Extra cells, and the changes they serve
+     - Cells
+   * - ``regs``
+     - ``clk``
+     - the register file (``u_regs``)
+     - AO32x1 2 (a register's hold-or-load input, the form that synthesis gives the control registers), AO22x1 2, AND3x1 2 and OR3x1 2 (address decode and read-back)
+     - 44
+   * - ``ahb``
+     - ``hclk``
+     - the AHB-Lite side (``u_ahb``)
+     - AO22x1 2 and OR2x2 2 (response select, bus-side state)
+     - 40
+   * - ``record``
+     - ``clk``
+     - the record path by the SRAM (``u_record``, ``u_record_ram``)
+     - XOR2x1 2, AO22x1 2 and AND3x1 2 (record fields, queue pointers)
+     - 42
+   * - ``timestamp``
+     - ``clk``
+     - the timestamp counter (``u_timestamp``)
+     - XOR2x1 4 and AND3x1 2 (counter bits and carry)
+     - 42
+   * - ``bist``
+     - ``clk``
+     - the memory BIST (``u_mbist``)
+     - XOR2x1 2 and AO221x1 2 (March compare and log)
+     - 40
+   * - ``resolve``
+     - ``clk``
+     - the resolve loop and the level-3 composer at the middle of the spine (the resolve's state, halt, arm and record registers, ``u_compose_3``)
+     - AO22x1 2, AO32x1 2 and NAND2x1 2 (qualification terms of the loop)
+     - 42
+   * - ``compose_west``
+     - ``clk``
+     - the west level-2 composer (``u_compose_2_0``)
+     - AO222x2 2 (a map select of three operands)
+     - 38
+   * - ``compose_east``
+     - ``clk``
+     - the east level-2 composer (``u_compose_2_1``)
+     - AO222x2 2 (a map select of three operands)
+     - 38
+   * - ``xtr``
+     - ``clk``
+     - the cross-trigger registers in the north margin (``u_resolve.xtr_*``)
+     - BUFx4 2 (a stronger driver toward a pin) and AO21x1 1 (an output select in front of a register)
+     - 39
+
+Every cluster also holds the same common mix of 36 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Note
+   * - INVx2
+     - 4
+     -
+   * - BUFx2
+     - 2
+     -
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 3 each
+     -
+   * - AO21x1, OA21x2
+     - 3 each
+     -
+   * - AO22x1
+     - 3
+     - With an inverter it selects between two inputs, since the kit has no mux cell.
+   * - AO32x1, XOR2x1
+     - 2 each
+     -
+   * - HB1xp67
+     - 1
+     - Delay cell for hold
+   * - SDFHx1
+     - 4
+     - Scan flops
+
+The nine clusters hold 365 spare cells, 36 of them scan flops.
+That is about 1.6% of the top's 23,004 own placed cells in release 1.2's final layout (commit 15bbbe1), counting standard cells other than taps, fill and decaps.
+All spares are the kit's LVT cells (names ending in ``_L``).
+
+The spares' inputs are tied low.
+Each row of six spares in a cluster shares one TIELOx1 tie cell, which makes 64 tie cells in all.
+The combinational spares and the ties are dont_touch, so that no repair sizes or buffers them.
+The spare flops are left free, so that the clock tree takes them as sinks.
+Each sits on an ungated leaf of its cluster's clock (``clk``, or ``hclk`` in the ``ahb`` cluster) with its data input tied low, and the base stitches it into a scan chain of that clock.
+A flop that a change takes is then already scanned, and the chains keep their balance.
+The floorplan check, the keep-outs and the chain balance must hold with the spares in place.
+The base is what ships, so the spares' leakage counts in the power ratios.
+Note that the spare flops are clocked every cycle on ungated leaves, which adds their clock power to idle as well as to full load.
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+Every change on the base keeps each cell's master and place (the spares included), the fill, the threshold voltages, the clock tree, the power grid and the wiring of every net outside the change.
+Only connections may change, by routing on the top's signal layers M2 to M7.
+The tie connections of the spares that are taken are cut, and an old connection that the change replaces is rerouted through spares, for instance through a spare OR in front of a bit of a read multiplexer.
+The nets outside the change, clock nets first, are held as they are while the changed nets are routed, because an incremental route otherwise moves neighbours and the clock trunk that climbs the same channel.
+Timing and hold are repaired with spare cells and routing only, and a miss is fixed by choosing other spares, never by sizing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check of ``tseq_top_eco2``
+     - Value
+     - Reason
+   * - frozen start
+     - the base's routed DEF
+     - The ECO is judged against the layout whose base layers are fabricated.
+   * - frozen keeps
+     - ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``, ``outline``
+     - Only metal may change.
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - The change uses spares only.
+   * - ``nets_rerouted``
+     - the number of nets that the change names
+     - Any moved neighbour or clock trunk fails.
+   * - frozen layers
+     - M1 (the changed nets' landings excepted), M8, M9
+     - No change needs wiring on them.
+
+The kit's cell pins are M1 shapes, so every taken spare input and every cut tie changes a via landing on M1.
+One trial connection on the base settled whether those landings count as M1 changes (``make eco2-trial``).
+It moved the input of a spare inverter from its tie to a spare buffer's output, routed the two nets as the ECO does, and ran the frozen check with M1, M8 and M9 held.
+The check passed the base layers, the clock tree and the pins, and failed ``layer/M1`` on exactly those two nets, each for one new ``VIA12`` landing.
+Landings therefore count, so M1 is held for every net outside the change and the changed nets whose M1 wiring differs stand under the check's exceptions, with that reason.
+M8 and M9 carry only the power grid and are held as layers.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+1. One patch, ``eco/trig_hold.patch``, holds the RTL, the model and the bench changes.
+   Make applies it after the late change 1 patch to a copy of the sources.
+2. The patched top is synthesized from that copy, and its netlist is the reference for the equivalence of the ECO's top.
+   The base's netlist is proved equal to release 1.2's patched sources in the same way.
+3. The ECO stage connects spares on the base's routed layout by the rules above.
+
+The tile does not change.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+We estimate the change from the RTL at one flop and about a dozen gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cluster
+   * - The bit's register, with its write select and reset
+     - ``regs``
+   * - The read-back into ``CTRL`` bit 1, a decode term and an OR in front of the read multiplexer's bit 1
+     - ``regs``
+   * - The select in front of the register of ``xtr_trig``
+     - ``xtr``
+
+The register file sits at the east end and the cross-trigger registers in the north margin above the channel between columns 1 and 2.
+By the floorplan the net of ``TRIG_HOLD`` between them is about 225 um long (about 140 um along the spine and 85 um up to the margin), and a spare buffer of the ``resolve`` cluster on the way can repeat it if its slew asks for one.
+The spares taken, the nets that the change names and the slacks come from the ECO's run.
