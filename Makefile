@@ -515,7 +515,7 @@ check-equivalence-tile: $(TILE_NETLIST) $(SHIPPED_SOURCE_TARGET)
 	  --hints $(SHIPPED_TILE)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_tile)' \
 	  --job $(CHECK_EQUIV_JOB_tseq_tile) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS)
 
-check-equivalence-top: $(TOP_NETLIST) $(SHIPPED_READY)
+check-equivalence-top: $(TOP_NETLIST) $(SHIPPED_READY) $(SHIPPED)/synth.v
 	python3 scripts/equivalence.py --level tseq_top --netlist $(TOP_NETLIST) --design $(SHIPPED_DESIGN) \
 	  --models $(SRAM_MODEL) --hints $(SHIPPED)/synth/stages --reference '$(CHECK_EQUIV_REFERENCE_tseq_top)' \
 	  --job $(CHECK_EQUIV_JOB_tseq_top) --prove '$(CHECK_EQUIV_PROVE)' --threads $(CHECK_THREADS)

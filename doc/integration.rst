@@ -1036,6 +1036,7 @@ A write of ``CTRL`` stores both bits, so software that changes one of them write
 
 ``xtr_trig`` then rises with the trigger, 11 cycles after its group reached the south pins as before, and stays high with ``xtr_trig_pos`` until the arm request is seen low.
 It falls at the first ``clk`` edge after the edge at which ``xtr_arm`` is seen low, or after the edge that stores a write clearing ``ENABLE``.
+A disarm in the cycle right after the trigger therefore leaves a level of one cycle, so the trigger-distribution block gets the full level only if ``xtr_arm`` stays high until it has taken the trigger.
 A trigger that a group still in the pipeline gives after the disarm does not reach ``xtr_trig``, but it still loads ``xtr_trig_pos``.
 The trigger-distribution block should therefore take the position only while ``xtr_trig`` is high.
 The output still leaves from its register under the north pins, so its 591 ps budget outside the block is unchanged.

@@ -1070,7 +1070,8 @@ It selects what the register of ``xtr_trig`` loads at the end of each core cycle
 ``arm_request`` is the registered ``xtr_arm`` ANDed with ``CTRL.ENABLE``, which the arm logic already uses.
 With the bit set, a trigger is held for as long as the arm request stays high and drops in the cycle after it falls.
 A trigger that a group still in the pipeline gives after a disarm meets a low arm request.
-It shows in the records and in ``STATUS`` but not at the port, and the port never gives a one-cycle pulse while the bit is set.
+It shows in the records and in ``STATUS`` but not at the port, so with the bit set no trigger that follows a disarm ever pulses the port.
+The level lasts from the trigger until the arm request is seen low, so it is one cycle long only when the arm request falls in the very cycle after the trigger.
 
 ``STATUS``, the records, ``xtr_state``, the queue, the BIST and its log, both modes, and every port and pin are unchanged.
 
