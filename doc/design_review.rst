@@ -278,14 +278,14 @@ The plan for the held cross-trigger and its base with spare cells (Kintail-TSEQ 
      - With the bit set, ``xtr_trig(n+1) = arm_request(n) and (record_hit(n) or xtr_trig(n))``, so a trigger after a disarm shows only in the records and ``STATUS``.
        The specification derives the minimum low time of ``xtr_arm`` for the level contract (11 core cycles), and the equation gives the outcome of a faster re-arm, which the interface states.
        With the bit clear the block behaves as release 1.2.
-     - the late change 2 bench parts (held release, disarm with a trigger in flight and a slow re-arm, the same with a re-arm after two cycles)
+     - the bench parts ``hold_release`` and ``hold_pipeline`` (disarm with a trigger in flight, with a slow re-arm, a re-arm after two cycles and low times of 8 to 12 edges), and the bench's check of no one-cycle pulse while the arm request stays high
    * - 30
      - The incremental route of about twenty changed nets moves their neighbours and the clock trunk that climbs the same channel.
        The frozen check's ``clock_tree`` keep compares cells, places and sinks only, so a moved trunk would pass it, and a new hold miss could then be mended only with the cluster's delay cell.
      - serious
      - Every net outside the change keeps its wiring, clock nets first, held as fixed wiring while the changed nets are routed.
        ``nets_rerouted`` is bounded at the number of nets that the change names, so any moved neighbour or trunk fails.
-     - ``tseq_top_eco2``'s whole sign-off (frozen, goals, timing at SS and FF)
+     - ``tseq_top_eco2``'s whole sign-off (frozen, goals, timing at SS and FF), in the release run of release 1.3 (``runs/make_signoff_1.3.txt``)
    * - 31
      - A second trigger in the same arm would load a new position under a held ``xtr_trig``.
      - none
@@ -293,32 +293,32 @@ The plan for the held cross-trigger and its base with spare cells (Kintail-TSEQ 
        One arm gives at most one trigger, and the sequencer halts until the arm request has been low, which first drops a held trigger.
        The specification now gives that reason.
        A re-arm faster than the minimum low time can still load the new arm's position under a level that the old arm raised, and the interface gives that outcome.
-     - the late change 2 bench parts (the position sampled through the whole held level against the model)
+     - the bench parts ``hold_release`` and ``hold_twotile`` (the position compared with the model in every cycle of the level), and the bench's check that the position holds while ``xtr_trig`` is high
    * - 32
      - The base was to be built from release 1.1's RTL.
        Had the grade shipped a timing patch, the base would have lost it, or the change's patch would have been applied to the wrong sources.
      - minor
      - The base is built from release 1.2's sources, which are ``rtl/`` with the late change 1 patch because the grade has no patch of its own.
        The change's patch is applied last, and the equivalence reference is synthesized from the same stack.
-     - equivalence of the base and of the ECO's top with their patched RTL
+     - the own check of equivalence on the base and on the ECO's top, and the sign-off's ``equiv`` and ``rtl`` checks of both
    * - 33
      - The AHB-Lite cluster held only scan flops on a core leaf.
        A later bus-side change that needs one ``hclk`` state bit would have to move a spare flop's clock pin to the tree of ``hclk``, which the frozen clock tree forbids.
      - minor
      - Every spare flop sits on an ungated leaf of its cluster's clock (``hclk`` in the AHB-Lite cluster) and is stitched into a chain of that clock.
-     - the scan shift check on the base, and the spare table of the specification
+     - the scan shift check on the base (17 chains), the floorplan check's ``top.spares`` (each spare flop on an ungated leaf of its cluster's clock), and the spare table of the specification
    * - 34
      - M1, M8 and M9 were to be held as whole layers.
        The kit's cell pins are M1 shapes, so every taken spare input, cut tie and re-pointed pin changes a via landing on M1 and may fail the frozen check.
        The M2 rails and the M5 to M7 straps lie on routing layers in any case.
      - minor
-     - One trial connection on the base settles whether the landings count before the ECO is scripted.
-       Only layers that no change needs are held as layers, and a changed pin that must be listed stands among the frozen check's exceptions with its reason.
+     - One trial connection on the base settled, before the ECO was scripted, that the landings count as M1 changes.
+       M1 is held for every net outside the change, the changed nets whose M1 wiring differs stand among the frozen check's exceptions with that reason, and M8 and M9 are held as layers.
        The power nets stay untouched.
-     - the trial connection in the ECO's run record, ``tseq_top_eco2``'s frozen check, and the grid and IR drop checks
+     - the trial connection (``make eco2-trial``, ``runs/eco2_trig_hold.rst``), ``tseq_top_eco2``'s frozen check, and the grid and IR drop checks
    * - 35
      - CI took 2,039 s in release 1.1 and 2,124 s in release 1.2, over its 30 minutes, and the chain of tile, base and ECO runs in series.
      - minor
      - CI builds only the shipped release's chain, with the ECO routing its changed nets alone.
        The rebuilds of earlier releases move to ``make signoff``, and the README says so.
-     - the CI record of release 1.3
+     - the CI record of release 1.3 (``runs/release.rst``)

@@ -183,6 +183,7 @@ At each edge ``n+1`` the output takes the value below, where every term is its v
 
 With the bit set, the trigger of a group captured at edge ``t`` raises ``xtr_trig`` from edge ``t+10`` when the arm request is high after edge ``t+9``.
 If ``xtr_arm`` is then seen low at edge ``d``, ``xtr_trig`` is low from edge ``d+1``.
+A level is therefore one cycle long when ``xtr_arm`` is seen low at the edge at which ``xtr_trig`` rises (``d = t+10``), and longer otherwise.
 A trigger of a group that was still in the pipeline at the disarm meets a low arm request and never reaches ``xtr_trig``.
 It is recorded and shown in ``STATUS`` as with the bit clear, and it loads ``xtr_trig_pos`` although ``xtr_trig`` stays low.
 Within one arm the position holds through the whole level, because one arm gives at most one trigger and the sequencer halts until the arm request has been low, which first drops the level.

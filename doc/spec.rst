@@ -1101,7 +1101,8 @@ The arm request in the cycle after edge ``d+10`` is ``xtr_arm`` as sampled at ed
 
 For the level contract ``xtr_arm`` must therefore be sampled low at the 11 consecutive edges ``d`` to ``d+10``, which is 11 core cycles or 8.8 ns at 800 ps.
 A disarm by a write that clears ``ENABLE`` needs the same 11 cycles, counted from the edge that stores the write.
-The count is derived from the RTL's pipeline and has not yet been checked by a run of the change's bench.
+The bench's part ``hold_pipeline`` (run ``rearm+hold_pipeline``) confirms the count.
+With the trigger in the last live group, a re-arm after 8, 9 or 10 low edges raises ``xtr_trig`` and holds it into the new arm, and after 11 or 12 it never rises.
 
 A faster re-arm gets what the equation gives.
 For example, with ``xtr_arm`` sampled low at edges ``d`` and ``d+1`` and high from ``d+2``, the new arm is taken at edge ``d+3``.

@@ -82,3 +82,20 @@ tseq_top_g125,setup_slack_ns,0.014075
 tseq_top_g125,synth_cells,15084
 tseq_top_g125,timed_endpoints,15805
 tseq_top_g125,wire_length_um,355220
+tseq_top_spares,bench_groups_per_cycle,1
+tseq_top_spares,bench_power_from_ns,1618.4
+tseq_top_spares,bench_power_to_ns,4020
+tseq_top_spares,bench_trigger_latency_cycles,11
+tseq_top_spares,cell_area_um2,2837.89
+tseq_top_spares,core_area_um2,58947.7
+tseq_top_spares,die_area_um2,58947.7
+tseq_top_spares,excepted_endpoints,2842
+tseq_top_spares,exceptions,8
+tseq_top_spares,hold_slack_ns,0.008603
+tseq_top_spares,max_delays_ns,10.8
+tseq_top_spares,period_ns,0.8
+tseq_top_spares,power_mw,82.0538
+tseq_top_spares,setup_slack_ns,0.016095
+tseq_top_spares,synth_cells,15084
+tseq_top_spares,timed_endpoints,15913
+tseq_top_spares,wire_length_um,352834
