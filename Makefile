@@ -720,10 +720,14 @@ ir_pictures = python3 scripts/ir_map.py --level $(HANDOFF_TILE) --ir $(SHIPPED_T
   --sources $(SHIPPED_LAYOUT) --run '$(RUN_NAME)' -o $(2)
 
 .PHONY: run-pictures worst-paths
+# A top on the grade's tile keeps the tile's drop map of release 1.2, whose tile it shares, and gets
+# a power table of its own
+RUN_POWER_TABLE := runs/power$(if $(SHIPPED_BASE)$(filter tseq_top_spares,$(SHIPPED_TOP)),_$(SHIPPED_TOP),$(SHIPPED_SUFFIX)).rst
 run-pictures:
-	$(call ir_pictures,runs/ir_$(HANDOFF_TILE).png,runs/ir_$(HANDOFF_TOP).png)
-	python3 scripts/power_table.py --power $(CHECKS)/power_ratio/power.json --run '$(RUN_NAME)' \
-	  -o runs/power$(SHIPPED_SUFFIX).rst
+	$(if $(SHIPPED_BASE)$(filter tseq_top_spares,$(SHIPPED_TOP)),python3 scripts/ir_map.py --level $(HANDOFF_TOP) \
+	  --ir $(SHIPPED)/signoff/ir --layout $(SHIPPED)/final.def --sources $(SHIPPED_LAYOUT) --run '$(RUN_NAME)' \
+	  -o runs/ir_$(HANDOFF_TOP).png,$(call ir_pictures,runs/ir_$(HANDOFF_TILE).png,runs/ir_$(HANDOFF_TOP).png))
+	python3 scripts/power_table.py --power $(CHECKS)/power_ratio/power.json --run '$(RUN_NAME)' -o $(RUN_POWER_TABLE)
 
 # Worst path of each level, mode and corner from the last whole sign-off's own reports
 worst-paths:

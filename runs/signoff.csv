@@ -65,6 +65,23 @@ tseq_top_eco1,setup_slack_ns,0.062897
 tseq_top_eco1,synth_cells,14855
 tseq_top_eco1,timed_endpoints,15805
 tseq_top_eco1,wire_length_um,369932
+tseq_top_eco2,bench_groups_per_cycle,1
+tseq_top_eco2,bench_power_from_ns,1618.4
+tseq_top_eco2,bench_power_to_ns,4020
+tseq_top_eco2,bench_trigger_latency_cycles,11
+tseq_top_eco2,cell_area_um2,2837.89
+tseq_top_eco2,core_area_um2,58947.7
+tseq_top_eco2,die_area_um2,58947.7
+tseq_top_eco2,excepted_endpoints,2850
+tseq_top_eco2,exceptions,8
+tseq_top_eco2,hold_slack_ns,0.007765
+tseq_top_eco2,max_delays_ns,10.8
+tseq_top_eco2,period_ns,0.8
+tseq_top_eco2,power_mw,82.0574
+tseq_top_eco2,setup_slack_ns,0.017924
+tseq_top_eco2,synth_cells,15086
+tseq_top_eco2,timed_endpoints,15916
+tseq_top_eco2,wire_length_um,353337
 tseq_top_g125,bench_groups_per_cycle,1
 tseq_top_g125,bench_power_from_ns,1618.4
 tseq_top_g125,bench_power_to_ns,4020
