@@ -1025,7 +1025,35 @@ The Kintail-TSEQ specification, section "Late change 2: held cross-trigger", des
 
 The clocks, rates, port budgets and resets of release 1.2 hold unchanged.
 The base is placed and routed again with its spares, so release 1.2's figures of timing, clock insertion, scan chain lengths, power and drop do not carry over to it.
-Release 1.3's figures come from the base's and the ECO's own runs, and none of them is given here yet.
+Release 1.3's figures come from the whole sign-off of the base and of the ECO's top with ``--record`` (``runs/signoff.csv``) and from ``make checks`` on the ECO's top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 (``tseq_top_eco2``)
+   * - setup at SS, worst path
+     - +14.1 ps
+     - +17.9 ps, on ``xtr_arm`` into its register
+   * - hold at FF, worst path
+     - +8.2 ps
+     - +7.8 ps, on ``xtr_arm`` into its register
+   * - ``xtr_trig`` output at SS
+     - +76.0 ps (+64.5 ps in the base)
+     - +48.2 ps, since its register's output now also feeds the select
+   * - top's static drop, VDD and VSS
+     - 1.33%, 1.02%
+     - 1.18%, 1.02%
+   * - summed drop with the tile
+     - 1.83%, 1.58%
+     - 1.68%, 1.58%
+   * - idle and two-tile power
+     - 12.4% and 29.0% of 79.08 mW
+     - 12.2% and 29.0% of 78.95 mW
+   * - longest scan chain
+     - 1,957 flops
+     - 1,959 flops, the spare flops included
 
 Level trigger
 ~~~~~~~~~~~~~

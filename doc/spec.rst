@@ -1317,5 +1317,24 @@ We estimate the change from the RTL at one flop and about a dozen gates.
      - ``xtr``
 
 The register file sits at the east end and the cross-trigger registers in the north margin above the channel between columns 1 and 2.
-By the floorplan the net of ``TRIG_HOLD`` between them is about 225 um long (about 140 um along the spine and 85 um up to the margin), and a spare buffer of the ``resolve`` cluster on the way can repeat it if its slew asks for one.
-The spares taken, the nets that the change names and the slacks come from the ECO's run.
+By the floorplan the net of ``TRIG_HOLD`` between them is about 225 um long (about 140 um along the spine and 85 um up to the margin).
+
+The ECO took twelve spares and changed 35 nets (``runs/eco2_trig_hold.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Spares taken
+   * - ``TRIG_HOLD``'s register and its next state, built as ``ENABLE``'s, and the bit for the register file
+     - ``regs``: SDFHx1, AO32x1, INVx2
+   * - read-back: NAND(inverted multiplexer output, NAND(CTRL address AND ``TRIG_HOLD``, start)) in place of the multiplexer's last inverter of bit 1
+     - ``regs``: AND2x2, two NAND2x1
+   * - the bit and the arm request repeated on their way north
+     - ``compose_east`` and ``resolve``: one BUFx2 each
+   * - the select in front of ``xtr_trig``, which keeps its old data NOR, since that also selects the position registers' load
+     - ``xtr``: INVx2, NOR2x1, OR2x2, AO32x1
+
+The 35 nets are 11 new ones, 13 nets of the base whose pins change and 11 tie nets of the spares taken, and ``nets_rerouted`` is bounded at 35.
+The first version drove the bit north from the spare flop itself, with 550 ps of slew against the 320 ps limit, so an inverter at the register file and a buffer halfway drive it now.
+In the sign-off the ECO's top has +17.9 ps of setup at SS and +7.8 ps of hold at FF, against +16.1 and +8.6 ps in the base.

@@ -3,7 +3,7 @@ Late change 2: held cross-trigger on the base with spare cells
 
 Release 1.3 makes ``xtr_trig`` a level behind ``CTRL.TRIG_HOLD`` by metal alone (specification, section "Late change 2: held cross-trigger").
 Two builds decided it: the base ``tseq_top_spares``, which is release 1.2's top laid out again with nine spare clusters, and ``tseq_top_eco2``, which connects twelve of those spares on the base's routed layout.
-The figures below come from the development build on this machine (make's stages from commit 6b6ad88 on, with the ECO's scripts as committed with this record), from the base's whole sign-off with ``--record`` (``excerpts/tseq_top_spares_recorded.txt``) and from a sign-off of the ECO's top with every layout, logic and timing check (``--only``, the bench's checks left to the whole run).
+The figures below come from the development build on this machine (make's stages from commit 6b6ad88 on, with the ECO's scripts of commit b70e221), and from the whole sign-offs of the base and of the ECO's top with ``--record`` (``excerpts/tseq_top_spares_recorded.txt``, ``excerpts/tseq_top_eco2_recorded.txt``), whose rows are in ``signoff.csv``.
 
 The base
 --------
@@ -124,7 +124,7 @@ The 35 changed nets are 11 new ones, 13 nets of the base whose pins change and 1
 Timing before and after
 -----------------------
 
-Sign-off figures, base's whole run with ``--record`` against the ECO's run of its layout and timing checks, in ps:
+Sign-off figures of the two whole runs with ``--record``, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +152,28 @@ Sign-off figures, base's whole run with ``--record`` against the ECO's run of it
 
 The worst setup and hold paths stay where they were in the base, on ``xtr_arm`` into its register.
 The ECO's slowest own path is the read-back into ``response_data[1]`` from the request address, a crossing bounded at 800 ps: +39.4 ps at SS, against +147.0 ps in release 1.2's top, since the read value now goes out to the spare NAND gates of the register file's cluster and back.
-The ECO's run passed frozen (10 of 10 items), equivalence with the patched top's synthesis, the RTL check, structure, crossings, placement, grid, routing, DRC, LVS, power, IR, slack, clocks, electrical, SDC and levels.
+``xtr_trig``'s output has +48.2 ps at SS, against +64.5 ps in the base, since its register's output now also drives the new select.
+The flat check's worst setup is that read-back crossing too, +19.4 ps (``make checks`` on the ECO's top).
+
+The ECO's whole run gave ``SIGNOFF PASS tseq_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record``::
+
+   PASS  frozen       10 of 10 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  goals        8 of 8 items passed
+
+Coverage is 99.6% of lines and 99.0% of branches, and the mutants 27 of 30 and 18 of 20.
+Both mutants drawn in the new logic (the CTRL address match stuck at 0, ``xtr_trig`` stuck at 1) were caught; the five survivors are the release bench's own, which the release bench misses on the same mutants.
+The own checks pass on the ECO's top: scan shift through 17 chains, the four-state start, equivalence with the patched RTL, flat timing, idle 12.2% and two-tile 29.0% of 78.95 mW, SLVT 0.9% of the top's own cells, the IR sum (1.68% VDD, 1.58% VSS) and the reproducible GDS.
+``make check-faults`` on the shipped levels saw all 17 fault cases fail, the new one of release 1.2's checksum (``release_gds_fault_1.2``) included (``excerpts/faults.txt``), and the six floorplan faults of the base fail in CI.
 
 What stays open
 ---------------
 
-The whole sign-off of the ECO's top with the change's bench, and the release run, are in ``release.rst``.
+The bench leaves a new arm's trigger under a level that the old arm raised after a re-arm faster than 11 cycles, re-enabling with ``xtr_arm`` high while a ``CTRL`` write is in flight, and ``STATUS.TRIGGERED`` after a fast re-arm unchecked.
+The power check with delays was not run on the ECO's top.
+The release run is in ``release.rst``.

@@ -171,6 +171,47 @@ The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed la
      - 0
      - 3,005 (tile), 2,808 (top)
 
+   * - `Base with spare cells <eco2_trig_hold.rst>`_
+     - 6b6ad88
+     - top with spares (``tseq_top_spares``)
+     - whole sign-off with ``--record``
+     - +16.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,838
+   * - `Trial connection <eco2_trig_hold.rst>`_
+     - b70e221
+     - base, two nets rerouted
+     - frozen check with M1, M8 and M9 held
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 2,838
+   * - `Late change 2 <eco2_trig_hold.rst>`_
+     - 7b8ab61
+     - top by metal alone (``tseq_top_eco2``)
+     - whole sign-off with ``--record``
+     - +17.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 2,838
+   * - `Release 1.3 <release.rst>`_
+     - 3987f1f
+     - tile, base and ECO's top (``tseq_tile_g125``, ``tseq_top_spares``, ``tseq_top_eco2``)
+     - ``make signoff RELEASE=1`` from a clean clone
+     - +39.3 (tile), +16.1 (base), +17.9 (ECO)
+     - 0
+     - +6.5 (tile), +8.6 (base), +7.8 (ECO)
+     - 0
+     - 0
+     - 3,005 (tile), 2,838 (base and ECO)
+
 Other records of the layouts of commit 4b0472c:
 
 * ``worst_paths.rst``, the worst path of each level, mode and corner from the recorded sign-off's own reports (``make worst-paths``), and ``worst_paths_notes.rst`` on the causes, read at e62f9fe.
@@ -189,3 +230,9 @@ Records of the 1.25 GHz grade, layouts of commit 15bbbe1:
 * ``worst_paths_tseq_top_g125.rst``, the worst path of each level, mode and corner from the grade's recorded sign-off (``make worst-paths``).
 * ``power_g125.rst``, the three workloads at 800 ps split into the top's own cells, the tiles and the SRAM, and ``ir_tseq_tile_g125.png`` and ``ir_tseq_top_g125.png``, the drop maps (``make checks``, then ``make run-pictures``).
 * ``power_glitch_g125.rst``, power with the layouts' delays at TT on the grade and on release 1.1's top, run on the databases of release 1.2's clean-clone run, and the port wires below the simulation's precision (``make check-power-glitch``).
+
+Records of release 1.3, the base with spare cells and late change 2 on it:
+
+* ``eco2_trig_hold.rst``, the base, the trial connection, the change's three versions and the sign-offs, with ``tseq_top_spares.png`` (the spare clusters) and ``tseq_top_eco2.png`` (the spares taken and the changed wires), drawn by ``make picture-spares eco2-picture``.
+* ``worst_paths_tseq_top_eco2.rst``, the worst path of each level, mode and corner from the ECO's recorded sign-off, setup at SS, TT and FF (``make worst-paths``).
+* ``power_tseq_top_eco2.rst`` and ``ir_tseq_top_eco2.png``, the three workloads' power on the ECO's top and its drop map (``make checks``, then ``make run-pictures``).

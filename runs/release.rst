@@ -1,6 +1,47 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 3987f1f: the 1.25 GHz grade's top laid out again with spare cells (``tseq_top_spares``), and late change 2, the held cross-trigger, made on it by metal alone (``tseq_top_eco2``, ``eco2_trig_hold.rst``).
+Its clean-checkout run was ``make -j2 signoff RELEASE=1`` on a fresh clone beside the project's folder, so that the lock check could compare the limits, with ``build/`` a link to an empty folder under ``/var/cache``.
+The run built releases 1.0, 1.1 and 1.2, the base and the ECO's top from their sources, then ran the whole sign-off of ``tseq_tile_g125``, of ``tseq_top_spares`` and of ``tseq_top_eco2`` with ``--release``, one at a time, the floorplan check of every level, the own checks on the ECO's top and on the base, and the hand-off.
+The record that the run wrote at its end is ``make_signoff_1.3.txt``, copied from ``build/signoff_record.txt``, and the check lines of the three sign-offs are in ``excerpts/tseq_tile_g125_signoff_1.3.txt``, ``excerpts/tseq_top_spares_signoff.txt`` and ``excerpts/tseq_top_eco2_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Commit, wall time
+     - 3987f1f, 1 h 20 min (4,851 s from start to exit)
+   * - Threads
+     - tile 6, top 8, own checks 3; make ``-j2``, so the base's and the ECO's layouts were built beside the tile's sign-off
+   * - tseq_tile_g125
+     - ``SIGNOFF PASS tseq_tile_g125: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
+   * - tseq_top_spares
+     - ``SIGNOFF PASS tseq_top_spares: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, levels, goals and record included
+   * - tseq_top_eco2
+     - ``SIGNOFF PASS tseq_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults``, frozen, goals and record included
+   * - Own checks
+     - 13 of 13 PASS on the ECO's top, ``release_gds`` included, and 13 of 13 PASS on the base (``make_signoff_1.3.txt``)
+   * - Hand-off GDS, sha256
+     - tile ``996e3a2fb9b465dfe961f91ed81c25d15c8f9daab8a795e9f0df5b5fa51b2b84``, ECO's top ``08e607123e913b9e8396bc2f414949539ce1e7ef0b079818f0e215911416ff93``; beside them the base's ``1df48b4d648410c8055ff24b0c7dfabc2eb267fd0807e2202de46c2547a81dc7`` (``tseq_top_spares.gds.sha256``)
+   * - Releases 1.0, 1.1 and 1.2 rebuilt
+     - equal to their release checksums (``release_gds``)
+   * - Streams again from the same DEF
+     - byte-identical for the grade's tile, the base and the ECO's top (``gds_repro``)
+
+The tile's GDS is release 1.2's, and the base's and the ECO's top's GDS equal those of the development build that wrote their rows of ``runs/signoff.csv`` by whole sign-offs with ``--record``, so both record checks held every main figure to those rows.
+Release 1.0's, 1.1's and 1.2's levels are rebuilt in the run but not signed off again: their layouts are held to their release checksums by ``release_gds``.
+
+CI passed on clean clones with an empty ``HOME``: on commit cb9a670 (exit 0 after 890 s, alone on the machine) and on the release commit 3987f1f (930 s, beside the release run), whose verdict lines are in ``excerpts/ci_release_1.3.txt``.
+A first CI run of commit 3f133f4 failed its equivalence check of the top and was stopped: the check had no synthesis stages of the ECO's top, which its layout never needs, and cb9a670 makes the check wait for them.
+With release 1.3, CI builds the shipped chain alone (the grade's tile, the base and the ECO's top) and runs the bench sign-offs beside the flow under ``make -j4``, which took it from 2,124 s in release 1.2 to 890 s.
+The rebuilds of releases 1.0, 1.1 and 1.2, their floorplan check and the release GDS check moved to ``make signoff``.
+``make check-faults`` on the development build of 3987f1f saw all 17 fault cases fail (``excerpts/faults.txt``).
+
 Release 1.2
 -----------
 
