@@ -247,6 +247,9 @@ include flow/g125/g125.mk
 # Base of the grade's top with spare cells, and late change 2 made on it by metal alone
 include flow/spares/spares.mk
 
+# Late change 3, the mode of a captured group, made by metal alone on release 1.3's top
+include flow/eco3/eco3.mk
+
 # The floorplan check covers the grade's placed levels too, its own settings read after the shared
 # ones. Its faults run on release 1.0's levels alone.
 .PHONY: check-floorplan-g125
@@ -285,7 +288,8 @@ check-floorplan-spares: $(G125_TILE)/place.def $(G125_TILE_VIEWS)/tseq_tile.lef 
 # check moved to make signoff with release 1.3.
 CI_TARGETS += ci-flow
 .PHONY: ci-flow
-ci-flow: $(G125_TILE)/final.gds abstract-tile-g125 $(SPARES)/final.gds $(ECO2)/final.gds check-floorplan-spares
+ci-flow: $(G125_TILE)/final.gds abstract-tile-g125 $(SPARES)/final.gds $(ECO2)/final.gds $(ECO3)/final.gds \
+  check-floorplan-spares
 
 all: abstract-tile gds-tile
 ci: $(CI_TARGETS)
@@ -297,13 +301,14 @@ ci: $(CI_TARGETS)
 include tools/checks.mk
 
 # The levels that the release ships, which the sign-off, the own checks, the hand-off and the
-# record follow. Release 1.3 ships the 1.25 GHz grade's tile and late change 2's top, made on the
-# base with spare cells, which it signs off too. SHIPPED_TOP=tseq_top_spares runs the own checks on
-# that base, in build/checks_spares. SHIPPED_TOP=tseq_top_g125 gives release 1.2's levels again,
-# SHIPPED_TOP=tseq_top_eco1 release 1.1's (release 1.0's tile and the ECO's top), and
-# SHIPPED_TOP=tseq_top release 1.0's.
-SHIPPED_TOP ?= tseq_top_eco2
-ifneq ($(filter tseq_top_g125 tseq_top_spares tseq_top_eco2,$(SHIPPED_TOP)),)
+# record follow. Release 1.4 ships the 1.25 GHz grade's tile and late change 3's top, made on
+# release 1.3's top, late change 2's, which was made on the base with spare cells. It signs off
+# all three tops. SHIPPED_TOP=tseq_top_spares runs the own checks on that base, in
+# build/checks_spares. SHIPPED_TOP=tseq_top_eco2 gives release 1.3's levels again,
+# SHIPPED_TOP=tseq_top_g125 release 1.2's, SHIPPED_TOP=tseq_top_eco1 release 1.1's (release 1.0's
+# tile and the ECO's top), and SHIPPED_TOP=tseq_top release 1.0's.
+SHIPPED_TOP ?= tseq_top_eco3
+ifneq ($(filter tseq_top_g125 tseq_top_spares tseq_top_eco2 tseq_top_eco3,$(SHIPPED_TOP)),)
 ifeq ($(SHIPPED_TOP),tseq_top_g125)
 SHIPPED := $(G125_TOP)
 SHIPPED_CONFIG := signoff/tseq_top_g125.toml
@@ -327,7 +332,7 @@ SHIPPED_EARLY := early-tile-g125 early-spares
 SHIPPED_VERDICTS := $(SPARES)/signoff.verdict
 HANDOFF := build/handoff/spares
 CHECKS := build/checks_spares
-else
+else ifeq ($(SHIPPED_TOP),tseq_top_eco2)
 SHIPPED := $(ECO2)
 SHIPPED_CONFIG := signoff/tseq_top_eco2.toml
 SHIPPED_DESIGN := designs/tseq_top_eco2.json
@@ -340,6 +345,21 @@ SHIPPED_EARLY := early-tile-g125 early-spares
 SHIPPED_VERDICTS := $(SPARES)/signoff.verdict $(ECO2)/signoff.verdict
 SHIPPED_BASE := tseq_top_spares
 HANDOFF := build/handoff/1.3
+else
+SHIPPED := $(ECO3)
+SHIPPED_CONFIG := signoff/tseq_top_eco3.toml
+SHIPPED_DESIGN := designs/tseq_top_eco3.json
+SHIPPED_SOURCES := $(ECO3_SRC)
+SHIPPED_STITCH_LOG := $(SPARES)/place.log
+SHIPPED_SOURCE_TARGET := $(ECO3_SRC)/applied.txt
+SHIPPED_SETTINGS := flow/eco3/settings.tcl
+SHIPPED_EARLY := early-tile-g125 early-spares
+# The base, release 1.3's top and the ECO's top are signed off in that order, one whole run at a
+# time, and the own checks run on the base too
+SHIPPED_VERDICTS := $(SPARES)/signoff.verdict $(ECO2)/signoff.verdict $(ECO3)/signoff.verdict
+SHIPPED_BASE := tseq_top_spares
+SHIPPED_BETWEEN := tseq_top_eco2=$(ECO2)
+HANDOFF := build/handoff/1.4
 endif
 SHIPPED_LIMITS := signoff/tseq_top_g125.limits.toml
 SHIPPED_LAYOUT := signoff/tseq_top_g125.layout.toml
@@ -404,7 +424,7 @@ HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_views.sdc
 HANDOFF_ENV := TILE_VIEWS=$(TILE_VIEWS) HANDOFF_TOP=$(SHIPPED)
 
 else
-$(error SHIPPED_TOP is tseq_top_eco2, tseq_top_spares, tseq_top_g125, tseq_top_eco1 or tseq_top, not $(SHIPPED_TOP))
+$(error SHIPPED_TOP is tseq_top_eco3, tseq_top_eco2, tseq_top_spares, tseq_top_g125, tseq_top_eco1 or tseq_top, not $(SHIPPED_TOP))
 endif
 
 # Core period of the shipped top, from its design file, for the bench
@@ -462,7 +482,7 @@ ci-bench-top: $(SHIPPED_SOURCE_TARGET)
 	signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_bench --only lock,design,bench,mutants,coverage
 
 ci-shipped: ci-bench-tile ci-bench-top ci-flow $(SHIPPED)/final.gds $(SHIPPED_TILE_VIEWS)/tseq_tile_TT.lib $(SHIPPED_EARLY)
-	$(if $(filter $(ECO1) $(ECO2),$(SHIPPED)),signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_early \
+	$(if $(filter $(ECO1) $(ECO2) $(ECO3),$(SHIPPED)),signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_early \
 	  --early $(SHIPPED)/final.def)
 
 ci: ci-shipped
@@ -523,7 +543,8 @@ check-equivalence-top: $(TOP_NETLIST) $(SHIPPED_READY) $(SHIPPED)/synth.v
 # Slack, unrouted nets and router violations of each level's last stage, unless signoff/pending lists them
 check-slack-gate: $(SHIPPED_READY) $(SHIPPED_TILE_READY)
 	python3 scripts/slack_gate.py --level $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE) \
-	  $(if $(SHIPPED_BASE),--level $(SHIPPED_BASE)=$(SPARES)) --level $(SHIPPED_TOP)=$(SHIPPED)
+	  $(if $(SHIPPED_BASE),--level $(SHIPPED_BASE)=$(SPARES)) $(addprefix --level ,$(SHIPPED_BETWEEN)) \
+	  --level $(SHIPPED_TOP)=$(SHIPPED)
 
 check-slvt: $(TILE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/slvt_share.py --tile $(TILE_NETLIST) --top $(TOP_NETLIST)
@@ -577,12 +598,14 @@ endif
 
 # The released GDS, rebuilt from each release's sources, against the checksums of the releases'
 # records: release 1.0's tile and top, release 1.1's top (the ECO's), whose tile is release 1.0's,
-# and release 1.2's tile and top, the 1.25 GHz grade
-RELEASE_SUMS := eco/release-1.0.sha256 eco/release-1.1.sha256 eco/release-1.2.sha256
+# release 1.2's tile and top, the 1.25 GHz grade, and release 1.3's base and top on that tile
+RELEASE_SUMS := eco/release-1.0.sha256 eco/release-1.1.sha256 eco/release-1.2.sha256 eco/release-1.3.sha256
 RELEASE_GDS := tseq_tile=$(TILE)/final.gds tseq_top=$(TOP)/final.gds tseq_top_eco1=$(ECO1)/final.gds \
-  tseq_tile_g125=$(G125_TILE)/final.gds tseq_top_g125=$(G125_TOP)/final.gds
+  tseq_tile_g125=$(G125_TILE)/final.gds tseq_top_g125=$(G125_TOP)/final.gds \
+  tseq_top_spares=$(SPARES)/final.gds tseq_top_eco2=$(ECO2)/final.gds
+RELEASE_GDS_FILES := $(foreach pair,$(RELEASE_GDS),$(lastword $(subst =, ,$(pair))))
 
-check-release-gds: $(TILE)/final.gds $(TOP)/final.gds $(ECO1)/final.gds $(G125_TILE)/final.gds $(G125_TOP)/final.gds
+check-release-gds: $(RELEASE_GDS_FILES)
 	python3 scripts/gds_repro.py --name release_gds $(addprefix --expect ,$(RELEASE_SUMS)) \
 	  $(addprefix --pair ,$(RELEASE_GDS))
 
@@ -593,7 +616,7 @@ expect_failure = { if $(3) > $(CHECKS)/$(1).out 2>&1; then echo "not seen to fai
   echo "seen to fail: $$(cat $(CHECKS)/$(1)/verdict.txt)"; }
 
 check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_TILE)/final.gds $(SHIPPED)/final.gds \
-    $(TILE)/final.gds $(TOP)/final.gds $(ECO1)/final.gds $(G125_TILE)/final.gds $(G125_TOP)/final.gds
+    $(RELEASE_GDS_FILES)
 	@mkdir -p $(CHECKS)
 	@$(call expect_failure,scan_shift_fault,chain 0,python3 scripts/scan_shift.py --name scan_shift_fault \
 	  --level tseq_tile --netlist $(TILE_NETLIST) --stitch-log $(SHIPPED_TILE)/place.log --simulate '$(CHECK_SHIFT_SIM)' \
@@ -634,13 +657,17 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_
 	  --name gds_repro_fault --pair $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/final.gds$(comma)$(SHIPPED)/final.gds)
 	@$(call expect_failure,release_gds_fault,GDS differs from the release.* for tseq_tile$$,python3 scripts/gds_repro.py \
 	  --name release_gds_fault --expect tests/cases/release_gds_wrong.sha256 --expect eco/release-1.1.sha256 \
-	  --expect eco/release-1.2.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,release_gds_fault_1.1,GDS differs from the release.* for tseq_top_eco1$$,python3 \
 	  scripts/gds_repro.py --name release_gds_fault_1.1 --expect eco/release-1.0.sha256 \
-	  --expect tests/cases/release_gds_wrong_1.1.sha256 --expect eco/release-1.2.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect tests/cases/release_gds_wrong_1.1.sha256 --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 \
+	  $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,release_gds_fault_1.2,GDS differs from the release.* for tseq_top_g125$$,python3 \
 	  scripts/gds_repro.py --name release_gds_fault_1.2 --expect eco/release-1.0.sha256 --expect eco/release-1.1.sha256 \
-	  --expect tests/cases/release_gds_wrong_1.2.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect tests/cases/release_gds_wrong_1.2.sha256 --expect eco/release-1.3.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	@$(call expect_failure,release_gds_fault_1.3,GDS differs from the release.* for tseq_top_eco2$$,python3 \
+	  scripts/gds_repro.py --name release_gds_fault_1.3 --expect eco/release-1.0.sha256 --expect eco/release-1.1.sha256 \
+	  --expect eco/release-1.2.sha256 --expect tests/cases/release_gds_wrong_1.3.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
 	  --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --run idle=+test=workload)
@@ -752,7 +779,7 @@ signoff:
 	  --command "make $(filter -j%,$(MAKEFLAGS)) signoff$(if $(RELEASE), RELEASE=$(RELEASE))" \
 	  --threads "tile $(THREADS), top $(TOP_THREADS), own checks $(CHECK_THREADS)" \
 	  --level $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/signoff.log $(if $(SHIPPED_BASE),--level $(SHIPPED_BASE)=$(SPARES)/signoff.log) \
-	  --level $(SHIPPED_TOP)=$(SHIPPED)/signoff.log \
+	  $(foreach level,$(SHIPPED_BETWEEN),--level $(level)/signoff.log) --level $(SHIPPED_TOP)=$(SHIPPED)/signoff.log \
 	  --verdicts $(CHECKS) $(ALL_VERDICTS:%=--check %) \
 	  $(if $(SHIPPED_BASE),--base $(SHIPPED_BASE) --base-verdicts build/checks_spares --base-gds $(SPARES)/final.gds) \
 	  --gds $(HANDOFF)/$(HANDOFF_TILE)/$(HANDOFF_TILE).gds --gds $(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds \

@@ -1,4 +1,4 @@
-"""Write the changed nets of late change 2 into its sign-off configuration.
+"""Write the changed nets of a metal-only late change into its sign-off configuration.
 
 The ECO's edit stage lists the nets whose pins change, and their count bounds nets_rerouted.
 Those whose wiring on M1 differs from the base's (new via landings on the cells' M1 pins, or
@@ -9,15 +9,17 @@ import argparse
 import re
 import sys
 
-BEGIN = "# Changed nets, written by make eco2-frozen-list from the edit's list\n"
 END = "# End of the changed nets\n"
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--changed", required=True, help="changed_nets.txt of the edit stage")
 parser.add_argument("--base", required=True, help="routed DEF of the base")
 parser.add_argument("--layout", required=True, help="routed DEF of the ECO")
-parser.add_argument("--config", required=True, help="signoff/tseq_top_eco2.toml")
+parser.add_argument("--config", required=True, help="signoff/tseq_top_eco2.toml or _eco3.toml")
+parser.add_argument("--target", default="eco2-frozen-list", help="the make target named in the configuration's marker")
+parser.add_argument("--frozen-report", help="report.json of a frozen check run on this list, whose unmatched names are left out")
 args = parser.parse_args()
+BEGIN = f"# Changed nets, written by make {args.target} from the edit's list\n"
 
 
 def m1_items(path):
@@ -39,6 +41,24 @@ missing = [net for net in changed if net not in layout]
 if missing:
     sys.exit(f"eco2_frozen: changed nets missing from the layout: {missing}")
 nets = [net for net in changed if base.get(net, []) != layout[net]]
+
+# A net that only lost a landing with a pin that left it can still count as unchanged on M1 to
+# the frozen check, which then names it as matching no change. Such names are left out, and any
+# other report of the listed item stops the script.
+if args.frozen_report:
+    import json
+    items = {item["name"]: item for item in json.load(open(args.frozen_report))["checks"]["frozen"]["items"]}
+    listed = items.get("listed")
+    if listed is None:
+        sys.exit("eco2_frozen: the frozen report has no listed item")
+    if listed["status"] != "pass":
+        found = re.fullmatch(r"\d+ frozen\.except names that match no change: (.+)", listed["text"])
+        if not found:
+            sys.exit(f"eco2_frozen: unread listed item: {listed['text']}")
+        unmatched = [name.strip() for name in found.group(1).split(",")]
+        if not set(unmatched) <= set(nets):
+            sys.exit(f"eco2_frozen: the report names nets outside the list: {unmatched}")
+        nets = [net for net in nets if net not in unmatched]
 text = open(args.config).read()
 if text.count(BEGIN) != 1 or text.count(END) != 1:
     sys.exit("eco2_frozen: the configuration lacks its markers")

@@ -1,0 +1,98 @@
+{
+  "top": "tseq_top",
+  "files": [
+    "build/tseq_top_eco3/src/rtl/common/tseq_pkg.sv",
+    "build/tseq_top_eco3/src/rtl/common/tseq_clock_gate.sv",
+    "build/tseq_top_eco3/src/rtl/common/tseq_compose.sv",
+    "build/tseq_top_eco3/src/rtl/common/tseq_reset_sync.sv",
+    "build/tseq_top_eco3/src/rtl/common/tseq_sync.sv",
+    "build/tseq_top_eco3/src/rtl/tile/tseq_code_table.sv",
+    "build/tseq_top_eco3/src/rtl/tile/tseq_pattern_match.sv",
+    "build/tseq_top_eco3/src/rtl/tile/tseq_pattern_unit.sv",
+    "build/tseq_top_eco3/src/rtl/tile/tseq_tile.sv",
+    "build/tseq_top_eco3/src/rtl/tile/tseq_tile_compose.sv",
+    "build/tseq_top_eco3/src/rtl/tile/tseq_tile_config.sv",
+    "build/tseq_top_eco3/src/rtl/tile/tseq_tile_input.sv",
+    "build/tseq_top_eco3/src/rtl/tile/tseq_transition_table.sv",
+    "build/tseq_top_eco3/src/rtl/top/tseq_ahb.sv",
+    "build/tseq_top_eco3/src/rtl/top/tseq_bist_log.sv",
+    "build/tseq_top_eco3/src/rtl/top/tseq_compose_stage.sv",
+    "build/tseq_top_eco3/src/rtl/top/tseq_mbist.sv",
+    "build/tseq_top_eco3/src/rtl/top/tseq_record.sv",
+    "build/tseq_top_eco3/src/rtl/top/tseq_record_ram.sv",
+    "build/tseq_top_eco3/src/rtl/top/tseq_regs.sv",
+    "build/tseq_top_eco3/src/rtl/top/tseq_resolve.sv",
+    "build/tseq_top_eco3/src/rtl/top/tseq_timestamp.sv",
+    "build/tseq_top_eco3/src/rtl/top/tseq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tseq_tb",
+    "files": [
+      "build/tseq_top_eco3/src/model/tseq_model_pkg.sv",
+      "build/tseq_top_eco3/src/tb/tseq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle+hold_release",
+      "+test=twotile+hold_twotile",
+      "+test=ahb+hold_write",
+      "+test=stream",
+      "+test=bist+bist_fail+bist_log",
+      "+test=core_reset+hold_reset",
+      "+test=bus_reset+hold_bus_reset",
+      "+test=rearm+hold_pipeline",
+      "+test=valid+saturation",
+      "+test=quiescent",
+      "+test=tables"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": [
+    "build/tseq_top_eco3/src/model/tseq_model_pkg.sv"
+  ],
+  "macros": [
+    "fakeregfile_128x64",
+    "tseq_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/g125/tseq_top_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
