@@ -1338,3 +1338,47 @@ The ECO took twelve spares and changed 35 nets (``runs/eco2_trig_hold.rst``).
 The 35 nets are 11 new ones, 13 nets of the base whose pins change and 11 tie nets of the spares taken, and ``nets_rerouted`` is bounded at 35.
 The first version drove the bit north from the spare flop itself, with 550 ps of slew against the 320 ps limit, so an inverter at the register file and a buffer halfway drive it now.
 In the sign-off the ECO's top has +17.9 ps of setup at SS and +7.8 ps of hold at FF, against +16.1 and +8.6 ps in the base.
+
+Late change 3: mode of the captured group
+-----------------------------------------
+
+A ``MODE`` write is stored at one clk edge, and the group that the edge registers capture at that same edge arrived while the old mode was set.
+Its tiles were clocked by the old mode's gates, and its last sample, which tile 0 compares with the next group's sample 0, was picked with the old mode too.
+Releases 1.0 to 1.3 judged that group's validity and drop with the new mode, since ``group_valid`` and ``group_partial`` read ``MODE`` after the edge.
+The outcome is a mix of modes for one group.
+Written with the sequencer disarmed and two-tile groups arriving, ``MODE = 1`` makes the group at the write's edge valid (tiles 0 and 1 valid) while its last sample is sample 31, which is zero in two-tile stimulus.
+A rising-edge pattern on a channel that is high in both that group and the first live group then gives a false trigger at position 0.
+
+The specification gives one mode for the group at the write's edge, the old one, for its validity, for ``DROP_COUNT`` and for the previous sample that the next group compares with (the Kintail-TSEQ interface, section "Modes").
+The old mode is the one that its tiles and its last sample already follow, so the change is confined to the two flags.
+A register takes ``MODE`` at every edge, and the validity and drop of the captured group read that register in place of ``MODE``.
+The tile gates, the composers and the read-back keep ``MODE`` itself.
+
+The choice of the new mode instead was weighed and dropped.
+It needs the last sample picked with the value that ``MODE`` takes at the coming edge, which arrives at about 977 ps at SS at the register file (105 ps of slack there) and would have to cross some 270 um to the south edge and a buffer tree to 32 multiplexers, about 110 ps short of the 800 ps period.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/capture_mode.patch`` holds the RTL change and the bench part that shows the fault.
+Make applies it after the earlier patches, and the patched top is synthesized as the reference for equivalence, as for late change 2.
+The ECO is made on release 1.3's routed top by the metal-only rules of late change 2, from the spares that late change 2 left, and its frozen check starts from release 1.3's routed DEF (``signoff/tseq_top_eco3.toml``).
+The edit stage finds the two pins where ``MODE``'s buffer tree enters the logic between the edge registers and the registers that take a group's validity, one of each polarity, and stops if it finds any other number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Spares taken
+   * - the register one edge behind ``MODE``, fed from the nearest net of the tree that carries the inverted mode, so that its complement output carries the mode
+     - ``resolve``: SDFHx1
+   * - the inverted mode for the validity term, on the path to ``STATUS.QUIESCENT`` and the write acceptance
+     - ``resolve``: INVx2
+   * - the mode for the drop term
+     - ``resolve``: BUFx2
+
+The register's output also feeds its scan chain.
+The first version drove both pins from that output, with 322 ps of slew against the 320 ps limit and 57 ps of setup missed at SS.
+A second drove them through two inverters in series and missed by 44 ps.
+The kept one gives the register the inverted mode, so that one inverter serves the critical pin.
+Eight nets change: two new ones, the three nets of the tree whose pins change, the register's scan net and two tie nets.

@@ -43,7 +43,7 @@ Annotation: 165,164 of 165,164 cells and 680,211 of 680,216 wires, the five left
 wires below the simulation's 1 ps precision that the check lists (``xtr_state[3:0]``, 0.098 to
 0.405 ps, and ``xtr_trig``, 0.414 ps); 1,103 inputs with the clock arrival added (``clk`` 282.0 ps,
 ``hclk`` 52.9 ps). The simulator reported timing-check violations on one instance in each run with
-delays (2 at full load, 6 idle, 4 two-tile). The check counts them but does not name the instance,
-and the simulator's report files were not kept, so which register it was is not recorded here.
-Release 1.2's run named a synchronizer's first stage for its one violation.
-Every run passed against the model.
+delays (2 at full load, 6 idle, 4 two-tile), read from the runs' violation listings in
+``build/checks/power_glitch_runs``: every one is a setup check missed by 11 ps on the first stage of
+``u_regs.u_request_sync``, the synchronizer that brings the bus side's request into the core clock's
+domain, where a miss is expected. Every run passed against the model.
