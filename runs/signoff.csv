@@ -82,6 +82,23 @@ tseq_top_eco2,setup_slack_ns,0.017924
 tseq_top_eco2,synth_cells,15086
 tseq_top_eco2,timed_endpoints,15916
 tseq_top_eco2,wire_length_um,353337
+tseq_top_eco3,bench_groups_per_cycle,1
+tseq_top_eco3,bench_power_from_ns,1618.4
+tseq_top_eco3,bench_power_to_ns,4020
+tseq_top_eco3,bench_trigger_latency_cycles,11
+tseq_top_eco3,cell_area_um2,2837.89
+tseq_top_eco3,core_area_um2,58947.7
+tseq_top_eco3,die_area_um2,58947.7
+tseq_top_eco3,excepted_endpoints,2850
+tseq_top_eco3,exceptions,8
+tseq_top_eco3,hold_slack_ns,0.007845
+tseq_top_eco3,max_delays_ns,10.8
+tseq_top_eco3,period_ns,0.8
+tseq_top_eco3,power_mw,82.0593
+tseq_top_eco3,setup_slack_ns,0.011108
+tseq_top_eco3,synth_cells,15091
+tseq_top_eco3,timed_endpoints,15919
+tseq_top_eco3,wire_length_um,353545
 tseq_top_g125,bench_groups_per_cycle,1
 tseq_top_g125,bench_power_from_ns,1618.4
 tseq_top_g125,bench_power_to_ns,4020
