@@ -672,6 +672,56 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_
 	  --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --run idle=+test=workload)
 
+# Model self-test
+# The reference model against hand-worked cases: the every-release cases on the base's model, the
+# held trigger's on the shipped top's, and a copy of each with one wrong expected value, which must
+# fail at exactly that line.
+# $(call selftest_case,folder,case,expected failure or empty)
+selftest_case = (cd $(1) && $(call simulate,tb/tseq_model_selftest.f,tseq_model_selftest,1,+case=$(CURDIR)/tests/cases/$(2).txt)) \
+  > build/selftest/$(2).log 2>&1; verdict=$$(tail -1 build/selftest/$(2).log); \
+  if [ -z "$(3)" ]; then \
+    if [ "$$verdict" = "BENCH PASS" ]; then echo "PASS model_selftest $(2): $$(grep -h 'model self-test:' build/selftest/$(2).log)"; \
+    else echo "FAIL model_selftest $(2): $$verdict"; status=1; fi; \
+  elif [ "$$verdict" != "BENCH PASS" ] && [ "$$(grep -c 'line [0-9]*: ' build/selftest/$(2).log)" = 1 ] && \
+    grep -q '$(3)' build/selftest/$(2).log; then echo "PASS model_selftest $(2): fails at $(3) as it must"; \
+  else echo "FAIL model_selftest $(2): not seen to fail at $(3) alone"; status=1; fi;
+
+.PHONY: model-selftest
+model-selftest: $(SHIPPED_SOURCE_TARGET)
+	@mkdir -p build/selftest; status=0; \
+	$(call selftest_case,.,model_edges,) \
+	$(call selftest_case,.,model_edges_wrong,line 155: ) \
+	$(call selftest_case,$(SHIPPED_SOURCES),model_hold,) \
+	$(call selftest_case,$(SHIPPED_SOURCES),model_hold_wrong,line 47: ) \
+	exit $$status
+
+# Late change 3's bench part on release 1.3's RTL, where it must fail with the false trigger that
+# the change corrects: the patched sources of release 1.4 with release 1.3's top module
+.PHONY: bench-capture-mode-fault
+bench-capture-mode-fault: $(ECO3_SRC)/applied.txt $(ECO2_SRC)/applied.txt
+	rm -rf build/capture_mode_fault
+	cp -r $(ECO3_SRC) build/capture_mode_fault
+	cp $(ECO2_SRC)/rtl/top/tseq_top.sv build/capture_mode_fault/rtl/top/tseq_top.sv
+	-(cd build/capture_mode_fault && $(call simulate,tb/tseq_tb.f,tseq_tb,1,+test=twotile+hold_twotile+mode_edge \
+	  +period_ns=$(SHIPPED_PERIOD_NS))) > build/capture_mode_fault.log 2>&1
+	@grep "MISMATCH" build/capture_mode_fault.log | head -4
+	@if [ "$$(tail -1 build/capture_mode_fault.log)" = "BENCH PASS" ]; then echo "FAIL: mode_edge passed on release 1.3's RTL"; exit 1; fi
+	@grep -q "MODE 0 to 1, phase 5: trigger at position 0" build/capture_mode_fault.log \
+	  || { echo "FAIL: mode_edge failed on release 1.3's RTL otherwise"; exit 1; }
+	@echo "PASS: mode_edge fails on release 1.3's RTL, with $$(grep -c MISMATCH build/capture_mode_fault.log) mismatches and the false trigger"
+
+# Seed sweep, outside CI
+# Every run of the shipped top's design file on 32 seeds in the simulator, four at a time, with the
+# minimum of each run's own counts over the seeds. The sign-off keeps the default seed.
+BENCH_SEED_COMMAND = $(call simulate,tb/tseq_tb.f,tseq_tb,{seed},+test={run} +seed={seed} +period_ns=$(SHIPPED_PERIOD_NS))
+.PHONY: bench-seeds
+bench-seeds: $(SHIPPED_SOURCE_TARGET)
+	@mkdir -p build/bench_seeds
+	python3 scripts/bench_seeds.py --command '$(BENCH_SEED_COMMAND)' --directory $(SHIPPED_SOURCES) --jobs 4 \
+	  --label "$(SHIPPED_TOP)'s bench, the runs of $(SHIPPED_DESIGN), in the simulator" \
+	  --logs build/bench_seeds/failed --raw build/bench_seeds/counts.txt --record build/bench_seeds/record.txt \
+	  $(filter-out timestamp_wrap,$(BENCH_RUNS))
+
 # Testbench
 # Every run of the bench in the simulator, with one seed; the sign-off command runs them too. The
 # runs are those of the shipped top's design file, whose chained parts run in one simulation, as in

@@ -52,15 +52,15 @@
       "+test=workload",
       "+test=idle",
       "+test=twotile",
-      "+test=ahb",
-      "+test=stream",
+      "+test=ahb+enable_edge+read_hold",
+      "+test=stream+queue_pressure",
       "+test=bist+bist_fail+bist_log",
-      "+test=core_reset",
-      "+test=bus_reset",
+      "+test=core_reset+release_window+reset_traffic",
+      "+test=bus_reset+cut_write",
       "+test=rearm",
       "+test=valid+saturation",
       "+test=quiescent",
-      "+test=tables"
+      "+test=tables+trigger_matrix+pattern_values"
     ],
     "instance": "dut.u_tile_0"
   },

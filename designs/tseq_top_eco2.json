@@ -64,15 +64,15 @@
       "+test=workload",
       "+test=idle+hold_release",
       "+test=twotile+hold_twotile",
-      "+test=ahb+hold_write",
-      "+test=stream",
-      "+test=bist+bist_fail+bist_log",
-      "+test=core_reset+hold_reset",
-      "+test=bus_reset+hold_bus_reset",
-      "+test=rearm+hold_pipeline",
+      "+test=ahb+enable_edge+hold_write+hold_edge+read_hold",
+      "+test=stream+queue_pressure",
+      "+test=bist+bist_fail+bist_log+bist_core_reset+bist_bus_reset+bist_busy_start",
+      "+test=core_reset+release_window+reset_traffic+hold_reset+hold_reset_traffic",
+      "+test=bus_reset+cut_write+hold_bus_reset+hold_cut_write",
+      "+test=rearm+hold_pipeline+hold_rearm",
       "+test=valid+saturation",
       "+test=quiescent",
-      "+test=tables"
+      "+test=tables+trigger_matrix+pattern_values"
     ]
   },
   "spec": "doc/spec.rst",

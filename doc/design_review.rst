@@ -322,3 +322,56 @@ The plan for the held cross-trigger and its base with spare cells (Kintail-TSEQ 
      - CI builds only the shipped release's chain, with the ECO routing its changed nets alone.
        The rebuilds of earlier releases move to ``make signoff``, and the README says so.
      - the CI record of release 1.3 (``runs/release.rst``)
+
+Verification closure of release 1.3
+-----------------------------------
+
+The plan for closing release 1.3's bench (Kintail-TSEQ specification and interface, with the bench and the model) was read against the RTL in the same way.
+Row 40 is the one fault of the design that the closure found, and late change 3 corrects it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - The queue is full with ``rec_ready`` low and every live group writes a record, and ``rec_ready`` rises at edge ``n``.
+       The RTL writes group ``t``'s record at edge ``t+11`` and frees room one edge after a removal, so the record of group ``n-11`` is lost and those of groups ``n-10`` on are kept (``LOST_COUNT`` +1, ``OVERFLOW`` on group ``n-10``).
+       The model wrote at capture, so it lost ``n-11`` to ``n-1`` and would fail a correct design, and the bench released ``rec_ready`` only after the pipeline had emptied.
+     - serious
+     - The model applies each record write at the RTL's write edge, with the RTL's rule for the edge from which a removal frees room.
+       The interface gives the outcome in "Full queue".
+     - the bench part ``queue_pressure`` on ``test=stream+queue_pressure``, which releases ``rec_ready`` at each offset from 0 to 12 edges before a pending write and checks every record, ``LOST_COUNT`` and ``OVERFLOW``, and the model's self-test (``make model-selftest``)
+   * - 37
+     - With ``TRIG_HOLD`` and ``ENABLE`` set and ``xtr_trig`` held, a ``CTRL`` write of 0x1 is cut by ``hresetn``.
+       Sampled low one ``hclk`` edge after the request could rise, the write is lost and the trigger stays; one edge later the core stores it and the trigger falls.
+       The interface said only "may or may not", and the bus reset part cut writes whose outcomes were the same either way.
+     - serious
+     - One rule for every core-register write and read that ``hresetn`` cuts, counted in data-phase cycles from the request's rise, the BIST start and the ``REC_HI`` read included ("Accesses cut by hresetn").
+     - ``cut_write`` on ``test=bus_reset+cut_write+hold_bus_reset+hold_cut_write`` (``ENABLE`` clear while armed, ``INIT_STATE``, both counter clears, the trigger mask, ``REC_HI``, ``DRAIN`` and a BIST start, each at the two edges around the rule), ``hold_cut_write`` (``CTRL`` 0x3 to 0x1 and to 0x2 under a held trigger) and ``bist_bus_reset``
+   * - 38
+     - After a re-arm faster than the minimum low time with ``TRIG_HOLD`` set, the old arm's trigger at position ``p1`` rises in the new arm and the new arm's own group hits at ``p2``.
+       The specification and the model load ``p2`` under the level, while the bench's monitor failed on any change of ``xtr_trig_pos`` under a held level, so no design could pass.
+     - moderate
+     - The monitor's rule that the position holds under a level applies within one arm. The interface gives the fast re-arm cycle by cycle, with ``STATUS.TRIGGERED``.
+     - ``hold_rearm`` on ``test=rearm+hold_pipeline+hold_rearm``
+   * - 39
+     - Every core reset in the bench was released with ``smp_valid`` and ``xtr_arm`` low.
+       A valid-group register reset by the tile reset, released after edge 3, would take a partial group at edge 7 into ``DROP_COUNT`` and its sample 31 as the previous sample of the next group, and the bench would pass.
+     - serious
+     - Each core-reset part drives valid, partial and edge-carrying groups at edges 5 to 10 with ``xtr_arm`` and ``rec_ready`` high, sets ``ENABLE`` in the first access served, and checks ``DROP_COUNT``, the first record's ``TIMESTAMP`` and the trigger position ("Traffic across the release").
+       The core reset clears ``ENABLE``, so no group near edge 8 can be live, and the first record's ``TIMESTAMP`` is its capture edge minus 8 rather than 0.
+     - ``reset_traffic`` (func mode and ``MODE`` = 1 before the reset) on ``test=core_reset+release_window+reset_traffic+hold_reset+hold_reset_traffic``, ``hold_reset_traffic`` (a held trigger and ``MODE`` = 1 into the reset) and ``bist_core_reset`` (a core reset in the middle of the BIST)
+   * - 40
+     - Disarmed with ``ENABLE`` set and two-tile groups arriving, ``MODE.TWOTILE`` = 1 is stored at edge ``w``.
+       The group at ``w`` was judged valid with the new mode while its last sample was picked with the old one (sample 31), so a rising-edge pattern on a channel high in both groups gave a false trigger at position 0, and ``DROP_COUNT`` counted the group in the new mode.
+       The bench wrote ``MODE`` only with no valid groups arriving.
+     - moderate
+     - The group captured at the write's edge belongs to the old mode for its validity, ``DROP_COUNT`` and its last sample ("Mode change with groups arriving").
+       Releases 1.0 to 1.3 do not follow one mode, and late change 3 (``tseq_top_eco3``) corrects the top by metal alone.
+       The edge at which a ``CTRL`` or ``MODE`` write is stored is given as a window ("Store edge of a register write"), and the bench tries each edge of it against the model.
+     - ``mode_edge`` on ``test=twotile+hold_twotile+mode_edge`` in release 1.4, which fails on release 1.3's RTL (``runs/verification_closure.rst``), ``enable_edge`` and ``hold_edge`` on ``test=ahb+enable_edge+hold_write+hold_edge+read_hold``

@@ -136,6 +136,14 @@ The trigger position is that sample's index in the group (0 to 31, or 0 to 7 in 
 The rest of that group is still applied, so ``xtr_state`` then shows the state after the group's last sample.
 One arm gives at most one trigger. After it the sequencer halts and ignores later groups until ``xtr_arm`` or ``ENABLE`` has been low and the sequencer is armed again.
 
+Trigger from every entry state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trigger position depends neither on the place of the hitting sample inside its tile nor on the state in which each tile is entered.
+For example, take ``NEXT[q][e] = q + e`` (modulo 16) and ``TRIGGER_MASK`` set for every state but ``q``.
+A live group entered in state ``q`` whose samples give event 0 before sample ``s`` and event ``k`` (1 to 15) from sample ``s`` on triggers at position ``s`` for every ``q``, ``k`` and ``s``.
+Its record has ``OLD_STATE`` ``q``, ``NEW_STATE`` ``q + k(32 - s)`` (modulo 16) and ``POSITION`` ``s``.
+
 Arming
 ~~~~~~
 
@@ -155,6 +163,40 @@ With ``CTRL.TRIG_HOLD`` set such a trigger reaches ``xtr_trig`` only after a re-
 
 Groups whose fed ``smp_valid`` bits disagree are dropped whole and counted in ``DROP_COUNT``, armed or not.
 Invalid and dropped groups leave the state alone.
+
+Re-arm after a trigger
+~~~~~~~~~~~~~~~~~~~~~~
+
+A trigger distribution block often re-arms as soon as it sees ``xtr_trig``, with ``xtr_arm`` low for a single cycle.
+The rules of Arming then give a fixed gap, which is useful when a test has to count triggers.
+In the table, the trigger group is captured at edge ``t``, and ``xtr_arm`` is driven low just after edge ``t+10`` and high again just after edge ``t+11``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Outcome
+   * - ``t``
+     - The group triggers, and the sequencer halts. Groups captured from edge ``t+1`` are not live
+   * - ``t+10``
+     - ``xtr_trig`` rises with ``xtr_trig_pos``
+   * - ``t+11``
+     - ``xtr_arm`` is seen low. With ``CTRL.TRIG_HOLD`` clear, ``xtr_trig`` is low again from this edge
+   * - ``t+12``
+     - ``xtr_arm`` is seen high. With ``TRIG_HOLD`` set, ``xtr_trig`` is low from this edge, so the level lasts two cycles
+   * - ``t+13``
+     - The sequencer is armed, because the arm request has been low since the trigger
+   * - ``t+14``
+     - The group captured here is the first live group of the new arm and enters in ``INIT_STATE``
+
+So the groups captured at the 13 edges ``t+1`` to ``t+13`` are ignored.
+A block that instead keeps ``xtr_arm`` low for as long as it sees ``xtr_trig`` high holds it low for two cycles with ``TRIG_HOLD`` set, and the first live group of the new arm is then captured at edge ``t+15``.
+Because the sequencer halted at the trigger group, none of these groups is live, so nothing of the old arm is left to resolve when the new arm starts.
+This differs from a disarm that comes before the trigger is visible (see Held trigger), where a trigger of the last live group can still arrive after the re-arm.
+
+A test that places trigger patterns in the sample stream at least 15 groups apart therefore loses a placed trigger only to another trigger.
+Such a placed group either triggers, or it falls among the ignored groups after an earlier trigger, and each trigger can hide at most one placed group.
+A stretch of armed traffic with ``k`` placed groups thus gives at least ``k`` triggers.
 
 Held trigger
 ~~~~~~~~~~~~
@@ -218,7 +260,82 @@ In the table, ``w`` is the edge at which the core stores a write.
    * - Core reset while a trigger is held
      - ``xtr_trig`` is low from the second ``clk`` edge after ``rst_n`` falls, and ``TRIG_HOLD`` is 0 afterwards
    * - ``hresetn`` low while a trigger is held
-     - ``TRIG_HOLD`` and ``xtr_trig`` are unchanged. A ``CTRL`` write that meets ``hresetn`` may or may not take effect
+     - ``TRIG_HOLD`` and ``xtr_trig`` are unchanged. A ``CTRL`` write that meets ``hresetn`` follows the rule of "Accesses cut by hresetn"
+
+Fast re-arm under a held trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section follows the equation of Held trigger, with ``CTRL.TRIG_HOLD`` and ``ENABLE`` set.
+Let ``xtr_arm`` be seen low at edges ``d`` to ``d+L-1`` and high again from edge ``d+L``, with ``2 <= L <= 10``, which is faster than the 11 low edges that keep a trigger behind a disarm off the port.
+The group captured at edge ``d+1`` is the last live group of the old arm, and it triggers at position ``p1``.
+The new arm is taken at edge ``d+L+1`` and its first live group is captured at edge ``d+L+2``.
+A group of the new arm captured at edge ``t2`` triggers at position ``p2``.
+The table gives the outputs for ``L = 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+     - ``xtr_trig`` after the edge
+     - ``xtr_trig_pos`` after the edge
+     - ``STATUS.TRIGGERED`` after the edge
+   * - ``d``
+     - ``xtr_arm`` first seen low
+     - 0
+     - previous position
+     - 0
+   * - ``d+1``
+     - Last live group of the old arm captured
+     - 0
+     - previous position
+     - 0
+   * - ``d+2``
+     - ``xtr_arm`` seen high
+     - 0
+     - previous position
+     - 0
+   * - ``d+3``
+     - New arm taken
+     - 0
+     - previous position
+     - 0
+   * - ``d+4``
+     - First live group of the new arm captured
+     - 0
+     - previous position
+     - 0
+   * - ``d+10``
+     - The old arm's trigger is resolved, and its ``hit`` is high after this edge
+     - 0
+     - previous position
+     - 0
+   * - ``d+11``
+     - The old arm's trigger reaches the port in the new arm
+     - 1
+     - ``p1``
+     - 0
+   * - ``t2+9``
+     - The new arm's trigger is resolved, and its ``hit`` is high after this edge
+     - 1
+     - ``p1``
+     - 1
+   * - ``t2+10``
+     - ``xtr_trig_pos`` loads the new arm's position
+     - 1
+     - ``p2``
+     - 1
+
+Every ``L`` from 2 to 10 gives the same ``xtr_trig`` and ``xtr_trig_pos``, because ``xtr_arm`` is seen high at edge ``d+10`` and the level rises at edge ``d+11``.
+The old arm's trigger is recorded as the last record of the old arm.
+With ``L`` up to 9 the new arm is taken before that trigger is resolved, so ``STATUS.TRIGGERED`` stays 0.
+With ``L = 10`` the trigger is resolved at edge ``d+10``, one edge before the new arm is taken, so ``STATUS.TRIGGERED`` is 1 after edge ``d+10`` and the new arm clears it at edge ``d+11``.
+In every case it reads 0 from edge ``d+L+1`` until the new arm triggers.
+
+``xtr_trig`` then stays high until ``xtr_arm`` is seen low again, and the new arm's trigger does not make a second rising edge.
+The new arm's trigger sets ``STATUS.TRIGGERED``, ends the new arm and loads ``p2`` while the level goes on.
+This is the only way that ``xtr_trig_pos`` can change during a level. Within one arm it holds, because one arm gives at most one trigger.
+If the new arm's first live group triggers (``t2 = d+L+2``), ``xtr_trig_pos`` changes from ``p1`` to ``p2`` at edge ``d+L+12``, ``L+1`` cycles after the level rose.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -234,6 +351,81 @@ Modes
 ``MODE.TWOTILE = 0`` is func mode: all eight tiles, 32 samples a group.
 ``MODE.TWOTILE = 1`` is two-tile mode: only ``smp_data[255:0]`` and ``smp_valid[1:0]`` are used, 8 samples a group.
 The latency is the same in both modes.
+
+Mode change with groups arriving
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``MODE`` is written only while the sequencer is quiescent, but groups may keep arriving on the pins.
+Every group is taken in one mode, the mode before the edge at which it is captured.
+The group captured at edge ``w`` therefore belongs to the old mode for all three of its outcomes:
+
+* whether it is valid, which depends on the ``smp_valid`` bits that the old mode feeds,
+* whether it is dropped and counted in ``DROP_COUNT``,
+* which sample is its last (sample 31 in func mode, sample 7 in two-tile mode). If the group is valid, that sample is the previous sample of sample 0 of the next valid group.
+
+The group captured at edge ``w+1`` is the first one of the new mode.
+No group near ``w`` is live, so the change shows only in ``DROP_COUNT`` and in the previous sample of the first live group of the next arm.
+
+For example, take ``MODE.TWOTILE`` written from 0 to 1 while every group has ``smp_valid = 0x03`` and no valid group follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Captured at edge
+     - Mode of the group
+     - Valid
+     - Counted in ``DROP_COUNT``
+     - Previous sample for the next valid group
+   * - ``w-1``
+     - func
+     - no
+     - yes
+     - unchanged
+   * - ``w``
+     - func
+     - no
+     - yes
+     - unchanged
+   * - ``w+1``
+     - two-tile
+     - yes
+     - no
+     - sample 7 of this group
+   * - ``w+2`` and later, ``smp_valid = 0``
+     - two-tile
+     - no
+     - no
+     - unchanged
+
+The other way round, with ``MODE.TWOTILE`` written from 1 to 0 and the same groups, the group captured at edge ``w`` is a valid two-tile group.
+Its sample 7 becomes the previous sample, and the groups captured from edge ``w+1`` on are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Captured at edge
+     - Mode of the group
+     - Valid
+     - Counted in ``DROP_COUNT``
+     - Previous sample for the next valid group
+   * - ``w-1``
+     - two-tile
+     - yes
+     - no
+     - sample 7 of this group
+   * - ``w``
+     - two-tile
+     - yes
+     - no
+     - sample 7 of this group
+   * - ``w+1``
+     - func
+     - no
+     - yes
+     - unchanged
+
+Releases 1.0 to 1.3 judge the validity and the drop of the group at edge ``w`` with the new mode while its last sample follows the old one.
+That mix is the fault that late change 3 corrects (Kintail-TSEQ specification, "Late change 3: mode of the captured group"), and release 1.4 gives the outcome above.
 
 Records
 -------
@@ -271,7 +463,7 @@ The record of the trigger group is the last one of its arm.
 
 The timestamp counter is 48 bits wide. It is 0 at the edge on which the core leaves reset and counts every ``clk`` edge after it.
 
-Records queue in a 128-entry memory. When the queue is full, new records are dropped and counted in ``LOST_COUNT``, and the next record written has ``OVERFLOW`` set.
+Records queue in a 128-entry memory. When the queue is full, new records are dropped and counted in ``LOST_COUNT``, and the next record written has ``OVERFLOW`` set (see Full queue).
 Records leave in the order written, either on the stream (``DRAIN.AHB = 0``) or by AHB-Lite reads (``DRAIN.AHB = 1``).
 A record can leave no earlier than the cycle after it is written, so the queue never reads an entry in the cycle that writes it.
 The record of a group captured at edge ``t`` is written to the queue at edge ``t+11``. With the queue empty and the stream drain selected, ``rec_valid`` rises at edge ``t+13``.
@@ -281,6 +473,61 @@ While ``rec_valid`` is high and ``rec_ready`` low, ``rec_data`` holds still.
 With ``rec_ready`` held high the stream moves one record every cycle, so the queue never fills while the writes are at most one a cycle.
 In AHB-Lite drain ``rec_valid`` stays low.
 
+Full queue
+~~~~~~~~~~
+
+The queue holds up to 128 records, the one on ``rec_data`` included, and ``STATUS.COUNT`` counts them.
+The record of the group captured at edge ``t`` is written at edge ``w = t+11``.
+The write is kept when the queue held fewer than 128 records after edge ``w-1``, and lost otherwise.
+A removal is a stream transfer (``rec_valid`` and ``rec_ready`` high at the edge) or the removal of the head by a ``REC_HI`` read.
+A removal at edge ``n`` makes room from edge ``n+1`` on.
+So when a write and a removal meet at the same edge of a full queue, the write is lost, the removal still takes the head, and the room goes to the next write.
+
+A lost write adds one to ``LOST_COUNT`` at its own edge ``w``, up to 0xFFFF.
+The next record that is kept has ``OVERFLOW`` set, and the records after it have it clear until the next loss.
+Records leave in the order in which they were kept.
+
+The example below has a full queue with ``rec_ready`` low and every live group writing a record.
+``rec_ready`` is high from the edge ``n`` on, so the first record moves at edge ``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stream
+     - Write at the edge
+     - ``STATUS.COUNT`` after the edge
+     - ``LOST_COUNT`` after the edge
+   * - ``n-1``
+     - held
+     - record of group ``n-12``, lost
+     - 128
+     - ``L``
+   * - ``n``
+     - first transfer
+     - record of group ``n-11``, lost
+     - 127
+     - ``L+1``
+   * - ``n+1``
+     - transfer
+     - record of group ``n-10``, kept with ``OVERFLOW`` set
+     - 127
+     - ``L+1``
+   * - ``n+2``
+     - transfer
+     - record of group ``n-9``, kept with ``OVERFLOW`` clear
+     - 127
+     - ``L+1``
+
+With ``rec_ready`` held high from then on, no further record is lost while the writes are at most one a cycle.
+If the writes stop instead, the position of the first transfer decides how many of the last records are kept.
+When the last record of a burst is written at edge ``w`` and the first transfer is at edge ``w-k``, the last ``k`` records of the burst are kept and the one written at edge ``w-k`` is lost.
+For ``k = 0`` every record of the burst written after the queue filled is lost, and ``OVERFLOW`` goes to the next record written.
+
+In AHB-Lite drain a ``REC_HI`` read removes the head at the fourth ``clk`` edge after the ``hclk`` edge that ends the first cycle of its data phase.
+That edge takes the place of ``n`` above for one removal.
+With the writes going on, the record written at the next edge is kept with ``OVERFLOW`` set, and the queue is full again after it.
+
 AHB-Lite
 --------
 
@@ -289,6 +536,14 @@ A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 A transfer with ``hsize`` other than word, or with ``haddr[1:0]`` not zero, ends with ERROR.
 Accesses to the core take several ``hclk`` cycles with ``hreadyout`` low.
 ERROR is the usual two-cycle response (``hresp`` high with ``hreadyout`` low, then both high).
+
+Read data between responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hrdata`` changes only at the ``hclk`` edge that ends a data phase with OKAY, that is the edge at which ``hreadyout`` rises with ``hresp`` low after the wait states.
+It holds through the wait states of the next access, through both cycles of an ERROR response and while the bus is idle.
+A read shows its register's value from that edge.
+A write that ends with OKAY loads the value that the written register held when the core took the write, which software ignores.
 
 Register map
 ~~~~~~~~~~~~
@@ -403,6 +658,51 @@ The next live group after OKAY sees the new value.
 The memory BIST runs a March test over every entry and then leaves the queue empty.
 While it runs the queue holds no records, and the sequencer cannot be armed.
 
+Store edge of a register write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to a core register crosses from ``hclk`` to ``clk`` as a request that the core samples through a two-flop synchronizer.
+Let ``A`` be the ``hclk`` edge that ends the write's address phase.
+The AHB-Lite side raises the request at edge ``A+1``, and the core stores the write at the third ``clk`` edge after ``A+1``.
+In this section ``w`` is that ``clk`` edge, which this page also calls the edge that stores the write.
+
+Counted in ``clk`` edges after edge ``A``, ``w`` is edge ``3 + n``, where ``n`` is the number of ``clk`` edges in the ``hclk`` cycle from ``A`` to ``A+1``.
+``n`` is ``floor(T_hclk / T_clk)`` or one more, depending on where ``A`` falls against ``clk``, so the write is stored at one of two edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period
+     - ``hclk`` period
+     - Store edge after the address phase
+   * - 800 ps
+     - 2.5 ns
+     - 6 or 7. It is 7 only when a ``clk`` edge follows edge ``A`` within 100 ps
+   * - 909 ps
+     - 2.5 ns
+     - 5 or 6
+
+Which of the two it is depends on the phase of the clocks, which software does not control, so a testbench accepts either edge of the window.
+The window holds when the acknowledge of the previous access has been seen low by edge ``A+1``.
+At 800 ps this is true whenever the address phase does not end at the same edge as the previous access's data phase.
+A transfer placed back to back with a core access waits in its data phase until that acknowledge is low, which moves the request to ``A+2`` and the store edge later by one ``hclk`` cycle.
+
+After edge ``w`` the register holds the new value, with these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Outcome
+   * - ``ENABLE`` set with ``xtr_arm`` high
+     - The arm request is high after edge ``w``. The sequencer is armed from edge ``w+1`` and the first live group is the one captured at edge ``w+2``, when the conditions of Arming hold
+   * - ``ENABLE`` cleared while armed
+     - The arm request is low after edge ``w``, as after ``xtr_arm`` seen low at edge ``w``. The group captured at edge ``w+1`` is the last live one
+   * - ``TRIG_HOLD`` set or cleared
+     - ``xtr_trig`` after edge ``w`` still follows the old value, and from edge ``w+1`` it follows the new one (see Held trigger)
+   * - ``MODE.TWOTILE`` changed
+     - The group captured at edge ``w`` belongs to the old mode, and the group captured at edge ``w+1`` is the first of the new mode (see Mode change with groups arriving)
+
 Memory BIST failure log
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -458,6 +758,19 @@ For example, a bit stuck at 1 in one entry fails the r0 reads of elements 1, 3 a
 A bit stuck at 0 fails the r1 reads of elements 2 and 4, which gives element 2 and ``COUNT`` 2.
 With a bit stuck at 1 in entry 5 and a bit stuck at 0 in entry 90, the log holds entry 5, element 1 and the first bit, and ``COUNT`` 5.
 
+BIST starts that are refused or cut
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of 1 to ``BIST`` while ``BUSY`` is set ends with ERROR and changes nothing.
+The running BIST goes on, the log keeps its first failing read, and its ``COUNT`` goes on climbing.
+At the end ``DONE`` is 1, and ``FAIL`` and the log show the running BIST's result, so a BIST that passed ends with ``FAIL`` 0 and the log zero.
+A start refused after the end, while armed or with a record held on the stream, also leaves ``DONE``, ``FAIL`` and the log as they are.
+
+``hresetn`` during the BIST leaves the BIST running and the log as it stands, and both go on changing as the BIST proceeds.
+A BIST start that meets ``hresetn`` follows "Accesses cut by hresetn".
+Cut before its request rises, it starts nothing, and ``BIST`` and the log keep the previous BIST's result (``BIST`` reads 0x6 after a failed one).
+Cut after, the BIST starts, ``BIST`` reads 0x1 and the log reads zero until the first failing read of the new BIST.
+
 Resets
 ------
 
@@ -478,7 +791,97 @@ While the core is in reset the sample and cross-trigger inputs are ignored, the 
 The AHB-Lite side learns of a core reset through a reset synchronizer that ``rst_n`` clears asynchronously, so even a short pulse ends any access waiting on the core with ERROR.
 An access that meets a core reset ends with ERROR.
 If it was a tile configuration write, the addressed word may or may not have been stored, so software writes it again.
-An access whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7 or later is served normally, and an earlier one ends with ERROR at once.
+An access whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7 or later is served normally, and an earlier one ends with ERROR at once (see Accesses around the core's release).
+
+Traffic across the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Groups on the pins at edges 1 to 7 after ``rst_n`` rises are ignored, whatever ``xtr_arm`` and ``rec_ready`` do.
+None of them is counted in ``DROP_COUNT``, and none becomes the previous sample of a later group.
+The group at edge 8 is the first that the core takes.
+``MODE`` is 0 after the reset, so it is judged in func mode: it is dropped and counted when its eight valids disagree, and when it is valid its sample 31 becomes the previous sample of sample 0 of the next group.
+Until a valid group has been taken, the previous sample of sample 0 is zero.
+
+``xtr_arm`` is first sampled at edge 8, but ``CTRL.ENABLE`` is 0 until software writes it, so no group is live before the first served write of ``CTRL``.
+With ``xtr_arm`` held high through the release, the arm is taken at the edge after the core stores that write, and the first live group is the first valid group captured from the edge after that.
+Its record carries the timestamp of its capture edge, which is the edge count after the rise of ``rst_n`` minus 8 (a group captured at edge 123 gives ``TIMESTAMP`` 115).
+
+For example, with ``xtr_arm`` and ``rec_ready`` high throughout and a rising-edge pattern on one channel, these groups arrive around the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``smp_valid``
+     - Channel in samples 0 to 31
+     - Outcome
+   * - 5
+     - 0xFF
+     - all high
+     - Ignored
+   * - 6
+     - 0x0F
+     - all high
+     - Ignored, not counted
+   * - 7
+     - 0xFF
+     - all high
+     - Ignored, so its sample 31 is not a previous sample
+   * - 8
+     - 0xFE
+     - all high
+     - Dropped, ``DROP_COUNT`` 1
+   * - 9
+     - 0x00
+     -
+     - Invalid
+   * - 10
+     - 0x80
+     - all high
+     - Dropped, ``DROP_COUNT`` 2
+
+``DROP_COUNT`` then reads 2.
+The first live group, with the channel high in every sample, sees zero before its sample 0, so the rising edge triggers at position 0.
+Had the group at edge 8 been valid with the channel high in sample 31, the same live group would see no edge at sample 0.
+The groups that two-tile mode would judge differently (``smp_valid`` 0x03, or sample 7 unlike sample 31) follow func mode in the same way, even when ``MODE`` was 1 before the reset.
+
+Core reset during the memory BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset stops a running BIST at once, like any other core reset.
+After the release ``BIST`` reads 0 (``BUSY``, ``DONE`` and ``FAIL`` clear), the failure log reads zero in all three registers, and the queue is empty.
+An arm request that was waiting for the BIST is taken as soon as ``ENABLE`` is written again, and groups across the release behave as in "Traffic across the release".
+The first access whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7 is served normally, as after any core reset.
+The next BIST start runs a full BIST.
+
+Accesses around the core's release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite side sees the core's reset through two synchronizers on ``hclk``.
+The first is cleared by ``rst_n`` and releases at the second ``hclk`` edge after ``rst_n`` rises.
+The second takes the core's release, which is set at ``clk`` edge 7, and passes it on at the second ``hclk`` edge after that edge.
+Both must have released before an address phase ends, so the first access that the core serves is the one whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7.
+Every earlier access ends with ERROR at once and changes nothing, including one that ends after the first synchronizer has released.
+
+For example, when ``clk`` edge 7 falls between the second and third ``hclk`` edges after ``rst_n`` rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address phase ends at ``hclk`` edge after ``rst_n`` rises
+     - ``hclk`` edges after ``clk`` edge 7
+     - Outcome
+   * - 1 or 2
+     - none
+     - ERROR at once
+   * - 3 or 4
+     - 1 or 2
+     - ERROR at once
+   * - 5 and later
+     - 3 or more
+     - Served normally
+
+A register written by an access that ended with ERROR at once still reads its reset value afterwards.
 
 AHB-Lite reset
 ~~~~~~~~~~~~~~
@@ -486,8 +889,51 @@ AHB-Lite reset
 ``hresetn`` is synchronous to ``hclk`` and is used directly. While it is low ``hreadyout`` is high and ``hresp`` low.
 The core keeps running, and no core register changes.
 A transfer may start in the first cycle after ``hresetn`` rises and is served normally.
-A write to a core register that meets ``hresetn`` may or may not take effect.
+A core-register access that meets ``hresetn`` follows the rule of "Accesses cut by hresetn".
 The crossing between the domains returns to zero, so after either reset neither side starts a new request before it has seen the other side's line low.
+
+Accesses cut by hresetn
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The subordinate passes an access to the core by raising its request at the end of a data-phase cycle.
+Counting the data-phase cycles from 1 after the address phase, the request rises at the end of cycle ``k``:
+
+* ``k = 1`` when the address phase ends at the third ``hclk`` edge or later after the edge at which ``hreadyout`` rose to end the previous transfer,
+* ``k = 2`` when the address phase ends at the first edge after ``hresetn`` rises, because the acknowledge synchronizer reads high for one more edge, provided that ``hresetn`` was low for at least two edges or no access was waiting on the core,
+* ``k = 2`` or ``k = 3``, as the phase of the two clocks falls, when the address phase ends at the edge that ends the previous transfer (back to back), since the request waits until the subordinate sees the previous acknowledge low.
+
+An access cut by ``hresetn`` takes effect exactly when its request has risen, that is when ``hresetn`` is first sampled low at the end of cycle ``k+1`` or later.
+The core then completes it in full, although the transfer ends without a response.
+The request is high for at least one ``hclk`` period, which is more than two ``clk`` periods, so the core sees it whatever the phase of the two clocks.
+When ``hresetn`` is first sampled low at the end of cycle ``k`` or earlier, nothing reaches the core.
+A write that the core refuses (for example ``MODE`` while armed) changes nothing in either case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``hresetn`` first sampled low at the end of cycle ``k`` or earlier
+     - ``hresetn`` first sampled low at the end of cycle ``k+1`` or later
+   * - ``CTRL``, ``MODE``, ``DRAIN`` or ``INIT_STATE`` write
+     - Not stored
+     - Stored as an accepted write. A ``CTRL`` write that clears ``TRIG_HOLD`` or ``ENABLE`` drops a held trigger as in "Held trigger"
+   * - ``LOST_COUNT`` or ``DROP_COUNT`` write
+     - Not cleared
+     - Cleared
+   * - ``BIST`` write of 1
+     - No start. ``BUSY``, ``DONE``, ``FAIL``, the log and the queue keep their contents
+     - The BIST starts, which empties the queue and clears the log, and runs to its end
+   * - Tile configuration word
+     - Not stored
+     - Stored in all eight tiles
+   * - ``REC_HI`` read in AHB-Lite drain with a record queued
+     - The head record stays
+     - The head record is removed
+   * - Any other read
+     - No effect
+     - No effect
+
+For example, with the bus idle, a ``CTRL`` write of 0x1 over a trigger held with ``CTRL`` = 0x3 keeps the trigger high when ``hresetn`` is first sampled low at the end of data-phase cycle 1, and drops it when ``hresetn`` is first sampled low at the end of cycle 2.
 
 Tile ports
 ----------

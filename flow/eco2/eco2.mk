@@ -9,6 +9,8 @@ ECO2 := build/tseq_top_eco2
 ECO2_TRIAL := build/tseq_top_eco2_trial
 ECO2_SRC := $(ECO2)/src
 ECO2_PATCH := eco/trig_hold.patch
+# The bench parts of the verification closure that need late change 1 or 2
+CLOSURE_PATCH := eco/bench_closure.patch
 ECO2_TOP_RTL := $(addprefix $(ECO2_SRC)/,$(TOP_RTL) rtl/top/tseq_bist_log.sv)
 ECO2_ENV := FLOW_SETTINGS=flow/eco2/settings.tcl TILE_VIEWS=$(G125_TILE_VIEWS) $(TOP_HOOKS)
 ECO2_FLOW := $(SPARES_FLOW) flow/eco2/settings.tcl
@@ -25,8 +27,8 @@ eco2-final: $(ECO2)/final.odb
 eco2-gds: $(ECO2)/final.gds
 eco2-picture: runs/tseq_top_eco2.png
 
-# Patched copy of the sources: late change 1, then late change 2
-$(ECO2)/src.stamp: $(ECO1_PATCH) $(ECO2_PATCH) $(ECO1_SOURCES) FORCE
+# Patched copy of the sources: late change 1, then late change 2, then the bench closure
+$(ECO2)/src.stamp: $(ECO1_PATCH) $(ECO2_PATCH) $(CLOSURE_PATCH) $(ECO1_SOURCES) FORCE
 	$(call stamp)
 
 $(ECO2_SRC)/applied.txt: $(ECO2)/src.stamp
@@ -35,6 +37,7 @@ $(ECO2_SRC)/applied.txt: $(ECO2)/src.stamp
 	cp -r rtl tb model macros $(ECO2_SRC)/
 	patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO1_PATCH) > $@
 	patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) >> $@
+	patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $(CLOSURE_PATCH) >> $@
 
 # Patched top, synthesized as release 1.2's was, the reference for equivalence
 $(ECO2)/synth.stamp: $(ECO2)/src.stamp $(ECO2_SRC)/applied.txt $(G125_TOP_SDC) $(G125_TOP_MACRO_LIBS) \

@@ -9,7 +9,7 @@
 ECO3 := build/tseq_top_eco3
 ECO3_SRC := $(ECO3)/src
 ECO3_PATCH := eco/capture_mode.patch
-ECO3_PATCHES := $(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH)
+ECO3_PATCHES := $(ECO1_PATCH) $(ECO2_PATCH) $(CLOSURE_PATCH) $(ECO3_PATCH)
 ECO3_TOP_RTL := $(addprefix $(ECO3_SRC)/,$(TOP_RTL) rtl/top/tseq_bist_log.sv)
 ECO3_ENV := FLOW_SETTINGS=flow/eco3/settings.tcl TILE_VIEWS=$(G125_TILE_VIEWS) $(TOP_HOOKS)
 ECO3_FLOW := $(SPARES_FLOW) flow/eco3/settings.tcl
@@ -25,7 +25,7 @@ eco3-final: $(ECO3)/final.odb
 eco3-gds: $(ECO3)/final.gds
 eco3-picture: runs/tseq_top_eco3.png
 
-# Patched copy of the sources: late changes 1, 2 and 3
+# Patched copy of the sources: late changes 1 and 2, the bench closure, and late change 3
 $(ECO3)/src.stamp: $(ECO3_PATCHES) $(ECO1_SOURCES) FORCE
 	$(call stamp)
 
