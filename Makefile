@@ -485,7 +485,7 @@ ci-shipped: ci-bench-tile ci-bench-top ci-flow $(SHIPPED)/final.gds $(SHIPPED_TI
 	$(if $(filter $(ECO1) $(ECO2) $(ECO3),$(SHIPPED)),signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_early \
 	  --early $(SHIPPED)/final.def)
 
-ci: ci-shipped
+ci: ci-shipped model-selftest
 
 # Views of each level from its last database: the routed one once it exists. Both come from the
 # shipped levels, under the names tseq_tile and tseq_top whichever release or grade they are.
