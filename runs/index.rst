@@ -236,3 +236,10 @@ Records of release 1.3, the base with spare cells and late change 2 on it:
 * ``eco2_trig_hold.rst``, the base, the trial connection, the change's three versions and the sign-offs, with ``tseq_top_spares.png`` (the spare clusters) and ``tseq_top_eco2.png`` (the spares taken and the changed wires), drawn by ``make picture-spares eco2-picture``.
 * ``worst_paths_tseq_top_eco2.rst``, the worst path of each level, mode and corner from the ECO's recorded sign-off, setup at SS, TT and FF (``make worst-paths``).
 * ``power_tseq_top_eco2.rst`` and ``ir_tseq_top_eco2.png``, the three workloads' power on the ECO's top and its drop map (``make checks``, then ``make run-pictures``).
+
+Records of release 1.4, the verification closure of release 1.3 and late change 3:
+
+* ``verification_closure.rst``, the bench parts of the closure with where each stands, the seed sweep, and the surviving mutants of three draws a level with their answers.
+* ``eco3_capture_mode.rst``, the fault of the captured group's mode, the choice of mode, the edit's three versions and the sign-off, with ``tseq_top_eco3.png`` (the spares taken and the changed wires, ``make eco3-picture``).
+* ``worst_paths_tseq_top_eco3.rst``, the worst path of each level, mode and corner from the ECO's recorded sign-off (``make worst-paths``).
+* ``power_glitch_eco2.rst``, power with the layouts' delays at TT on release 1.3's top.

@@ -1,6 +1,188 @@
 Releases
 ========
 
+Figures of releases 1.1 and 1.3, as the README gave them at release 1.3
+------------------------------------------------------------------------
+
+This section is the Status section of the README at commit 8672ee4, moved here with release 1.4 and kept as it was.
+
+The two grades side by side. Release 1.1's figures come from its recorded sign-off (tile on the layout of commit 4b0472c, ``runs/recorded_signoff.rst``; the ECO's top on that of commit 8f53ed8, ``runs/eco1_bist_log.rst``) and its ``make signoff``.
+Release 1.3's come from the whole sign-offs with ``--record`` of the base (``tseq_top_spares``) and of the ECO's top (``tseq_top_eco2``) on the development layouts that make builds at commit 3987f1f (``runs/signoff.csv``, ``runs/eco2_trig_hold.rst``), the grade's tile from release 1.2's, and ``make checks`` on the ECO's top; the release run's GDS of both equal those layouts' byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - 1.1 GHz: limit
+     - Release 1.1
+     - 1.25 GHz: limit
+     - Release 1.3 (grade 2, held trigger)
+   * - Core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 909 ps
+     - setup +62.9 ps top, +125.3 ps tile; flat +66.4 ps
+     - 800 ps
+     - setup +17.9 ps top (base +16.1 ps), +39.3 ps tile; flat +19.4 ps
+   * - Hold at FF
+     - 0 ps
+     - +10.0 ps top, +9.2 ps tile; flat +10.4 ps
+     - 0 ps
+     - +7.8 ps top (base +8.6 ps), +6.5 ps tile; flat +9.9 ps
+   * - Sample rate, two-tile mode
+     - 35.2 GS/s, 8.8 GS/s
+     - 1 group a cycle
+     - 40.0 GS/s, 10.0 GS/s
+     - 1 group a cycle
+   * - Latency, south pins to trigger
+     - 14 cycles
+     - 11 cycles
+     - 14 cycles
+     - 11 cycles
+   * - Cross-trigger budget outside, output slack
+     - 591 ps (65%)
+     - about 108 ps left (plan)
+     - 591 ps (74%), held as a time
+     - +48.2 ps at SS on ``xtr_trig``, registers under the pins
+   * - Idle standard-cell power at TT
+     - 15% of full load
+     - 12.8% (8.75 of 68.45 mW)
+     - 15% of full load
+     - 12.2% (9.65 of 78.95 mW)
+   * - Two-tile standard-cell power at TT
+     - 35% of full load
+     - 29.2% (20.01 of 68.45 mW)
+     - 35% of full load
+     - 29.0% (22.92 of 78.95 mW)
+   * - SRAM counted at
+     - 2.5 mW
+     - 2.5 mW
+     - 2.85 mW
+     - 2.85 mW
+   * - Static IR drop, tile
+     - 0.8%
+     - 0.37% VDD, 0.40% VSS
+     - 0.8%
+     - 0.50% VDD, 0.56% VSS
+   * - Static IR drop, top
+     - 1.6%
+     - 1.04% VDD, 1.07% VSS
+     - 1.6%
+     - 1.18% VDD, 1.02% VSS
+   * - Static IR drop, sum at full load
+     - 2.4%
+     - 1.41% VDD, 1.47% VSS
+     - 2.4%
+     - 1.68% VDD, 1.58% VSS
+   * - SLVT share of cells
+     - 35%
+     - 0.1% tile, 0.6% top's own, 0.1% design
+     - 35%
+     - 1.2% tile, 0.9% top's own, 1.1% design
+   * - Outline
+     - tile 5,005 um2, top 58,950 um2
+     - 5,004 and 58,948 um2
+     - the same
+     - 5,004 and 58,948 um2, the same outline
+   * - Spare cells of the top
+     - \-
+     - none
+     - about 1.5% of the top's own cells
+     - 365 in 9 clusters (1.6% of 23,395), 12 taken by late change 2
+   * - Late change 2 by metal alone
+     - \-
+     - \-
+     - 0 cells added, removed, moved or resized
+     - 0, 0, 0, 0; 35 nets rerouted (bound 35)
+   * - Scan chains, longest
+     - \-
+     - 2,083 flops (chain 15)
+     - \-
+     - 1,959 flops (16 core chains of 1,958 or 1,959)
+   * - Cells of each level, synthesized
+     - planned 34,000 and 28,000; limits' ``cells`` 68,000 and 56,000
+     - tile 15,511, top's own 14,855
+     - the same
+     - tile 14,987, top's own 15,084
+   * - Whole design, placed cells without fill and taps
+     - about 172,000 (specification, "Sizing parameter")
+     - 172,223
+     - the same
+     - 165,291 (eight tiles of 17,737 and the top's 23,395)
+   * - Coverage, lines and branches
+     - 90%
+     - 99.6% and 99.0%
+     - 90%
+     - 99.6% and 99.0%
+   * - Mutants
+     - 26 of 30 and 14 of 20
+     - 27 of 30 and 18 of 20 (release run)
+     - 26 of 30 and 14 of 20
+     - 27 of 30 and 18 of 20 top, 29 of 30 and 19 of 20 tile
+
+Power of the three workloads at TT at 800 ps, in mW, from ``make checks`` on the ECO's final netlists (``runs/power_tseq_top_eco2.rst``). The SRAM's figure is an estimate from its typical-only Liberty and is not part of the ratios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Top's own cells
+     - Eight tiles
+     - Standard cells
+     - Ratio
+     - SRAM, estimate
+   * - full load (``test=workload``)
+     - 14.92
+     - 64.04
+     - 78.95
+     - 100%
+     - 6.87
+   * - idle (``test=idle``)
+     - 6.53
+     - 3.12
+     - 9.65
+     - 12.2% (at most 15%)
+     - 6.85
+   * - two-tile (``test=twotile``)
+     - 6.51
+     - 16.40
+     - 22.92
+     - 29.0% (at most 35%)
+     - 6.87
+
+What was closed and open at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed:
+
+* The specification with its floorplan and clocking, the interface, the review table (35 findings, each with its test or run), the integration notes, and each release's section in them.
+* The RTL at full size with ``NUM_STATES = 16``, frozen at commit 1ebbc0e, and each late change as one patch that make applies to a copy (``eco/bist_log.patch``, then ``eco/trig_hold.patch``).
+* Late change 1, the memory BIST's failure log (release 1.1), as an ECO on release 1.0's routed top (``runs/eco1_bist_log.rst``).
+* The 1.25 GHz grade (release 1.2, ``runs/grade_1g25.rst``): both levels rebuilt at 800 ps from release 1.1's RTL in the same outline, with the cross-trigger budget held at 591 ps and the cross-trigger output registers under their pins.
+* The base with spare cells (``tseq_top_spares``): release 1.2's top laid out again with nine clusters of 365 spares where changes land, their inputs tied, the spare flops on ungated leaves of their cluster's clock and on the chains. SIGNOFF PASS, and all thirteen own checks pass on it (``runs/eco2_trig_hold.rst``).
+* Late change 2, ``CTRL.TRIG_HOLD`` (release 1.3): ``xtr_trig`` held from a trigger until the arm request is seen low, with the minimum low time of ``xtr_arm`` (11 core cycles) derived and confirmed by the bench.
+  It is made by metal alone on the base: twelve spares taken, their ties cut, 35 nets routed on M2 to M7 with every other net held, and the frozen check (base layers, clock tree, pins, M1 but the changed nets' landings, M8, M9) and the goals (no cell added, removed, moved or resized, 35 nets) pass.
+  A trial connection on the base settled first that via landings on M1 pins count as M1 changes.
+* The bench: twelve runs in the sign-off, with the late change's parts chained onto them (``hold_release``, ``hold_twotile``, ``hold_write``, ``hold_reset``, ``hold_bus_reset``, ``hold_pipeline``), and ``timestamp_wrap`` in ``make bench``. Coverage and mutants on the patched top, where both mutants drawn in the new logic are caught.
+* The project's own checks on the ECO's top and on the base: scan shift through all 19 chains, the four-state start of the RTL and of the final netlists, equivalence of each level's final netlist with its RTL, flat timing in every mode at SS and FF, the power ratios, the SLVT share, the IR sum, the reproducible GDS, and releases 1.0, 1.1 and 1.2 rebuilt byte for byte. Each is seen to fail on its bad input (``make check-faults``, 17 cases, ``runs/excerpts/faults.txt``).
+* CI within its 30 minutes on a clean clone with an empty ``HOME``: 930 s on the release commit 3987f1f, beside the release run (``runs/excerpts/ci_release_1.3.txt``), and 890 s on commit cb9a670 alone (``runs/release.rst``).
+* The worst path of each level, mode and corner, setup at SS, TT and FF and hold at SS and FF (``runs/worst_paths_tseq_top_eco2.rst``).
+* Power with the layouts' delays at TT on release 1.2 and 1.1 (``runs/power_glitch_g125.rst``), both within the ratios.
+
+Open:
+
+* The specification leaves open whether an ``REC_HI`` read cut by ``hresetn`` removes the head record, and which of a record write and a removal wins at a full queue. The bench accepts either outcome.
+* ``timestamp_wrap`` deposits a count inside the design, which the sign-off's bench may not do, so it runs in ``make bench`` alone and the sign-off's coverage and mutants do not count it.
+* The bench does not check ``DONE`` while ``BUSY``, a core reset in mid-BIST, or a BIST start that meets ``hresetn``, and it reaches March elements 3 to 5 only with a fault that appears part-way through a run. The locked bench of release 1.2 stayed as it was for release 1.3, whose bench changes are only the late change's.
+* Late change 2's bench leaves these open: a new arm's trigger that loads a new position under a level that the old arm raised after a re-arm faster than 11 cycles; re-enabling with ``xtr_arm`` high while a ``CTRL`` write is in flight, where the model's arm logic takes the old ``ENABLE``; ``STATUS.TRIGGERED`` after a fast re-arm, which the specification does not define; and ``TRIG_HOLD`` in the model's self-test.
+  The old runs' own trigger counts are thin on some stimulus seeds (``+seed=7`` for ``twotile``, ``+seed=16``, ``27`` and ``33`` for ``workload``), on release 1.2's design as well; the sign-off runs with the bench's default seed.
+* A disarm seen at the edge at which a held trigger rises leaves a level of one cycle, as the equation gives. The specification and the integration notes say so.
+* The ECO's read-back into ``response_data[1]`` goes out to the register file's spare cluster and back, which takes the crossing from the request address from +147.0 to +39.4 ps at SS, and the flat check's worst setup from +37.0 to +19.4 ps.
+* The SRAM's power rests on its typical-only Liberty, and its paths on that view with a 10% derate, so both are estimates. The Liberty charges about 6 mW at every clock edge (6.87 mW at 800 ps), against the specification's 2.5 mW (2.85 mW at 800 ps).
+* The hold slack at FF is set by the flow's 10 ps hold margin. The grade's tile has +6.5 ps at FF on a sample input, whose flat hold with the top's wire in front is part of the flat check's +9.9 ps.
+* The top's setup is +17.9 ps on the cross-trigger input into its register. The 591 ps outside, the uncertainty and the derate on two clock branches that the budget's reference pin does not share leave that margin.
+* The grade's tile budget for the scan ports stays at 50% of the period and was not measured on the top, since shift runs at 100 MHz.
+* The sign-off DRC deck runs on a sample of the die's 10 um windows, as the command does for dies of that size.
+* The power check with delays was not run on release 1.3's top. It judges the simulator's count of wires by a rule found in probes (``runs/power_glitch_g125.rst``), and its glitch figures are from one seed at TT.
+
 Release 1.3
 -----------
 
