@@ -1095,3 +1095,20 @@ Hand-off of release 1.3
 Release 1.3's hand-off is the ECO's top (``tseq_top_eco2``) with the grade's tile (``tseq_tile_g125``), which does not change.
 The base's GDS checksum stands beside the views, because the base layers that are fabricated are the base's, and the ECO's top differs from the base in its metal alone.
 The ECO's frozen check and its goals compare it with the base's routed layout in every cell, the clock tree, the ports, the pins and the outline, and in the wiring of every net outside the change.
+
+Release 1.4: mode of the captured group
+---------------------------------------
+
+Release 1.4 is release 1.3's top with late change 3 made by metal alone (``tseq_top_eco3``), on the same base and tile, and a testbench that closes release 1.3's open cases.
+It changes one outcome at the ports: the group that the edge registers capture at the edge that stores a ``MODE`` write now belongs to the old mode for its validity, ``DROP_COUNT`` and its last sample (Kintail-TSEQ interface, section "Mode change with groups arriving").
+Releases 1.0 to 1.3 judged that group's validity and drop with the new mode while taking its last sample from the old one, which could give a false trigger at position 0 of the next arm's first live group.
+Software that writes ``MODE`` only with no valid groups arriving, or that discards ``DROP_COUNT`` and the first trigger after a mode change, sees no difference.
+
+The clocks, rates, port budgets, resets and the cross-trigger budget of release 1.3 hold unchanged.
+Three spares of the resolve cluster are taken and eight nets routed on M2 to M7, so the top's netlist, DEF, SPEF and GDS change and the base's GDS stays as it was.
+In the sign-off the top has +11.1 ps of setup at SS, on the new register's path into the write acceptance, and +7.8 ps of hold at FF; drop, power and the scan chains are release 1.3's.
+
+The interface now also states the outcome wherever two requests meet, among them a record write meeting a removal at a full queue, a core-register access cut by ``hresetn``, traffic across the core reset's release, and the edge at which a register write is stored.
+These are the RTL's behaviour in every release, now written down and tested.
+
+Release 1.4's hand-off is ``tseq_top_eco3`` with ``tseq_tile_g125``, with the base's GDS checksum beside them as in release 1.3.

@@ -1382,3 +1382,4 @@ The first version drove both pins from that output, with 322 ps of slew against 
 A second drove them through two inverters in series and missed by 44 ps.
 The kept one gives the register the inverted mode, so that one inverter serves the critical pin.
 Eight nets change: two new ones, the three nets of the tree whose pins change, the register's scan net and two tie nets.
+In the sign-off the ECO's top has +11.1 ps of setup at SS, on the new register's path into the write acceptance, and +7.8 ps of hold at FF, against +17.9 and +7.8 ps in release 1.3's top (``runs/eco3_capture_mode.rst``).

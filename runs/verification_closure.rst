@@ -127,7 +127,187 @@ In the simulator the top's twelve runs take under 2 s each.
 Surviving mutants
 -----------------
 
-MUTANTS
+Every survivor of the sign-off's draw at ``tseq_top_eco2`` and ``tseq_tile_g125``, and of two further draws of each level (``--seed 2`` and ``--seed 3``, each run with ``signoff run ... --only mutants`` in its own folder under ``/var/cache/tseq-mutants`` on release 1.3's bench), is listed below with its answer.
+A survivor was shown caught by building the sign-off's own mutant bench (its command and ``mutated.v``) with release 1.4's bench and model, switching the mutant on, and seeing the run fail with the new part and pass without it and without the mutant.
+Those demonstration builds were unoptimised Verilator builds, since an optimised build of this bench took over two hours on the loaded machine.
+The sign-off's own draw at release 1.4 is the release run's.
+
+Survivors that no run can reach stand on a written reason.
+Each was backed by a probe, not by a formal proof: every top output (``xtr_*``, ``rec_valid``, ``rec_data``, ``hrdata``, ``hreadyout``, ``hresp``) was hashed at every clock edge, and with the mutant on it matched the unmutated bench in all nine runs tried (every run but ``stream``, ``bist`` and ``valid+saturation``), while the mutant was seen to act inside.
+No formal proof was made, so the redundant ones stay open as such.
+
+Reasons:
+
+* (I) Tile valid chain and stage gates. The top takes a tile's ``map_out`` only into the level-1 composer, at the edge after a live group loaded it. With ``scan_en`` low, a live group captured at edge ``t`` has its tile clock on at edges ``t`` to ``t+5``, after the tile's reset, so every valid of the chain carries its 1. A mutant that only adds loads (a valid stuck at 1, a lost reset, reset value 1, ``SE`` stuck at 1) never replaces that group's data before the next stage takes it.
+* (II) The top's tile-gate enable. These open the tile clocks at more edges after the core's release, and (I) still holds. The inverted ``!core_rst_n`` also stops the tile clocks during the core reset, so a tile misses its reset (extra loads only), and a configuration word cut by the reset is stored at ``clk`` edge 8, before any access is served or any arm taken.
+* (III) Configuration store timing. A write valid stuck at 1 or inverted, in one gate or all, or an inverted clock pin on one word's gate, stores ``write_data`` of the last broadcast to that word, only at another edge: one edge early, half a cycle early, or at the next running tile edge, which comes before stage 2 of any live group. Broadcasts are at least four core cycles apart, and the configuration cannot be read back.
+* (IV) Request capture. The captured address differs only from the second ``hclk`` edge after the bus returns to idle, while the core stops using it within two ``clk`` periods (1.6 ns) after the request falls, against 2.5 ns of ``hclk``.
+* (V) SRAM read enable. The extra reads are never used: the read data is taken only with ``read_pending`` set, or by the BIST's own compare after its own read.
+* (tool) Verilator drops an inverted top bit of a signed part-select index (``v[$signed({1'b1,a}) +: 5]`` reads as ``v[a +: 5]``), where the simulator gives unknown values; the existing ``tables`` run catches that mutant in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - No.
+     - Module, line
+     - Change
+     - Answer
+   * - top, default
+     - 21
+     - ``tseq_clock_gate.sv:9`` (tile 5, pattern 4 mask)
+     - clock inverted at the gate
+     - (III)
+   * - top, default
+     - 26
+     - ``tseq_ahb.sv:67``
+     - ``core_released_sync`` stuck at 1; the only access in that window ended where the other synchronizer refuses it anyway
+     - ``release_window`` catches it
+   * - top, default
+     - 92 (control)
+     - ``tseq_top.sv:263``
+     - ``!core_rst_n`` inverted in ``tile_enable``
+     - (II)
+   * - top, default
+     - 94 (control)
+     - ``tseq_ahb.sv:139``
+     - ``transfer`` stuck at 1 in the address capture
+     - (IV)
+   * - tile, default
+     - 29
+     - ``tseq_transition_table.sv:79``
+     - ``sample_map_valid`` loses its reset (it changes only at the first edge of the tile reset, so ``reset_traffic`` cannot catch it)
+     - (I)
+   * - tile, default
+     - 90 (control)
+     - ``tseq_tile_input.sv:66``
+     - ``write_valid`` inverted
+     - (III)
+   * - top, seed 2
+     - 0, 25, 90 (control)
+     - ``tseq_top.sv:259, 263``
+     - ``!core_rst_n`` stuck at 1, ``live_stage[4]`` stuck at 1 in ``tile_busy``, ``tile_busy`` stuck at 1
+     - (II)
+   * - top, seed 2
+     - 1
+     - ``tseq_compose_stage.sv:36`` (composer 1_1)
+     - ``composed_map[71]`` inverted; no seed-1 trigger entered that column in state 8
+     - ``trigger_matrix`` catches it (position 13, expected 9)
+   * - top, seed 2
+     - 4
+     - ``tseq_record_ram.sv:33``
+     - the queue's read enable stuck at 1
+     - (V)
+   * - top, seed 2
+     - 20, 93 (control)
+     - ``tseq_pattern_match.sv:59``, ``tseq_tile_input.sv:45`` (tile 6)
+     - ``match_valid`` loses its reset, ``sample_valid`` stuck at 1
+     - (I)
+   * - top, seed 2
+     - 99 (control)
+     - ``tseq_ahb.sv:67``
+     - as default 26
+     - ``release_window`` catches it
+   * - top, seed 3
+     - 3, 17
+     - ``tseq_tile_input.sv:47`` (tile 7), ``tseq_pattern_match.sv:57`` (tile 5)
+     - ``sample_valid`` loses its reset, ``match_valid`` stuck at 1
+     - (I)
+   * - top, seed 3
+     - 13
+     - ``tseq_ahb.sv:150``
+     - the ``hrdata`` load condition inverted; the bench read ``hrdata`` only where it was already loaded
+     - ``read_hold`` catches it
+   * - top, seed 3
+     - 30
+     - ``tseq_compose.sv:28`` (tile 3)
+     - a constant bit of a select offset inverted
+     - (tool)
+   * - top, seed 3
+     - 92 (control)
+     - ``tseq_tile_config.sv:30`` (tile 2, code row 31)
+     - ``write_valid`` stuck at 1
+     - (III)
+   * - tile, seed 2
+     - 7, 9, 97, 100, 104 (control 97, 100, 104)
+     - ``tseq_tile_input.sv:66``, ``tseq_clock_gate.sv:9``, ``tseq_tile_config.sv:40, 56``
+     - ``write_valid`` stuck at 1 or inverted, a pattern word's gate clock inverted
+     - (III)
+   * - tile, seed 2
+     - 8, 16, 91, 98, 99, 103 (control 91, 98, 99, 103)
+     - ``tseq_tile_compose.sv:48, 50``, ``tseq_clock_gate.sv:9``, ``tseq_transition_table.sv:77, 79``, ``tseq_tile_input.sv:45``
+     - valids stuck at 1 or reset to 1, a stage gate's ``SE`` stuck at 1
+     - (I)
+   * - tile, seed 2
+     - 28
+     - ``tseq_tile_config.sv:66``
+     - pattern 2 ``VALUE[25]`` stuck at 0; ``tables`` kept VALUE at one random word
+     - ``pattern_values`` catches it
+   * - tile, seed 2
+     - 29
+     - ``tseq_transition_table.sv:61``
+     - the hit of entry 11 to state 15 lost at sample 2
+     - ``trigger_matrix`` catches it
+   * - tile, seed 3
+     - 3, 29
+     - ``tseq_tile_input.sv:66``, ``tseq_tile_config.sv:40``
+     - ``write_valid`` stuck at 1 or inverted
+     - (III)
+   * - tile, seed 3
+     - 4
+     - ``tseq_tile_compose.sv:44``
+     - ``pair_map[149]`` stuck at 0; no seed-1 trigger at a tile's sample 3 from entry 8
+     - ``trigger_matrix`` catches it (position 18, expected 19)
+   * - tile, seed 3
+     - 94, 105 (control)
+     - ``tseq_tile_input.sv:47``, ``tseq_code_table.sv:56``
+     - ``sample_valid`` loses its reset, ``event_valid`` reset to 1
+     - (I)
+
+Caught fractions as the draws gave them, on release 1.3's bench, with the bars of 85% over all modules and 70% in control logic, and with the catches shown above added (not a sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - All
+     - Control
+     - Draw's verdict
+     - With the new parts' catches
+   * - top, default
+     - 28 of 30
+     - 18 of 20
+     - pass
+     - 29 of 30, 18 of 20 (release 1.4's sign-off run: FINAL_TOP)
+   * - tile, default
+     - 29 of 30
+     - 19 of 20
+     - pass
+     - unchanged (release 1.4's sign-off run: FINAL_TILE)
+   * - top, seed 2
+     - 25 of 30
+     - 17 of 20
+     - fail
+     - 26 of 30, 18 of 20
+   * - top, seed 3
+     - 26 of 30
+     - 19 of 20
+     - pass
+     - 27 of 30, 19 of 20
+   * - tile, seed 2
+     - 24 of 30
+     - 13 of 20
+     - fail
+     - 26 of 30, 13 of 20, still under the control bar
+   * - tile, seed 3
+     - 27 of 30
+     - 18 of 20
+     - pass
+     - 28 of 30, 18 of 20
+
+The tile's draws land many mutants in its valid chain and configuration timing.
+They break the tile's own contract (an invalid group leaves ``map_out`` as it was; a word is stored at edge ``c+1``), but the top's bench cannot see them at the top's ports, and the sign-off's proof step cannot set them aside, because the tile's own ``map_out`` does change.
+Catching them needs a bench that drives the tile's own ports, which an extra bench could do but which would not count at a release; it was not written, so the tile's seed-2 draw stays under the control bar on release 1.4's bench, and that stands open.
 
 Not checked, and weaknesses
 ---------------------------
