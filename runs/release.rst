@@ -1,6 +1,20 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 8acd9d1: the verification closure of release 1.3 (``verification_closure.rst``) and late change 3, the mode of the captured group, made by metal alone on release 1.3's top (``tseq_top_eco3``, ``eco3_capture_mode.rst``).
+It is a release 1.4 rather than 1.3.1 because the closure found a fault of the top, which late change 3 corrects.
+Its clean-checkout run was ``make -j2 signoff RELEASE=1`` on a fresh clone beside the project's folder, so that the lock check could compare the limits, with ``build/`` a link to an empty folder under ``/var/cache``.
+The run built releases 1.0 to 1.3, the base, release 1.3's top and late change 3 from their sources, then ran the whole sign-off of ``tseq_tile_g125``, ``tseq_top_spares``, ``tseq_top_eco2`` and ``tseq_top_eco3`` with ``--release``, one at a time, the floorplan check of every level, the own checks on the shipped top and on the base, and the hand-off.
+The record that the run wrote at its end is ``make_signoff_1.4.txt``, copied from ``build/signoff_record.txt``, and the check lines of the four sign-offs are in ``excerpts/tseq_tile_g125_signoff_1.4.txt``, ``excerpts/tseq_top_spares_signoff_1.4.txt``, ``excerpts/tseq_top_eco2_signoff_1.4.txt`` and ``excerpts/tseq_top_eco3_signoff.txt``.
+
+RELEASE_TABLE
+
+CI passed on a clean clone of the release commit with an empty ``HOME``, beside the release run: exit 0 after 1,598 s, with the new bench parts, the model's self-test and late change 3's layout (``excerpts/ci_release_1.4.txt``).
+The commits after 8acd9d1 hold only records and documents.
+
 Figures of releases 1.1 and 1.3, as the README gave them at release 1.3
 ------------------------------------------------------------------------
 

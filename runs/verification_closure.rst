@@ -264,46 +264,49 @@ Reasons:
      - ``sample_valid`` loses its reset, ``event_valid`` reset to 1
      - (I)
 
-Caught fractions as the draws gave them, on release 1.3's bench, with the bars of 85% over all modules and 70% in control logic, and with the catches shown above added (not a sign-off run):
+Caught fractions, with the bars of 85% over all modules and 70% in control logic.
+The first columns are the draws on release 1.3's bench. The further draws were run again on release 1.4's bench at commit 5cb5534 (``signoff run ... --only mutants --seed N``, folders under ``/var/cache/tseq-mutants14``), at the shipped top ``tseq_top_eco3``, whose draw differs from ``tseq_top_eco2``'s only where late change 3's lines move it.
 
 .. list-table::
    :header-rows: 1
 
    * - Level, draw
-     - All
-     - Control
-     - Draw's verdict
-     - With the new parts' catches
+     - Release 1.3's bench: all, control
+     - Verdict
+     - Release 1.4's bench: all, control
+     - Verdict
    * - top, default
-     - 28 of 30
-     - 18 of 20
+     - 28 of 30, 18 of 20
      - pass
-     - 29 of 30, 18 of 20 (release 1.4's sign-off run: FINAL_TOP)
+     - 29 of 30, 18 of 20 (``tseq_top_eco3``, FINAL_TOP)
+     - pass
    * - tile, default
-     - 29 of 30
-     - 19 of 20
+     - 29 of 30, 19 of 20
      - pass
-     - unchanged (release 1.4's sign-off run: FINAL_TILE)
+     - 29 of 30, 19 of 20 (FINAL_TILE)
+     - pass
    * - top, seed 2
-     - 25 of 30
-     - 17 of 20
+     - 25 of 30, 17 of 20
      - fail
      - 26 of 30, 18 of 20
-   * - top, seed 3
-     - 26 of 30
-     - 19 of 20
      - pass
-     - 27 of 30, 19 of 20
+   * - top, seed 3
+     - 26 of 30, 19 of 20
+     - pass
+     - 27 of 30, 20 of 20
+     - pass
    * - tile, seed 2
-     - 24 of 30
-     - 13 of 20
+     - 24 of 30, 13 of 20
      - fail
-     - 26 of 30, 13 of 20, still under the control bar
+     - 26 of 30, 13 of 20
+     - fail, control under its bar
    * - tile, seed 3
-     - 27 of 30
-     - 18 of 20
+     - 27 of 30, 18 of 20
      - pass
      - 28 of 30, 18 of 20
+     - pass
+
+The survivors of the runs on release 1.4's bench are those of the table above that it does not mark as caught, and each has its reason.
 
 The tile's draws land many mutants in its valid chain and configuration timing.
 They break the tile's own contract (an invalid group leaves ``map_out`` as it was; a word is stored at edge ``c+1``), but the top's bench cannot see them at the top's ports, and the sign-off's proof step cannot set them aside, because the tile's own ``map_out`` does change.
