@@ -10,7 +10,19 @@ Its clean-checkout run was ``make -j2 signoff RELEASE=1`` on a fresh clone besid
 The run built releases 1.0 to 1.3, the base, release 1.3's top and late change 3 from their sources, then ran the whole sign-off of ``tseq_tile_g125``, ``tseq_top_spares``, ``tseq_top_eco2`` and ``tseq_top_eco3`` with ``--release``, one at a time, the floorplan check of every level, the own checks on the shipped top and on the base, and the hand-off.
 The record that the run wrote at its end is ``make_signoff_1.4.txt``, copied from ``build/signoff_record.txt``, and the check lines of the four sign-offs are in ``excerpts/tseq_tile_g125_signoff_1.4.txt``, ``excerpts/tseq_top_spares_signoff_1.4.txt``, ``excerpts/tseq_top_eco2_signoff_1.4.txt`` and ``excerpts/tseq_top_eco3_signoff.txt``.
 
-RELEASE_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Commit
+     - 8acd9d1
+   * - tseq_tile_g125
+     - ``SIGNOFF PASS tseq_tile_g125: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
+   * - tseq_top_spares
+     - ``SIGNOFF PASS tseq_top_spares: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, levels, goals and record included
+   * - tseq_top_eco2
+     - ``SIGNOFF PASS tseq_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults``, frozen, goals and record included, with release 1.4's bench
 
 CI passed on a clean clone of the release commit with an empty ``HOME``, beside the release run: exit 0 after 1,598 s, with the new bench parts, the model's self-test and late change 3's layout (``excerpts/ci_release_1.4.txt``).
 The commits after 8acd9d1 hold only records and documents.

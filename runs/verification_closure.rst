@@ -278,12 +278,12 @@ The first columns are the draws on release 1.3's bench. The further draws were r
    * - top, default
      - 28 of 30, 18 of 20
      - pass
-     - 29 of 30, 18 of 20 (``tseq_top_eco3``, FINAL_TOP)
+     - 29 of 30, 18 of 20 (``tseq_top_eco3``, the sign-off bench run of 5cb5534)
      - pass
    * - tile, default
      - 29 of 30, 19 of 20
      - pass
-     - 29 of 30, 19 of 20 (FINAL_TILE)
+     - 29 of 30, 19 of 20 (the sign-off bench run of 5cb5534)
      - pass
    * - top, seed 2
      - 25 of 30, 17 of 20
