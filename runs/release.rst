@@ -23,6 +23,10 @@ The record that the run wrote at its end is ``make_signoff_1.4.txt``, copied fro
      - ``SIGNOFF PASS tseq_top_spares: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, levels, goals and record included
    * - tseq_top_eco2
      - ``SIGNOFF PASS tseq_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults``, frozen, goals and record included, with release 1.4's bench
+   * - tseq_top_eco3
+     - ``SIGNOFF PASS tseq_top_eco3: 31 passed; not applicable: antenna, rebuilt, faults``, frozen, goals and record included; mutants 29 of 30 and 18 of 20, coverage 99.6% of lines and 99.1% of branches
+   * - Own checks and hand-off
+     - still running when this record was written: the run had passed its four sign-offs at 05:19 UTC, 2 h 09 min after its start, and was rebuilding release 1.1's top for the release GDS check
 
 CI passed on a clean clone of the release commit with an empty ``HOME``, beside the release run: exit 0 after 1,598 s, with the new bench parts, the model's self-test and late change 3's layout (``excerpts/ci_release_1.4.txt``).
 The commits after 8acd9d1 hold only records and documents.
