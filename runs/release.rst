@@ -25,8 +25,14 @@ The record that the run wrote at its end is ``make_signoff_1.4.txt``, copied fro
      - ``SIGNOFF PASS tseq_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults``, frozen, goals and record included, with release 1.4's bench
    * - tseq_top_eco3
      - ``SIGNOFF PASS tseq_top_eco3: 31 passed; not applicable: antenna, rebuilt, faults``, frozen, goals and record included; mutants 29 of 30 and 18 of 20, coverage 99.6% of lines and 99.1% of branches
-   * - Own checks and hand-off
-     - still running when this record was written: the run had passed its four sign-offs at 05:19 UTC, 2 h 09 min after its start, and was rebuilding release 1.1's top for the release GDS check
+   * - Wall time, threads
+     - 2 h 20 min from 03:10 UTC; tile 6, top 8, own checks 3, make ``-j2``
+   * - Own checks
+     - 13 of 13 PASS on the shipped top and 13 of 13 on the base (``make_signoff_1.4.txt``)
+   * - Releases 1.0 to 1.3 rebuilt
+     - equal to their release checksums, release 1.3's base and top included (``release_gds``)
+   * - Hand-off GDS, sha256
+     - tile ``996e3a2fb9b465dfe961f91ed81c25d15c8f9daab8a795e9f0df5b5fa51b2b84``, top ``a702f38bac852b295bbbc910c766444598853b0a18ebc7764306058dfa92f34e``, equal to the development layout that wrote ``tseq_top_eco3``'s rows of ``signoff.csv``; beside them the base's ``1df48b4d648410c8055ff24b0c7dfabc2eb267fd0807e2202de46c2547a81dc7``
 
 CI passed on a clean clone of the release commit with an empty ``HOME``, beside the release run: exit 0 after 1,598 s, with the new bench parts, the model's self-test and late change 3's layout (``excerpts/ci_release_1.4.txt``).
 The commits after 8acd9d1 hold only records and documents.
