@@ -250,6 +250,9 @@ include flow/spares/spares.mk
 # Late change 3, the mode of a captured group, made by metal alone on release 1.3's top
 include flow/eco3/eco3.mk
 
+# The 256-record derivative, built from RTL on the grade's tile
+include flow/q256/source.mk
+
 # The floorplan check covers the grade's placed levels too, its own settings read after the shared
 # ones. Its faults run on release 1.0's levels alone.
 .PHONY: check-floorplan-g125
