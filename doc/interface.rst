@@ -999,3 +999,97 @@ Entry ``e`` of the map takes bits ``7e+6:7e``: the exit state in ``7e+3:7e``, th
 The exit is the state after all four samples from entry state ``e``, and the index is 0 when the hit bit is clear.
 A configuration word with ``cfg_valid`` high before edge ``c`` is stored at edge ``c+1``.
 ``rst_n`` clears the tile's valid pipeline and nothing else.
+
+256-record derivative
+---------------------
+
+The derivative ``tseq_top_q256`` has release 1.4's ports, register map and outcomes, with the differences that this section gives.
+Its queue holds 256 records, the one on ``rec_data`` included, in two single-port SRAM banks.
+Late changes 1 to 3 are part of its RTL, so the failure log, ``CTRL.TRIG_HOLD`` and the mode of the captured group behave as in release 1.4.
+
+Field positions
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.4
+     - Derivative
+   * - ``STATUS``
+     - ``COUNT`` in bits 23:16, 0 to 128
+     - ``COUNT`` in bits 24:16, 0 to 256
+   * - ``BIST_LOG``
+     - ``ADDRESS`` in bits 6:0, the entry
+     - ``ADDRESS`` in bits 7:0, the record address: bit 0 is the bank and bits 7:1 the row
+
+Every other field keeps its bits, and bits not named read as zero.
+
+Record stream
+~~~~~~~~~~~~~
+
+Number the records kept since the core reset or the BIST start 0, 1, 2 and so on.
+Record ``k`` is written at edge ``W(k)``, which is ``t+11`` for the group captured at edge ``t``, and leaves the stream at edge ``T(k)``, where ``rec_valid`` and ``rec_ready`` are both high.
+With the stream drain selected, record ``k`` is on ``rec_data`` with ``rec_valid`` high from edge ``max(W(k)+2, T(k-1))`` until it leaves, and record 0 from edge ``W(0)+2``.
+The rule is release 1.4's, so every outcome below is release 1.4's too.
+
+* A record written into an empty queue at edge ``t+11`` raises ``rec_valid`` at edge ``t+13``.
+* While records written two edges ago or earlier are queued and ``rec_ready`` is high, ``rec_valid`` is high in every cycle and one record leaves at every edge.
+* After a backlog, the first record leaves at the first edge with ``rec_ready`` high, and the stream then moves one record at every edge while ``rec_ready`` stays high, whatever the pattern of writes.
+* A write and a read that meet on one bank change nothing at the ports. The write keeps its edge, and the read ahead keeps the stream's rule.
+
+The example has records 0 to 7 queued under back-pressure, ``rec_ready`` high from edge ``n`` on and a record written at every second edge from ``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Leaves the stream
+     - On ``rec_data`` after the edge
+     - Written at the edge
+   * - ``n``
+     - record 0
+     - record 1
+     - record 8
+   * - ``n+1``
+     - record 1
+     - record 2
+     -
+   * - ``n+2``
+     - record 2
+     - record 3
+     - record 9
+   * - ``n+12``
+     - record 12
+     - record 13
+     - record 14
+   * - ``n+13``
+     - record 13
+     - none, ``rec_valid`` low
+     -
+   * - ``n+14``
+     -
+     - record 14, from ``W(14)+2``
+     - record 15
+
+The backlog is gone after edge ``n+13``, and from then on each record is shown two edges after its write and leaves at the next edge.
+
+``REC_LO`` and ``REC_HI`` behave in AHB-Lite drain as in release 1.4, with records arriving too.
+A ``REC_HI`` read removes the head at the fourth ``clk`` edge after the ``hclk`` edge that ends the first cycle of its data phase, and that edge takes the place of ``T(k-1)`` in the rule above for the next record.
+A ``REC_LO`` or ``REC_HI`` read with a record queued but not yet in the head waits with ``hreadyout`` low until the head holds it.
+
+Full queue
+~~~~~~~~~~
+
+The rules of "Full queue" hold with 256 in place of 128.
+The write at edge ``w`` is kept when the queue held fewer than 256 records after edge ``w-1``.
+In the example of that section ``STATUS.COUNT`` reads 256 where it reads 128, and 255 where it reads 127, and the records lost and kept and ``LOST_COUNT`` are the same.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs the same March C- over the 256 record addresses in order.
+``BIST.BUSY`` is high for 1,542 ``clk`` cycles from the start, against 774 in release 1.4, and ``DONE`` rises as it falls.
+The read of address ``a`` and the write of address ``a-1`` in one cycle always fall in different banks.
+The log's ``ADDRESS`` is the record address of the first read that compared wrong, so a fault in bank 1, row 2 logs address 5.
+With a bit stuck at 1 in bank 0, row 2 (address 4) and a bit stuck at 0 in bank 1, row 45 (address 91), the log holds address 4, element 1 and the first bit, and ``COUNT`` 5.

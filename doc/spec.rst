@@ -1383,3 +1383,156 @@ A second drove them through two inverters in series and missed by 44 ps.
 The kept one gives the register the inverted mode, so that one inverter serves the critical pin.
 Eight nets change: two new ones, the three nets of the tree whose pins change, the register's scan net and two tie nets.
 In the sign-off the ECO's top has +11.1 ps of setup at SS, on the new register's path into the write acceptance, and +7.8 ps of hold at FF, against +17.9 and +7.8 ps in release 1.3's top (``runs/eco3_capture_mode.rst``).
+
+Derivative with a 256-record queue
+----------------------------------
+
+The next part built on this block needs a queue of 256 records, so that a capture controller that pauses loses fewer state changes under a dense table.
+The kit's two-port register file is at most 128 words deep, so the derivative ``tseq_top_q256`` takes its queue from two of the kit's single-port SRAMs, ``fakeram7_128x64`` (128 words of 64 bits, one read-or-write port).
+It is a new top, built from RTL at the grade's 800 ps with the eight released ``tseq_tile_g125`` tiles, whose views are reused without a rebuild.
+Ports, modes, clocks, port budgets, power ratios and the IR split are the grade's.
+A new tape-out carries no spare-cell changes, so the derivative's RTL has late changes 1 to 3 as RTL: the BIST failure log, ``TRIG_HOLD``, and the register one edge behind ``MODE``.
+Its sources are release 1.4's patched sources with the derivative's own files from ``q256/`` in place, which make writes as whole files into ``build/tseq_top_q256/src``.
+
+Queue in two banks
+~~~~~~~~~~~~~~~~~~
+
+Bit 0 of the record address selects the bank, so even records lie in bank 0 and odd records in bank 1, and bits 7:1 give the row.
+Consecutive records alternate banks, for writes and for reads.
+A write and a read in one cycle then go to different banks, except when the record being written and the next record to read have the same parity.
+The write always keeps its edge, because a group is never stalled.
+When it takes the bank of the next read, the read takes the record after it instead, which lies in the other bank.
+That record always exists, since equal parity with a record waiting means that at least two are unread.
+The skipped record is read in the next cycle, when the write has moved to the other bank, and the records reach the head in order.
+
+A plain slip, the read made one cycle later, is not enough.
+With a record on every second group, each cycle without a write restores equal parity, so reads happen only between writes and a backlog never drains (finding 35 of the plan's review).
+
+Records read from the banks wait in four slots, one for each value of the record number's low two bits, until the head register takes them in order.
+The head register drives ``rec_data``, as in release 1.4.
+The head and the slots hold at most four records, one more than the span of a read ahead needs.
+With three, a cycle model showed ``rec_valid`` falling for a cycle with records queued and ``rec_ready`` high after ``rec_ready`` had toggled, because a read ahead made while the stream stalled left the head waiting for the skipped record.
+A read ahead is made only with room for the skipped read as well, whatever the stream does in between, because that read cannot wait: a later write may take its bank again.
+
+With these rules a read is made in every cycle in which a record waits and the head and slots have room.
+The stream, ``STATUS.COUNT``, ``FULL``, ``EMPTY``, ``LOST_COUNT`` and ``OVERFLOW`` are then release 1.4's cycle for cycle, with room for 256 records.
+The room is counted from removals, as in release 1.4, so a full queue keeps its rules.
+A testbench that runs the derivative's queue and banks beside a 256-deep copy of release 1.4's queue on random traffic compares them in every cycle (``make q256-queue-compare``).
+
+In the example below records 0 to 7 were written under back-pressure, so the head holds record 0 and the slots records 1 to 3.
+``rec_ready`` is high from cycle 1, and a record is written in every second cycle from record 8.
+R marks a read, W a write and A a read ahead, and the last column gives the record on ``rec_data`` in the cycle.
+The stream moves one record in every cycle throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Write
+     - Bank 0
+     - Bank 1
+     - Note
+     - ``rec_data``
+   * - 1
+     - 8
+     - W 8
+     -
+     - meets the read of 4, and with four records held there is no room for a read ahead
+     - 0
+   * - 2
+     -
+     - R 4
+     -
+     -
+     - 1
+   * - 3
+     - 9
+     - A 6
+     - W 9
+     - meets the read of 5, which is skipped
+     - 2
+   * - 4
+     -
+     -
+     - R 5
+     - skipped record
+     - 3
+   * - 5
+     - 10
+     - W 10
+     - R 7
+     -
+     - 4
+   * - 6
+     -
+     - R 8
+     -
+     -
+     - 5
+   * - 7
+     - 11
+     - A 10
+     - W 11
+     - meets the read of 9, which is skipped
+     - 6
+   * - 8
+     -
+     -
+     - R 9
+     - skipped record
+     - 7
+   * - 9
+     - 12
+     - W 12
+     - R 11
+     -
+     - 8
+   * - 10
+     -
+     - R 12
+     -
+     - the backlog is read
+     - 9
+   * - 11
+     - 13
+     -
+     - W 13
+     - no record waits
+     - 10
+
+Chip enables
+~~~~~~~~~~~~
+
+Each bank has its own chip enable, raised only on an access to that bank, and its write enable with it for a write.
+The late ``rec_ready`` reaches each chip enable through the last gate: the enable is an early term, or a term that holds when ``rec_ready`` is high.
+The read data come from the bank read in the cycle before, through a 2:1 multiplexer on a registered bank bit, into the slots and the head.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- over the 256 words in record order, as in release 1.4, with the read of word ``a`` and the write of word ``a-1`` in one cycle.
+Those always fall in different banks, so each element keeps one word a cycle.
+An element takes 257 cycles and the BIST 1,542, against 129 and 774 in release 1.4.
+The failure log's address is the 8-bit record address, so its bit 0 names the bank and bits 7:1 the row.
+
+Registers
+~~~~~~~~~
+
+``STATUS.COUNT`` grows to 9 bits (0 to 256) in bits 24:16, and ``BIST_LOG.ADDRESS`` to 8 bits in bits 7:0.
+Every other field keeps its place (the Kintail-TSEQ interface, section "256-record derivative").
+Outline
+~~~~~~~
+
+Two banks of 16.72 x 21.6 um stand upright, one above the other, in a strip east of column 3.
+The strip is 20.29 um wide, where release 1.4's is 12 um, so that the banks land on the 0.576 um macro grid at x = 321.41 um, 3.56 um from column 3 as before.
+That gap carries the read-data pins of the part of each bank that stands beside tiles 6 and 7.
+A strip of 20.28 um would put the banks at x = 320.83 um, 2.99 um from the column, too narrow for those pins (finding 37).
+Columns, rows, spine and the edge margins are release 1.4's.
+
+::
+
+   width    W = 5.18 + 3 x 80.64 + 70.74 + 20.29 + 5, to the site grid  =  343.17 um
+   height   H = two rows, the spine and the edges                        =  176.04 um  (ratio 1.949)
+   die      343.17 um x 176.04 um                                         =  60,412 um2
+
+The die area's goal in the derivative's limits is at most 60,450 um2.

@@ -7,8 +7,11 @@ set out $::env(POWER_OUT)
 # Views
 # The tile enters as its netlist, never as its abstract, so its LEF and Liberty stay unread.
 source flow/common/read_views.tcl
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+# The record SRAM of the releases and the banks of the 256-record derivative
+foreach sram {fakeregfile_128x64 fakeram7_128x64} {
+  read_lef $platform/lef/$sram.lef
+  read_liberty $platform/lib/NLDM/$sram.lib
+}
 
 foreach netlist $::env(POWER_NETLISTS) {
   read_verilog $netlist

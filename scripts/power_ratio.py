@@ -33,7 +33,6 @@ report_power -instances [get_cells -hierarchical -filter "is_hierarchical == fal
 # Leaf sums may differ from the session's total by the rounding of six digits
 SPLIT_TOLERANCE = 1e-4
 SRAM = "fakeregfile_128x64"
-SRAM_SOURCE = f"the kit's typical-only Liberty of {SRAM} with the run's activity on its pins"
 
 
 def digest(paths, words):
@@ -93,14 +92,14 @@ def split_power(work, groups, routed_top):
     return {"tiles_w": tiles, "top_w": standard - sum(tiles), "sram_w": groups["Macro"]["total"]}
 
 
-def sram_budget(path):
+def sram_budget(path, sram):
     """The SRAM's power in mW as the top's locked limits count it for IR drop."""
     with open(common.need(path, "locked limits"), "rb") as text:
         limits = tomllib.load(text)
     try:
-        return float(limits["power"]["macro_mw"][SRAM])
+        return float(limits["power"]["macro_mw"][sram])
     except (KeyError, TypeError, ValueError):
-        raise Failed(f"{path} gives no power.macro_mw.{SRAM}")
+        raise Failed(f"{path} gives no power.macro_mw.{sram}")
 
 
 def milliwatts(watts):
@@ -127,8 +126,10 @@ def main():
     parser.add_argument("--run", action="append", default=[], metavar="FIGURE=PLUSARGS",
                         help="the bench run that gives a figure, in place of +test=FIGURE, for a fault case")
     parser.add_argument("--keep-dumps", action="store_true")
+    parser.add_argument("--sram", default=SRAM, help="the record SRAM's macro, whose instances the limits count alike")
     parser.add_argument("--name", default="power_ratio")
     args = parser.parse_args()
+    sram_source = f"the kit's typical-only Liberty of {args.sram} with the run's activity on its pins"
 
     def body():
         folder = os.path.abspath(common.checks_dir(args.name))
@@ -137,7 +138,7 @@ def main():
             design = json.load(text)
         period = design["clocks"][0]["period_ns"]
         bench = [common.need(path, "bench source") for path in design["bench"]["files"]]
-        sram_mw = sram_budget(args.limits)
+        sram_mw = sram_budget(args.limits, args.sram)
         tile_netlist, tile_spef, tile_source = common.views(args.views, common.TILE, routed=True)
         view_sources = {common.TILE: tile_source}
 
@@ -280,13 +281,14 @@ def main():
                      "SRAM": split[figure]["sram_mw"], "standard cells": split[figure]["standard_cell_mw"]}
             lines.append(f"split of {figure}: " + ", ".join(
                 f"{part} {'not measured' if value is None else f'{value:.3f} mW'}" for part, value in parts.items()))
-        lines.append(f"SRAM power is an estimate from {SRAM_SOURCE}, against {sram_mw:g} mW in the "
+        each = "" if args.sram == SRAM else " for each instance"
+        lines.append(f"SRAM power is an estimate from {sram_source}, against {sram_mw:g} mW{each} in the "
                      f"locked limits ({args.limits})")
         with open(os.path.join(folder, "power.txt"), "w") as out:
             out.write("\n".join(lines) + "\n")
         with open(os.path.join(folder, "power.json"), "w") as out:
             json.dump({"corner": "TT", "scope": scope_text, "views": view_sources, "limits_pct": LIMITS_PCT,
-                       "sram_source": SRAM_SOURCE, "sram_specification_mw": sram_mw, "runs": split},
+                       "sram_source": sram_source, "sram_specification_mw": sram_mw, "runs": split},
                       out, indent=1)
 
         text = f"{', '.join(ratios)} of full load {1000 * power['workload']:.2f} mW at {period} ns, {scope_text}"

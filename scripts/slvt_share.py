@@ -12,7 +12,7 @@ import check_common as common
 from check_common import Failed
 
 LIMIT_PCT = 35.0
-MACROS = (common.TILE, "fakeregfile_128x64")
+MACROS = (common.TILE, "fakeregfile_128x64", "fakeram7_128x64")
 
 
 def count(netlist, level):

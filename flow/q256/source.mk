@@ -25,3 +25,27 @@ $(Q256_SRC)/applied.txt: $(Q256)/src.stamp
 	rm $(Q256_SRC)/macros/fakeregfile_128x64.sv
 	cd q256 && cp --parents $(patsubst q256/%,%,$(Q256_OWN)) $(CURDIR)/$(Q256_SRC)/
 	$(foreach file,$(Q256_OWN),echo "derivative's own file $(patsubst q256/%,%,$(file))" >> $@ &&) true
+
+# The derivative's queue and banks against a 256-deep copy of release 1.4's queue, compared in every
+# cycle of random traffic in the simulator. It must pass on the derivative and fail on a copy of
+# the queue with the read ahead removed.
+Q256_COMPARE := build/q256_compare
+Q256_COMPARE_CYCLES := 400000
+q256_compare_files = $(Q256_SRC)/rtl/common/tseq_pkg.sv $(Q256_COMPARE)/tseq_reference_record.sv $(1) \
+  $(Q256_SRC)/rtl/top/tseq_record_ram.sv $(Q256_SRC)/macros/fakeram7_128x64.sv $(Q256_SRC)/tb/tseq_queue_compare_tb.sv
+
+.PHONY: q256-queue-compare
+q256-queue-compare: $(Q256_SRC)/applied.txt tests/cases/tseq_record_slip.sv
+	@mkdir -p $(Q256_COMPARE)
+	sed 's/^module tseq_record$$/module tseq_reference_record/' $(ECO3_SRC)/rtl/top/tseq_record.sv \
+	  > $(Q256_COMPARE)/tseq_reference_record.sv
+	@printf '%s\n' $(call q256_compare_files,$(Q256_SRC)/rtl/top/tseq_record.sv) > $(Q256_COMPARE)/derivative.f
+	@printf '%s\n' $(call q256_compare_files,tests/cases/tseq_record_slip.sv) > $(Q256_COMPARE)/slip.f
+	$(call simulate,$(Q256_COMPARE)/derivative.f,tseq_queue_compare_tb,1,+cycles=$(Q256_COMPARE_CYCLES)) \
+	  > $(Q256_COMPARE)/derivative.log 2>&1 || true
+	-$(call simulate,$(Q256_COMPARE)/slip.f,tseq_queue_compare_tb,1,+cycles=$(Q256_COMPARE_CYCLES)) \
+	  > $(Q256_COMPARE)/slip.log 2>&1
+	@grep "queue compare:" $(Q256_COMPARE)/derivative.log || { tail -5 $(Q256_COMPARE)/derivative.log; exit 1; }
+	@test "$$(tail -1 $(Q256_COMPARE)/derivative.log)" = "BENCH PASS" || { echo "FAIL: the derivative's queue differs"; exit 1; }
+	@grep -q "^MISMATCH" $(Q256_COMPARE)/slip.log || { echo "FAIL: the queue without its read ahead was not seen to differ"; exit 1; }
+	@echo "PASS: the derivative's queue matches release 1.4's in every cycle, and without its read ahead it differs: $$(grep -m1 '^MISMATCH' $(Q256_COMPARE)/slip.log)"
