@@ -601,11 +601,13 @@ endif
 
 # The released GDS, rebuilt from each release's sources, against the checksums of the releases'
 # records: release 1.0's tile and top, release 1.1's top (the ECO's), whose tile is release 1.0's,
-# release 1.2's tile and top, the 1.25 GHz grade, and release 1.3's base and top on that tile
-RELEASE_SUMS := eco/release-1.0.sha256 eco/release-1.1.sha256 eco/release-1.2.sha256 eco/release-1.3.sha256
+# release 1.2's tile and top, the 1.25 GHz grade, release 1.3's base and top on that tile, and
+# release 1.4's top
+RELEASE_SUMS := eco/release-1.0.sha256 eco/release-1.1.sha256 eco/release-1.2.sha256 eco/release-1.3.sha256 \
+  eco/release-1.4.sha256
 RELEASE_GDS := tseq_tile=$(TILE)/final.gds tseq_top=$(TOP)/final.gds tseq_top_eco1=$(ECO1)/final.gds \
   tseq_tile_g125=$(G125_TILE)/final.gds tseq_top_g125=$(G125_TOP)/final.gds \
-  tseq_top_spares=$(SPARES)/final.gds tseq_top_eco2=$(ECO2)/final.gds
+  tseq_top_spares=$(SPARES)/final.gds tseq_top_eco2=$(ECO2)/final.gds tseq_top_eco3=$(ECO3)/final.gds
 RELEASE_GDS_FILES := $(foreach pair,$(RELEASE_GDS),$(lastword $(subst =, ,$(pair))))
 
 check-release-gds: $(RELEASE_GDS_FILES)
@@ -660,17 +662,23 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_
 	  --name gds_repro_fault --pair $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/final.gds$(comma)$(SHIPPED)/final.gds)
 	@$(call expect_failure,release_gds_fault,GDS differs from the release.* for tseq_tile$$,python3 scripts/gds_repro.py \
 	  --name release_gds_fault --expect tests/cases/release_gds_wrong.sha256 --expect eco/release-1.1.sha256 \
-	  --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 --expect eco/release-1.4.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,release_gds_fault_1.1,GDS differs from the release.* for tseq_top_eco1$$,python3 \
 	  scripts/gds_repro.py --name release_gds_fault_1.1 --expect eco/release-1.0.sha256 \
 	  --expect tests/cases/release_gds_wrong_1.1.sha256 --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 \
-	  $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect eco/release-1.4.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,release_gds_fault_1.2,GDS differs from the release.* for tseq_top_g125$$,python3 \
 	  scripts/gds_repro.py --name release_gds_fault_1.2 --expect eco/release-1.0.sha256 --expect eco/release-1.1.sha256 \
-	  --expect tests/cases/release_gds_wrong_1.2.sha256 --expect eco/release-1.3.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect tests/cases/release_gds_wrong_1.2.sha256 --expect eco/release-1.3.sha256 --expect eco/release-1.4.sha256 \
+	  $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,release_gds_fault_1.3,GDS differs from the release.* for tseq_top_eco2$$,python3 \
 	  scripts/gds_repro.py --name release_gds_fault_1.3 --expect eco/release-1.0.sha256 --expect eco/release-1.1.sha256 \
-	  --expect eco/release-1.2.sha256 --expect tests/cases/release_gds_wrong_1.3.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect eco/release-1.2.sha256 --expect tests/cases/release_gds_wrong_1.3.sha256 --expect eco/release-1.4.sha256 \
+	  $(addprefix --pair ,$(RELEASE_GDS)))
+	@$(call expect_failure,release_gds_fault_1.4,GDS differs from the release.* for tseq_top_eco3$$,python3 \
+	  scripts/gds_repro.py --name release_gds_fault_1.4 --expect eco/release-1.0.sha256 --expect eco/release-1.1.sha256 \
+	  --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 --expect tests/cases/release_gds_wrong_1.4.sha256 \
+	  $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
 	  --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --run idle=+test=workload)
