@@ -1411,7 +1411,8 @@ With a record on every second group, each cycle without a write restores equal p
 Records read from the banks wait in four slots, one for each value of the record number's low two bits, until the head register takes them in order.
 The head register drives ``rec_data``, as in release 1.4.
 The head and the slots hold at most four records, one more than the span of a read ahead needs.
-With three, a cycle model showed ``rec_valid`` falling for a cycle with records queued and ``rec_ready`` high after ``rec_ready`` had toggled, because a read ahead made while the stream stalled left the head waiting for the skipped record.
+With three, the stream falls behind in the plain case of a backlog drained with ``rec_ready`` held high and a record on every second group.
+About six cycles after ``rec_ready`` rises a meeting finds no room for a read ahead, no read is made, and ``rec_valid`` falls with records queued.
 A read ahead is made only with room for the skipped read as well, whatever the stream does in between, because that read cannot wait: a later write may take its bank again.
 
 With these rules a read is made in every cycle in which a record waits and the head and slots have room.

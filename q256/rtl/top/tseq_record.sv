@@ -194,10 +194,11 @@ module tseq_record
     end
   end
 
-  // A record that arrives and does not go to the head waits in its slot
+  // Every record that arrives is stored in its slot, and the slot's valid bit tells whether it
+  // waits there or went straight to the head. This keeps rec_ready off the slots' enables.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
     always_ff @(posedge clk) begin
-      if (read_pending && pending_slot == 2'(slot) && !(head_load && !next_in_slot && next_slot == 2'(slot))) begin
+      if (read_pending && pending_slot == 2'(slot)) begin
         slot_data[slot] <= ram_read_data;
       end
     end
