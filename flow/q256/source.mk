@@ -28,8 +28,9 @@ $(Q256_SRC)/applied.txt: $(Q256)/src.stamp
 
 # The derivative's queue and banks against a 256-deep copy of release 1.4's queue, compared in every
 # cycle of random traffic in the simulator, with the banks' use checked in every cycle. It must
-# pass on the derivative, and fail on a copy of the queue with the read ahead removed and on one
-# whose read ahead keeps the skipped record's address, which reads the bank being written.
+# pass on the derivative, and fail on a copy of the queue with the read ahead removed, on one
+# whose read ahead keeps the skipped record's address, which reads the bank being written, and on
+# one with room for three records in place of four.
 Q256_COMPARE := build/q256_compare
 Q256_COMPARE_CYCLES := 400000
 q256_compare_files = $(Q256_SRC)/rtl/common/tseq_pkg.sv $(Q256_COMPARE)/tseq_reference_record.sv $(1) \
@@ -44,18 +45,25 @@ q256-queue-compare: $(Q256_SRC)/applied.txt tests/cases/tseq_record_slip.sv
 	  > $(Q256_COMPARE)/tseq_reference_record.sv
 	sed 's/^\(  assign ram_read_address = \)meet ? .*$$/\1read_pointer[QUEUE_ADDR_BITS-1:0];/' \
 	  $(Q256_SRC)/rtl/top/tseq_record.sv > $(Q256_COMPARE)/same_bank_record.sv
-	@test "$$(diff $(Q256_SRC)/rtl/top/tseq_record.sv $(Q256_COMPARE)/same_bank_record.sv | grep -c '^>')" = 1 \
-	  || { echo "FAIL: the same-bank copy of the queue does not differ in exactly one line"; exit 1; }
+	sed 's/^\(  localparam int HELD = \)4;$$/\13;/' $(Q256_SRC)/rtl/top/tseq_record.sv > $(Q256_COMPARE)/three_record.sv
+	@for copy in same_bank three; do \
+	  test "$$(diff $(Q256_SRC)/rtl/top/tseq_record.sv $(Q256_COMPARE)/$${copy}_record.sv | grep -c '^>')" = 1 \
+	    || { echo "FAIL: the $$copy copy of the queue does not differ in exactly one line"; exit 1; }; \
+	done
 	@printf '%s\n' $(call q256_compare_files,$(Q256_SRC)/rtl/top/tseq_record.sv) > $(Q256_COMPARE)/derivative.f
 	@printf '%s\n' $(call q256_compare_files,tests/cases/tseq_record_slip.sv) > $(Q256_COMPARE)/slip.f
 	@printf '%s\n' $(call q256_compare_files,$(Q256_COMPARE)/same_bank_record.sv) > $(Q256_COMPARE)/same_bank.f
+	@printf '%s\n' $(call q256_compare_files,$(Q256_COMPARE)/three_record.sv) > $(Q256_COMPARE)/three.f
 	$(call q256_compare,derivative) || true
 	-$(call q256_compare,slip)
 	-$(call q256_compare,same_bank)
+	-$(call q256_compare,three)
 	@grep "queue compare:" $(Q256_COMPARE)/derivative.log || { tail -5 $(Q256_COMPARE)/derivative.log; exit 1; }
 	@test "$$(tail -1 $(Q256_COMPARE)/derivative.log)" = "BENCH PASS" || { echo "FAIL: the derivative's queue differs"; exit 1; }
 	@grep -q "^MISMATCH" $(Q256_COMPARE)/slip.log || { echo "FAIL: the queue without its read ahead was not seen to differ"; exit 1; }
 	@grep -q "^BANK FAULT" $(Q256_COMPARE)/same_bank.log || { echo "FAIL: a read of the bank being written was not seen"; exit 1; }
+	@grep -q "^MISMATCH" $(Q256_COMPARE)/three.log || { echo "FAIL: the queue with room for three was not seen to differ"; exit 1; }
 	@echo "PASS: the derivative's queue matches release 1.4's in every cycle with the banks used apart"
 	@echo "  without its read ahead it differs: $$(grep -m1 '^MISMATCH' $(Q256_COMPARE)/slip.log)"
 	@echo "  with the skipped record's address kept: $$(grep -m1 '^BANK FAULT' $(Q256_COMPARE)/same_bank.log)"
+	@echo "  with room for three records: $$(grep -m1 '^MISMATCH' $(Q256_COMPARE)/three.log)"
