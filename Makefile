@@ -252,6 +252,8 @@ include flow/eco3/eco3.mk
 
 # The 256-record derivative, built from RTL on the grade's tile
 include flow/q256/source.mk
+include flow/q256/q256.mk
+include flow/q256/signoff.mk
 
 # The floorplan check covers the grade's placed levels too, its own settings read after the shared
 # ones. Its faults run on release 1.0's levels alone.
@@ -311,7 +313,7 @@ include tools/checks.mk
 # SHIPPED_TOP=tseq_top_g125 release 1.2's, SHIPPED_TOP=tseq_top_eco1 release 1.1's (release 1.0's
 # tile and the ECO's top), and SHIPPED_TOP=tseq_top release 1.0's.
 SHIPPED_TOP ?= tseq_top_eco3
-ifneq ($(filter tseq_top_g125 tseq_top_spares tseq_top_eco2 tseq_top_eco3,$(SHIPPED_TOP)),)
+ifneq ($(filter tseq_top_g125 tseq_top_spares tseq_top_eco2 tseq_top_eco3 tseq_top_q256,$(SHIPPED_TOP)),)
 ifeq ($(SHIPPED_TOP),tseq_top_g125)
 SHIPPED := $(G125_TOP)
 SHIPPED_CONFIG := signoff/tseq_top_g125.toml
@@ -348,6 +350,17 @@ SHIPPED_EARLY := early-tile-g125 early-spares
 SHIPPED_VERDICTS := $(SPARES)/signoff.verdict $(ECO2)/signoff.verdict
 SHIPPED_BASE := tseq_top_spares
 HANDOFF := build/handoff/1.3
+else ifeq ($(SHIPPED_TOP),tseq_top_q256)
+SHIPPED := $(Q256)
+SHIPPED_CONFIG := signoff/tseq_top_q256.toml
+SHIPPED_DESIGN := designs/tseq_top_q256.json
+SHIPPED_SOURCES := $(Q256_SRC)
+SHIPPED_STITCH_LOG := $(Q256)/place.log
+SHIPPED_SOURCE_TARGET := $(Q256_SRC)/applied.txt
+SHIPPED_SETTINGS := flow/q256/top.tcl
+SHIPPED_EARLY := early-tile-g125 early-q256
+SHIPPED_VERDICTS := $(Q256)/signoff.verdict
+HANDOFF := build/handoff/2.0
 else
 SHIPPED := $(ECO3)
 SHIPPED_CONFIG := signoff/tseq_top_eco3.toml
@@ -364,9 +377,16 @@ SHIPPED_BASE := tseq_top_spares
 SHIPPED_BETWEEN := tseq_top_eco2=$(ECO2)
 HANDOFF := build/handoff/1.4
 endif
+ifeq ($(SHIPPED_TOP),tseq_top_q256)
+SHIPPED_LIMITS := signoff/tseq_top_q256.limits.toml
+SHIPPED_LAYOUT := signoff/tseq_top_q256.layout.toml
+SHIPPED_LEF := $(Q256_LEF)
+SHIPPED_SRAM := fakeram7_128x64
+else
 SHIPPED_LIMITS := signoff/tseq_top_g125.limits.toml
 SHIPPED_LAYOUT := signoff/tseq_top_g125.layout.toml
 SHIPPED_LEF := $(G125_TOP_LEF)
+endif
 SHIPPED_TILE := $(G125_TILE)
 SHIPPED_TILE_LEVEL := tseq_tile_g125
 SHIPPED_TILE_CONFIG := signoff/tseq_tile_g125.toml
@@ -379,12 +399,21 @@ SHIPPED_SUFFIX := _g125
 # at 100 MHz in both.
 SHIPPED_FLAT_SDC := func=constraints/g125/tseq_top_func.sdc twotile=constraints/g125/tseq_top_twotile.sdc \
   shift=constraints/tseq_top_shift.sdc
+ifeq ($(SHIPPED_TOP),tseq_top_q256)
+SHIPPED_FLAT_SDC := func=constraints/q256/tseq_top_func.sdc twotile=constraints/q256/tseq_top_twotile.sdc \
+  shift=constraints/q256/tseq_top_shift.sdc
+endif
 
 HANDOFF_TILE := tseq_tile$(SHIPPED_SUFFIX)
 HANDOFF_TOP := $(SHIPPED_TOP)
 HANDOFF_TILE_SDC := $(G125_TILE_SDC)
+ifeq ($(SHIPPED_TOP),tseq_top_q256)
+HANDOFF_TOP_SDC := $(Q256_SDC)
+HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_q256_views.sdc
+else
 HANDOFF_TOP_SDC := $(G125_TOP_SDC) constraints/tseq_top_shift.sdc
 HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_g125_views.sdc
+endif
 HANDOFF_ENV := FLOW_SETTINGS=$(SHIPPED_SETTINGS) TILE_VIEWS=$(G125_TILE_VIEWS) HANDOFF_TOP=$(SHIPPED) \
   HANDOFF_OUT=$(HANDOFF)/$(HANDOFF_TOP) HANDOFF_NAME=$(HANDOFF_TOP) HANDOFF_SDC=$(HANDOFF_VIEWS_SDC)
 
@@ -427,7 +456,7 @@ HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_views.sdc
 HANDOFF_ENV := TILE_VIEWS=$(TILE_VIEWS) HANDOFF_TOP=$(SHIPPED)
 
 else
-$(error SHIPPED_TOP is tseq_top_eco3, tseq_top_eco2, tseq_top_spares, tseq_top_g125, tseq_top_eco1 or tseq_top, not $(SHIPPED_TOP))
+$(error SHIPPED_TOP is tseq_top_q256, tseq_top_eco3, tseq_top_eco2, tseq_top_spares, tseq_top_g125, tseq_top_eco1 or tseq_top, not $(SHIPPED_TOP))
 endif
 
 # Core period of the shipped top, from its design file, for the bench
@@ -437,7 +466,8 @@ SHIPPED_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(s
 CHECKS ?= build/checks
 export CHECKS_FOLDER := $(CHECKS)
 CHECK_VIEWS := $(CHECKS)/views
-SRAM_MODEL := $(SHIPPED_SOURCES)/macros/fakeregfile_128x64.sv
+SHIPPED_SRAM ?= fakeregfile_128x64
+SRAM_MODEL := $(SHIPPED_SOURCES)/macros/$(SHIPPED_SRAM).sv
 comma := ,
 
 .PHONY: checks ci-checks check-faults check-scan-tile check-scan-top check-reset-rtl check-reset-netlist \
@@ -561,7 +591,7 @@ check-ir-sum:
 # Power ratios from the bench's runs on the final netlists
 check-power: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
 	python3 scripts/power_ratio.py --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) \
-	  --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)'
+	  --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --sram $(SHIPPED_SRAM)
 
 # Flat timing of the top with every tile copy, each mode at SS and FF
 check-flat-top: $(TILE_NETLIST) $(TOP_NETLIST)
@@ -681,7 +711,7 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_
 	  $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
 	  --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
-	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --run idle=+test=workload)
+	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --sram $(SHIPPED_SRAM) --run idle=+test=workload)
 
 # Model self-test
 # The reference model against hand-worked cases: the every-release cases on the base's model, the

@@ -87,7 +87,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/g125/tseq_top_func.sdc"
+      "constraints/q256/tseq_top_func.sdc"
     ]
   },
   "goal": null,

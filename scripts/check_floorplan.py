@@ -18,9 +18,15 @@ TOP_TOP_LAYER = 7
 UPRIGHT = {"N", "S", "FN", "FS"}
 PINS_WEST = {"N", "FS"}
 SRAM = "fakeregfile_128x64"
+BANK = "fakeram7_128x64"
 TILE = "tseq_tile"
 KIT_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-            "asap7sc7p5t_28_SL_1x_220121a.lef", SRAM + ".lef"]
+            "asap7sc7p5t_28_SL_1x_220121a.lef", SRAM + ".lef", BANK + ".lef"]
+# The record SRAM or banks stand 3.56 um east of column 3, and the derivative's pair is centred
+# on the spine within a step of the macro grid
+SRAM_WEST_GAP = 3.56
+PLACE_TOLERANCE = 0.01
+CENTRE_TOLERANCE = 0.192
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SOURCES_START = "[power]"
 SOURCES_END = "# End of bump sources"
@@ -157,12 +163,24 @@ def spine(design, macros):
 
 # Checks of the top
 
+def area_goal(limits):
+    """The die_area_um2 goal of a limits file, or None."""
+    match = re.search(r'figure = "die_area_um2"\s*\nmax = ([\d.]+)', limits)
+    return float(match.group(1)) if match else None
+
+
 def check_top_outline(context):
     x0, y0, x1, y1 = context["top"]["die"]
     ratio = (x1 - x0) / (y1 - y0)
     if abs(ratio - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         raise Failed(f"outline {x1 - x0:.1f} x {y1 - y0:.1f} um is {ratio:.3f}:1, not about {ASPECT}:1")
-    return f"{x1 - x0:.1f} x {y1 - y0:.1f} um, {ratio:.3f}:1"
+    area = (x1 - x0) * (y1 - y0)
+    goal = area_goal(context["limits"])
+    if goal is None:
+        raise Failed("the limits give no die_area_um2 goal")
+    if area > goal:
+        raise Failed(f"die of {area:.0f} um2, over the goal of {goal:.0f} um2")
+    return f"{x1 - x0:.2f} x {y1 - y0:.2f} um, {ratio:.3f}:1, {area:.0f} um2 of at most {goal:.0f}"
 
 
 def check_top_tiles(context):
@@ -198,6 +216,8 @@ def check_top_spine(context):
 
 
 def check_top_sram(context):
+    if "bank_instances" in context["top_settings"]:
+        return check_top_banks(context)
     design, macros = context["top"], context["macros"]
     srams = [name for name, component in design["components"].items() if component["master"] == SRAM]
     if len(srams) != 1:
@@ -218,14 +238,60 @@ def check_top_sram(context):
     return f"{component['orient']} at {x0:.2f}, {y0:.2f}, pins west"
 
 
+def check_top_banks(context):
+    """The derivative's two record banks: upright with pins west, one above the other in the strip
+    east of column 3, the pair centred on the spine."""
+    design, macros = context["top"], context["macros"]
+    master = context["top_settings"]["sram_master"]
+    names = context["top_settings"]["bank_instances"].split()
+    found = sorted(name for name, component in design["components"].items() if component["master"] == master)
+    if found != sorted(names):
+        raise Failed(f"instances of {master} are {found}, the settings name {names}")
+    for pin, layers in macros[master]["pins"].items():
+        if pin not in ("VDD", "VSS") and layers != {"M4"}:
+            raise Failed(f"{master} pin {pin} is on {sorted(layers)}, not M4")
+    die = design["die"]
+    bottom, top = spine(design, macros)
+    east = columns(design, macros)[3]["east"]
+    boxes = []
+    for name in names:
+        component = design["components"][name]
+        if component["orient"] not in UPRIGHT:
+            raise Failed(f"{name} stands {component['orient']}, not upright")
+        if component["orient"] not in PINS_WEST:
+            raise Failed(f"{name} stands {component['orient']}, with its pins away from the record logic")
+        x0, y0, x1, y1 = box(design, macros, name)
+        if x0 < die[0] or y0 < die[1] or x1 > die[2] or y1 > die[3]:
+            raise Failed(f"{name} lies outside the die")
+        if abs(x0 - east - SRAM_WEST_GAP) > PLACE_TOLERANCE:
+            raise Failed(f"{name} stands {x0 - east:.3f} um east of column 3, not {SRAM_WEST_GAP} um")
+        boxes.append((y0, y1, name))
+    boxes.sort()
+    (low_bottom, low_top, low), (high_bottom, high_top, high) = boxes
+    if high_bottom < low_top:
+        raise Failed(f"{low} and {high} overlap, not one above the other")
+    halo = float(context["top_settings"]["tile_halo"])
+    if high_bottom - low_top > 2 * halo:
+        raise Failed(f"{high_bottom - low_top:.3f} um between {low} and {high}, over two halos")
+    middle = (low_bottom + high_top) / 2
+    if abs(middle - (bottom + top) / 2) > CENTRE_TOLERANCE:
+        raise Failed(f"the banks' middle at y = {middle:.3f} um is off the spine's middle at {(bottom + top) / 2:.3f} um")
+    if low_bottom >= bottom or high_top <= top:
+        raise Failed("the banks do not reach beyond the spine on both sides")
+    orients = ", ".join(design["components"][name]["orient"] for name in names)
+    return (f"{len(names)} banks ({orients}) at x = {design['components'][names[0]]['at'][0]:.3f} um, "
+            f"{low_bottom:.3f} to {high_top:.3f} um up, {bottom - low_bottom:.2f} and {high_top - top:.2f} um beyond the spine")
+
+
 def check_top_keepout(context):
     design, macros = context["top"], context["macros"]
     halo = float(context["top_settings"]["tile_halo"]) - 0.001
+    sram = context["top_settings"].get("sram_master", SRAM)
     blocks = [box(design, macros, name) for name, component in design["components"].items()
-              if component["master"] in (TILE, SRAM)]
+              if component["master"] in (TILE, sram)]
     faults = []
     for name, component in design["components"].items():
-        if component["master"] in (TILE, SRAM) or component["master"] not in macros or not component["at"]:
+        if component["master"] in (TILE, sram) or component["master"] not in macros or not component["at"]:
             continue
         x0, y0, x1, y1 = box(design, macros, name)
         for bx0, by0, bx1, by1 in blocks:
@@ -363,9 +429,53 @@ def check_top_settings(context):
         raise Failed(f"die_aspect {settings['die_aspect']}, not about {ASPECT}")
     if settings["sram_orientation"] not in ("R0", "MX"):
         raise Failed(f"sram_orientation {settings['sram_orientation']} is not upright with pins west")
+    for orientation in settings.get("bank_orientations", "").split():
+        if orientation not in ("R0", "MX"):
+            raise Failed(f"bank_orientations holds {orientation}, not upright with pins west")
     if float(settings["tile_halo"]) <= 0:
         raise Failed("no halo around the macros")
     return f"channel {settings['tile_channel']} um, aspect {settings['die_aspect']}, SRAM {settings['sram_orientation']}"
+
+
+def check_top_utilization(context):
+    """The top's own cells over the rows' area, on the whole die and at the east end, whose logic
+    has no region and settles in the part of column 3 that level 1 leaves, up to the SRAM's halo."""
+    design, macros, settings = context["top"], context["macros"], context["top_settings"]
+    site_width, row_height = 0.054, 0.27
+    density = float(settings["place_density"])
+    spans = columns(design, macros)
+    bottom, top = spine(design, macros)
+    share = float(settings.get("column3_level1_share", "0.5"))
+    sram = settings.get("sram_master", SRAM)
+    west = spans[3]["west"] + share * (spans[3]["east"] - spans[3]["west"])
+    east = min(box(design, macros, name)[0] for name, c in design["components"].items() if c["master"] == sram)
+    east -= float(settings["tile_halo"])
+    end = (west, bottom, east, top)
+
+    def overlap(a, b):
+        return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+    core = end_rows = 0.0
+    for x, y, sites in design["rows"]:
+        row = (x, y, x + sites * site_width, y + row_height)
+        core += sites * site_width * row_height
+        end_rows += overlap(row, end)
+    cells = end_cells = 0.0
+    for component in design["components"].values():
+        master = component["master"]
+        if master in (TILE, sram) or master not in macros or not component["at"] or re.match(r"(TAPCELL|FILLER|DECAP)", master):
+            continue
+        width, height = macros[master]["size"]
+        x, y = component["at"]
+        cells += width * height
+        end_cells += overlap((x, y, x + width, y + height), end)
+    if not end_rows:
+        raise Failed(f"no rows at the east end, x {west:.1f} to {east:.1f} um")
+    if end_cells / end_rows > density:
+        raise Failed(f"the east end's cells fill {100 * end_cells / end_rows:.1f}% of its rows, "
+                     f"over the placement density of {100 * density:.0f}%")
+    return (f"own cells {100 * cells / core:.1f}% of {core:.0f} um2 of rows; east end (x {west:.1f} to {east:.1f} um) "
+            f"{100 * end_cells / end_rows:.1f}% of {end_rows:.0f} um2")
 
 
 def check_top_sources(context):
@@ -701,7 +811,8 @@ def check_top_spares(context):
                     raise Failed(f"spare {name}/{pin} is not tied")
         total += len(found[cluster])
     own = sum(1 for name, c in design["components"].items()
-              if not re.match(r"(TAPCELL|FILLER|DECAP|TIE)", c["master"]) and c["master"] not in (SRAM, TILE))
+              if not re.match(r"(TAPCELL|FILLER|DECAP|TIE)", c["master"])
+              and c["master"] not in (context["top_settings"].get("sram_master", SRAM), TILE))
     return f"{total} spares in {len(plan)} clusters, {100 * total / own:.1f}% of the {own} own cells, all tied and in place"
 
 
@@ -711,7 +822,8 @@ CHECKS = [
     ("top.arrangement", check_top_arrangement),
     ("top.pins.samples", check_top_samples), ("top.pins.north", check_top_north),
     ("top.pins.east", check_top_east), ("top.pins.west", check_top_west), ("top.layers", check_top_layers),
-    ("top.settings", check_top_settings), ("top.sources", check_top_sources), ("top.chains", check_top_chains),
+    ("top.settings", check_top_settings), ("top.utilization", check_top_utilization),
+    ("top.sources", check_top_sources), ("top.chains", check_top_chains),
     ("top.spares", check_top_spares),
     ("tile.outline", check_tile_outline), ("tile.abstract", check_tile_abstract),
     ("tile.utilization", check_tile_utilization), ("tile.pins", check_tile_pins),
@@ -719,7 +831,8 @@ CHECKS = [
 ]
 
 INPUTS = {"top_def": "top", "tile_def": "tile", "tile_lef": "tile_lef", "top_settings": "top_settings",
-          "tile_settings": "tile_settings", "layout": "layout", "sources": "sources", "package": "package"}
+          "tile_settings": "tile_settings", "layout": "layout", "sources": "sources", "package": "package",
+          "limits": "limits"}
 
 
 def parse(key, text, macros):
@@ -837,6 +950,7 @@ def main():
     parser.add_argument("--layout", default="signoff/tseq_top.layout.toml")
     parser.add_argument("--sources", default="build/tseq_top/bump_sources.toml")
     parser.add_argument("--package", default="rtl/common/tseq_pkg.sv")
+    parser.add_argument("--limits", default="signoff/tseq_top.limits.toml", help="the top's limits, for the die area goal")
     parser.add_argument("--faults", help="a list of faults, each of which must fail its check")
     parser.add_argument("--write-sources", action="store_true", help="copy the built bump sources into the layout configuration")
     arguments = parser.parse_args()

@@ -1,19 +1,19 @@
-# Layout part of the 1.25 GHz grade's top configuration: modes, the grade's tile, port budgets,
-# crossings and power, as in the 1.1 GHz grade's top with the grade's own constraints and folders
+# Layout part of the 256-record derivative's configuration: modes, the grade's released tile, port
+# budgets, crossings and power, as in the grade's top with the derivative's own constraints
 
 [[mode]]
 name = "func"
-sdc = ["constraints/g125/tseq_top_func.sdc"]
+sdc = ["constraints/q256/tseq_top_func.sdc"]
 
 [[mode]]
 name = "twotile"
-sdc = ["constraints/g125/tseq_top_twotile.sdc"]
+sdc = ["constraints/q256/tseq_top_twotile.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tseq_top_shift.sdc"]
+sdc = ["constraints/q256/tseq_top_shift.sdc"]
 
-# The hardened tile, placed eight times
+# The grade's hardened tile, released with release 1.2 and placed eight times
 [[macro]]
 name = "tseq_tile"
 lef = "build/tseq_tile_g125/abstract/tseq_tile.lef"
@@ -96,10 +96,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops and their links are added in layout; in the RTL chains 0 to 15 pass only through the tiles, and scan_out[16] is tied low"
 
-# Bump sources, written by flow/top/bumps.tcl from the grade's power grid; make
-# bump-sources-top-g125 copies them here
+# Bump sources, written by flow/top/bumps.tcl from the derivative's power grid; make
+# bump-sources-q256 copies them here
 [power]
 sources.VDD = [
+  ["M9", 28.000, 5.020],
+  ["M9", 28.000, 9.020],
+  ["M9", 28.000, 13.020],
+  ["M9", 28.000, 17.020],
+  ["M9", 28.000, 21.020],
   ["M9", 22.000, 5.020],
   ["M9", 22.000, 9.020],
   ["M9", 22.000, 13.020],
@@ -110,11 +115,11 @@ sources.VDD = [
   ["M9", 16.000, 13.020],
   ["M9", 16.000, 17.020],
   ["M9", 16.000, 21.020],
-  ["M9", 10.000, 5.020],
-  ["M9", 10.000, 9.020],
-  ["M9", 10.000, 13.020],
-  ["M9", 10.000, 17.020],
-  ["M9", 10.000, 21.020],
+  ["M9", 28.000, 105.020],
+  ["M9", 28.000, 109.020],
+  ["M9", 28.000, 113.020],
+  ["M9", 28.000, 117.020],
+  ["M9", 28.000, 121.020],
   ["M9", 22.000, 105.020],
   ["M9", 22.000, 109.020],
   ["M9", 22.000, 113.020],
@@ -125,11 +130,6 @@ sources.VDD = [
   ["M9", 16.000, 113.020],
   ["M9", 16.000, 117.020],
   ["M9", 16.000, 121.020],
-  ["M9", 10.000, 105.020],
-  ["M9", 10.000, 109.020],
-  ["M9", 10.000, 113.020],
-  ["M9", 10.000, 117.020],
-  ["M9", 10.000, 121.020],
   ["M9", 76.000, 55.020],
   ["M9", 76.000, 59.020],
   ["M9", 76.000, 63.020],
@@ -145,11 +145,6 @@ sources.VDD = [
   ["M9", 64.000, 63.020],
   ["M9", 64.000, 67.020],
   ["M9", 64.000, 71.020],
-  ["M9", 58.000, 55.020],
-  ["M9", 58.000, 59.020],
-  ["M9", 58.000, 63.020],
-  ["M9", 58.000, 67.020],
-  ["M9", 58.000, 71.020],
   ["M9", 76.000, 155.020],
   ["M9", 76.000, 159.020],
   ["M9", 76.000, 163.020],
@@ -165,11 +160,11 @@ sources.VDD = [
   ["M9", 64.000, 163.020],
   ["M9", 64.000, 167.020],
   ["M9", 64.000, 171.020],
-  ["M9", 58.000, 155.020],
-  ["M9", 58.000, 159.020],
-  ["M9", 58.000, 163.020],
-  ["M9", 58.000, 167.020],
-  ["M9", 58.000, 171.020],
+  ["M9", 130.000, 5.020],
+  ["M9", 130.000, 9.020],
+  ["M9", 130.000, 13.020],
+  ["M9", 130.000, 17.020],
+  ["M9", 130.000, 21.020],
   ["M9", 124.000, 5.020],
   ["M9", 124.000, 9.020],
   ["M9", 124.000, 13.020],
@@ -185,6 +180,11 @@ sources.VDD = [
   ["M9", 112.000, 13.020],
   ["M9", 112.000, 17.020],
   ["M9", 112.000, 21.020],
+  ["M9", 130.000, 105.020],
+  ["M9", 130.000, 109.020],
+  ["M9", 130.000, 113.020],
+  ["M9", 130.000, 117.020],
+  ["M9", 130.000, 121.020],
   ["M9", 124.000, 105.020],
   ["M9", 124.000, 109.020],
   ["M9", 124.000, 113.020],
@@ -200,6 +200,11 @@ sources.VDD = [
   ["M9", 112.000, 113.020],
   ["M9", 112.000, 117.020],
   ["M9", 112.000, 121.020],
+  ["M9", 178.000, 55.020],
+  ["M9", 178.000, 59.020],
+  ["M9", 178.000, 63.020],
+  ["M9", 178.000, 67.020],
+  ["M9", 178.000, 71.020],
   ["M9", 172.000, 55.020],
   ["M9", 172.000, 59.020],
   ["M9", 172.000, 63.020],
@@ -210,11 +215,11 @@ sources.VDD = [
   ["M9", 166.000, 63.020],
   ["M9", 166.000, 67.020],
   ["M9", 166.000, 71.020],
-  ["M9", 160.000, 55.020],
-  ["M9", 160.000, 59.020],
-  ["M9", 160.000, 63.020],
-  ["M9", 160.000, 67.020],
-  ["M9", 160.000, 71.020],
+  ["M9", 178.000, 155.020],
+  ["M9", 178.000, 159.020],
+  ["M9", 178.000, 163.020],
+  ["M9", 178.000, 167.020],
+  ["M9", 178.000, 171.020],
   ["M9", 172.000, 155.020],
   ["M9", 172.000, 159.020],
   ["M9", 172.000, 163.020],
@@ -225,11 +230,6 @@ sources.VDD = [
   ["M9", 166.000, 163.020],
   ["M9", 166.000, 167.020],
   ["M9", 166.000, 171.020],
-  ["M9", 160.000, 155.020],
-  ["M9", 160.000, 159.020],
-  ["M9", 160.000, 163.020],
-  ["M9", 160.000, 167.020],
-  ["M9", 160.000, 171.020],
   ["M9", 226.000, 5.020],
   ["M9", 226.000, 9.020],
   ["M9", 226.000, 13.020],
@@ -245,11 +245,6 @@ sources.VDD = [
   ["M9", 214.000, 13.020],
   ["M9", 214.000, 17.020],
   ["M9", 214.000, 21.020],
-  ["M9", 208.000, 5.020],
-  ["M9", 208.000, 9.020],
-  ["M9", 208.000, 13.020],
-  ["M9", 208.000, 17.020],
-  ["M9", 208.000, 21.020],
   ["M9", 226.000, 105.020],
   ["M9", 226.000, 109.020],
   ["M9", 226.000, 113.020],
@@ -265,11 +260,11 @@ sources.VDD = [
   ["M9", 214.000, 113.020],
   ["M9", 214.000, 117.020],
   ["M9", 214.000, 121.020],
-  ["M9", 208.000, 105.020],
-  ["M9", 208.000, 109.020],
-  ["M9", 208.000, 113.020],
-  ["M9", 208.000, 117.020],
-  ["M9", 208.000, 121.020],
+  ["M9", 280.000, 55.020],
+  ["M9", 280.000, 59.020],
+  ["M9", 280.000, 63.020],
+  ["M9", 280.000, 67.020],
+  ["M9", 280.000, 71.020],
   ["M9", 274.000, 55.020],
   ["M9", 274.000, 59.020],
   ["M9", 274.000, 63.020],
@@ -285,6 +280,11 @@ sources.VDD = [
   ["M9", 262.000, 63.020],
   ["M9", 262.000, 67.020],
   ["M9", 262.000, 71.020],
+  ["M9", 280.000, 155.020],
+  ["M9", 280.000, 159.020],
+  ["M9", 280.000, 163.020],
+  ["M9", 280.000, 167.020],
+  ["M9", 280.000, 171.020],
   ["M9", 274.000, 155.020],
   ["M9", 274.000, 159.020],
   ["M9", 274.000, 163.020],
@@ -300,6 +300,11 @@ sources.VDD = [
   ["M9", 262.000, 163.020],
   ["M9", 262.000, 167.020],
   ["M9", 262.000, 171.020],
+  ["M9", 328.000, 5.020],
+  ["M9", 328.000, 9.020],
+  ["M9", 328.000, 13.020],
+  ["M9", 328.000, 17.020],
+  ["M9", 328.000, 21.020],
   ["M9", 322.000, 5.020],
   ["M9", 322.000, 9.020],
   ["M9", 322.000, 13.020],
@@ -310,11 +315,11 @@ sources.VDD = [
   ["M9", 316.000, 13.020],
   ["M9", 316.000, 17.020],
   ["M9", 316.000, 21.020],
-  ["M9", 310.000, 5.020],
-  ["M9", 310.000, 9.020],
-  ["M9", 310.000, 13.020],
-  ["M9", 310.000, 17.020],
-  ["M9", 310.000, 21.020],
+  ["M9", 328.000, 105.020],
+  ["M9", 328.000, 109.020],
+  ["M9", 328.000, 113.020],
+  ["M9", 328.000, 117.020],
+  ["M9", 328.000, 121.020],
   ["M9", 322.000, 105.020],
   ["M9", 322.000, 109.020],
   ["M9", 322.000, 113.020],
@@ -325,13 +330,13 @@ sources.VDD = [
   ["M9", 316.000, 113.020],
   ["M9", 316.000, 117.020],
   ["M9", 316.000, 121.020],
-  ["M9", 310.000, 105.020],
-  ["M9", 310.000, 109.020],
-  ["M9", 310.000, 113.020],
-  ["M9", 310.000, 117.020],
-  ["M9", 310.000, 121.020],
 ]
 sources.VSS = [
+  ["M9", 31.000, 55.020],
+  ["M9", 31.000, 59.020],
+  ["M9", 31.000, 63.020],
+  ["M9", 31.000, 67.020],
+  ["M9", 31.000, 71.020],
   ["M9", 25.000, 55.020],
   ["M9", 25.000, 59.020],
   ["M9", 25.000, 63.020],
@@ -347,6 +352,11 @@ sources.VSS = [
   ["M9", 13.000, 63.020],
   ["M9", 13.000, 67.020],
   ["M9", 13.000, 71.020],
+  ["M9", 31.000, 155.020],
+  ["M9", 31.000, 159.020],
+  ["M9", 31.000, 163.020],
+  ["M9", 31.000, 167.020],
+  ["M9", 31.000, 171.020],
   ["M9", 25.000, 155.020],
   ["M9", 25.000, 159.020],
   ["M9", 25.000, 163.020],
@@ -362,6 +372,11 @@ sources.VSS = [
   ["M9", 13.000, 163.020],
   ["M9", 13.000, 167.020],
   ["M9", 13.000, 171.020],
+  ["M9", 79.000, 5.020],
+  ["M9", 79.000, 9.020],
+  ["M9", 79.000, 13.020],
+  ["M9", 79.000, 17.020],
+  ["M9", 79.000, 21.020],
   ["M9", 73.000, 5.020],
   ["M9", 73.000, 9.020],
   ["M9", 73.000, 13.020],
@@ -372,11 +387,11 @@ sources.VSS = [
   ["M9", 67.000, 13.020],
   ["M9", 67.000, 17.020],
   ["M9", 67.000, 21.020],
-  ["M9", 61.000, 5.020],
-  ["M9", 61.000, 9.020],
-  ["M9", 61.000, 13.020],
-  ["M9", 61.000, 17.020],
-  ["M9", 61.000, 21.020],
+  ["M9", 79.000, 105.020],
+  ["M9", 79.000, 109.020],
+  ["M9", 79.000, 113.020],
+  ["M9", 79.000, 117.020],
+  ["M9", 79.000, 121.020],
   ["M9", 73.000, 105.020],
   ["M9", 73.000, 109.020],
   ["M9", 73.000, 113.020],
@@ -387,11 +402,6 @@ sources.VSS = [
   ["M9", 67.000, 113.020],
   ["M9", 67.000, 117.020],
   ["M9", 67.000, 121.020],
-  ["M9", 61.000, 105.020],
-  ["M9", 61.000, 109.020],
-  ["M9", 61.000, 113.020],
-  ["M9", 61.000, 117.020],
-  ["M9", 61.000, 121.020],
   ["M9", 127.000, 55.020],
   ["M9", 127.000, 59.020],
   ["M9", 127.000, 63.020],
@@ -407,11 +417,6 @@ sources.VSS = [
   ["M9", 115.000, 63.020],
   ["M9", 115.000, 67.020],
   ["M9", 115.000, 71.020],
-  ["M9", 109.000, 55.020],
-  ["M9", 109.000, 59.020],
-  ["M9", 109.000, 63.020],
-  ["M9", 109.000, 67.020],
-  ["M9", 109.000, 71.020],
   ["M9", 127.000, 155.020],
   ["M9", 127.000, 159.020],
   ["M9", 127.000, 163.020],
@@ -427,11 +432,11 @@ sources.VSS = [
   ["M9", 115.000, 163.020],
   ["M9", 115.000, 167.020],
   ["M9", 115.000, 171.020],
-  ["M9", 109.000, 155.020],
-  ["M9", 109.000, 159.020],
-  ["M9", 109.000, 163.020],
-  ["M9", 109.000, 167.020],
-  ["M9", 109.000, 171.020],
+  ["M9", 181.000, 5.020],
+  ["M9", 181.000, 9.020],
+  ["M9", 181.000, 13.020],
+  ["M9", 181.000, 17.020],
+  ["M9", 181.000, 21.020],
   ["M9", 175.000, 5.020],
   ["M9", 175.000, 9.020],
   ["M9", 175.000, 13.020],
@@ -447,6 +452,11 @@ sources.VSS = [
   ["M9", 163.000, 13.020],
   ["M9", 163.000, 17.020],
   ["M9", 163.000, 21.020],
+  ["M9", 181.000, 105.020],
+  ["M9", 181.000, 109.020],
+  ["M9", 181.000, 113.020],
+  ["M9", 181.000, 117.020],
+  ["M9", 181.000, 121.020],
   ["M9", 175.000, 105.020],
   ["M9", 175.000, 109.020],
   ["M9", 175.000, 113.020],
@@ -462,6 +472,11 @@ sources.VSS = [
   ["M9", 163.000, 113.020],
   ["M9", 163.000, 117.020],
   ["M9", 163.000, 121.020],
+  ["M9", 229.000, 55.020],
+  ["M9", 229.000, 59.020],
+  ["M9", 229.000, 63.020],
+  ["M9", 229.000, 67.020],
+  ["M9", 229.000, 71.020],
   ["M9", 223.000, 55.020],
   ["M9", 223.000, 59.020],
   ["M9", 223.000, 63.020],
@@ -472,11 +487,11 @@ sources.VSS = [
   ["M9", 217.000, 63.020],
   ["M9", 217.000, 67.020],
   ["M9", 217.000, 71.020],
-  ["M9", 211.000, 55.020],
-  ["M9", 211.000, 59.020],
-  ["M9", 211.000, 63.020],
-  ["M9", 211.000, 67.020],
-  ["M9", 211.000, 71.020],
+  ["M9", 229.000, 155.020],
+  ["M9", 229.000, 159.020],
+  ["M9", 229.000, 163.020],
+  ["M9", 229.000, 167.020],
+  ["M9", 229.000, 171.020],
   ["M9", 223.000, 155.020],
   ["M9", 223.000, 159.020],
   ["M9", 223.000, 163.020],
@@ -487,11 +502,6 @@ sources.VSS = [
   ["M9", 217.000, 163.020],
   ["M9", 217.000, 167.020],
   ["M9", 217.000, 171.020],
-  ["M9", 211.000, 155.020],
-  ["M9", 211.000, 159.020],
-  ["M9", 211.000, 163.020],
-  ["M9", 211.000, 167.020],
-  ["M9", 211.000, 171.020],
   ["M9", 277.000, 5.020],
   ["M9", 277.000, 9.020],
   ["M9", 277.000, 13.020],
@@ -507,11 +517,6 @@ sources.VSS = [
   ["M9", 265.000, 13.020],
   ["M9", 265.000, 17.020],
   ["M9", 265.000, 21.020],
-  ["M9", 259.000, 5.020],
-  ["M9", 259.000, 9.020],
-  ["M9", 259.000, 13.020],
-  ["M9", 259.000, 17.020],
-  ["M9", 259.000, 21.020],
   ["M9", 277.000, 105.020],
   ["M9", 277.000, 109.020],
   ["M9", 277.000, 113.020],
@@ -527,11 +532,11 @@ sources.VSS = [
   ["M9", 265.000, 113.020],
   ["M9", 265.000, 117.020],
   ["M9", 265.000, 121.020],
-  ["M9", 259.000, 105.020],
-  ["M9", 259.000, 109.020],
-  ["M9", 259.000, 113.020],
-  ["M9", 259.000, 117.020],
-  ["M9", 259.000, 121.020],
+  ["M9", 331.000, 55.020],
+  ["M9", 331.000, 59.020],
+  ["M9", 331.000, 63.020],
+  ["M9", 331.000, 67.020],
+  ["M9", 331.000, 71.020],
   ["M9", 325.000, 55.020],
   ["M9", 325.000, 59.020],
   ["M9", 325.000, 63.020],
@@ -547,6 +552,11 @@ sources.VSS = [
   ["M9", 313.000, 63.020],
   ["M9", 313.000, 67.020],
   ["M9", 313.000, 71.020],
+  ["M9", 331.000, 155.020],
+  ["M9", 331.000, 159.020],
+  ["M9", 331.000, 163.020],
+  ["M9", 331.000, 167.020],
+  ["M9", 331.000, 171.020],
   ["M9", 325.000, 155.020],
   ["M9", 325.000, 159.020],
   ["M9", 325.000, 163.020],
