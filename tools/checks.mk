@@ -17,8 +17,9 @@ CHECK_BENCH_SIM := $(SIM) sim -nospecify --timescale 1ns/1ps -f {files} --top {t
 # Equivalence: the reference is the RTL as word-level cells, with the scan outputs taken off
 CHECK_EQUIV_REFERENCE_tseq_tile := $(SYNTH) ref --top tseq_tile --lib {sequential_lib} --lib {gate_lib} --remove-port scan_out \
   --findings {findings} -o {reference} {sources}
-CHECK_EQUIV_REFERENCE_tseq_top := $(SYNTH) ref --top tseq_top --lib {sequential_lib} --lib {gate_lib} --blackbox tseq_tile \
-  --blackbox fakeregfile_128x64 --remove-port scan_out --findings {findings} -o {reference} {sources}
+# The record SRAM's macro is the shipped top's, so this one is expanded where it is used
+CHECK_EQUIV_REFERENCE_tseq_top = $(SYNTH) ref --top tseq_top --lib {sequential_lib} --lib {gate_lib} --blackbox tseq_tile \
+  --blackbox $(SHIPPED_SRAM) --remove-port scan_out --findings {findings} -o {reference} {sources}
 CHECK_EQUIV_JOB_tseq_tile := tools/equivalence_tseq_tile.yaml
 CHECK_EQUIV_JOB_tseq_top := tools/equivalence_tseq_top.yaml
 CHECK_EQUIV_PROVE := $(EQUIV) --config {job}
