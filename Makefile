@@ -624,7 +624,7 @@ else
 check-gds-repro: $(SHIPPED_TILE)/final.gds $(SHIPPED)/final.gds
 	@mkdir -p $(GDS_AGAIN)
 	$(call stream_tile,$(GDS_AGAIN)/$(SHIPPED_TILE_LEVEL).gds,$(GDS_AGAIN)/$(SHIPPED_TILE_LEVEL).log,$(SHIPPED_TILE)/final.def)
-	$(call stream_top,$(GDS_AGAIN)/$(SHIPPED_TOP).gds,$(GDS_AGAIN)/$(SHIPPED_TILE_LEVEL).gds,$(GDS_AGAIN)/$(SHIPPED_TOP).log,$(SHIPPED)/final.def,$(SHIPPED_LEF))
+	$(call stream_top,$(GDS_AGAIN)/$(SHIPPED_TOP).gds,$(GDS_AGAIN)/$(SHIPPED_TILE_LEVEL).gds,$(GDS_AGAIN)/$(SHIPPED_TOP).log,$(SHIPPED)/final.def,$(SHIPPED_LEF),$(SHIPPED_SRAM))
 	python3 scripts/gds_repro.py --pair $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/final.gds,$(GDS_AGAIN)/$(SHIPPED_TILE_LEVEL).gds \
 	  --pair $(SHIPPED_TOP)=$(SHIPPED)/final.gds,$(GDS_AGAIN)/$(SHIPPED_TOP).gds
 endif

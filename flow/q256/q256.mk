@@ -109,13 +109,7 @@ $(Q256)/final.odb $(Q256)/final.def &: $(Q256)/final.stamp
 Q256_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(G125_TILE_VIEWS)/tseq_tile.lef
 
 $(Q256)/final.gds: $(Q256)/final.def flow/common/stream_gds.py flow/top/merge_gds.py
-	$(PYTHON_EXE) flow/common/stream_gds.py --def $(Q256)/final.def --top tseq_top \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(Q256_LEF) --gds $(KIT_GDS) \
-	  --allow-empty '^(tseq_tile|fakeram7_128x64)$$' --out $@.cells > $(Q256)/gds.log 2>&1 \
-	  || { tail -20 $(Q256)/gds.log; exit 1; }
-	$(PYTHON_EXE) flow/top/merge_gds.py --top-gds $@.cells --block tseq_tile=$(G125_TILE)/final.gds \
-	  --black-box '^fakeram7_128x64$$' --out $@ >> $(Q256)/gds.log 2>&1 || { tail -20 $(Q256)/gds.log; exit 1; }
-	rm -f $@.cells
+	$(call stream_top,$@,$(G125_TILE)/final.gds,$(Q256)/gds.log,$(Q256)/final.def,$(Q256_LEF),fakeram7_128x64)
 
 # Layout picture for runs/
 runs/tseq_top_q256.png: $(Q256)/final.def flow/top/picture.tcl $(Q256_FLOW)

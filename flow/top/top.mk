@@ -101,12 +101,12 @@ $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp
 # The SRAM has no layout in the kit and stays a black box.
 TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/tseq_tile.lef
 
-# $(call stream_top,gds,tile gds,log[,routed DEF and LEF, release 1.0's by default])
+# $(call stream_top,gds,tile gds,log[,routed DEF and LEF, release 1.0's by default[,SRAM macro, the register file by default]])
 stream_top = $(PYTHON_EXE) flow/common/stream_gds.py --def $(or $(4),$(TOP)/final.def) --top tseq_top \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(or $(5),$(TOP_LEF)) --gds $(KIT_GDS) \
-  --allow-empty '^(tseq_tile|fakeregfile_128x64)$$' --out $(1).cells > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+  --allow-empty '^(tseq_tile|$(or $(6),fakeregfile_128x64))$$' --out $(1).cells > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
   $(PYTHON_EXE) flow/top/merge_gds.py --top-gds $(1).cells --block tseq_tile=$(2) \
-  --black-box '^fakeregfile_128x64$$' --out $(1) >> $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+  --black-box '^$(or $(6),fakeregfile_128x64)$$' --out $(1) >> $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
   rm -f $(1).cells
 
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/common/stream_gds.py flow/top/merge_gds.py
