@@ -253,6 +253,7 @@ include flow/eco3/eco3.mk
 # The 256-record derivative, built from RTL on the grade's tile
 include flow/q256/source.mk
 include flow/q256/q256.mk
+include flow/q256/bench.mk
 include flow/q256/signoff.mk
 
 # The floorplan check covers the grade's placed levels too, its own settings read after the shared

@@ -62,16 +62,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle+hold_release",
+      "+test=idle+hold_release+drain_backlog",
       "+test=twotile+hold_twotile+mode_edge",
       "+test=ahb+enable_edge+hold_write+hold_edge+read_hold",
-      "+test=stream+queue_pressure",
-      "+test=bist+bist_fail+bist_log+bist_core_reset+bist_bus_reset+bist_busy_start",
+      "+test=stream+queue_pressure+full_backlog",
+      "+test=bist+bist_fail+bist_log+bist_core_reset+bist_bus_reset+bist_busy_start+bist_banks",
       "+test=core_reset+release_window+reset_traffic+hold_reset+hold_reset_traffic",
       "+test=bus_reset+cut_write+hold_bus_reset+hold_cut_write",
-      "+test=rearm+hold_pipeline+hold_rearm",
+      "+test=rearm+hold_pipeline+hold_rearm+backlog_alternate",
       "+test=valid+saturation",
-      "+test=quiescent",
+      "+test=quiescent+backlog_random",
       "+test=tables+trigger_matrix+pattern_values"
     ]
   },

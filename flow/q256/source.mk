@@ -39,7 +39,7 @@ q256_compare = $(call simulate,$(Q256_COMPARE)/$(1).f,tseq_queue_compare_tb,1,+c
   > $(Q256_COMPARE)/$(1).log 2>&1
 
 .PHONY: q256-queue-compare
-q256-queue-compare: $(Q256_SRC)/applied.txt tests/cases/tseq_record_slip.sv
+q256-queue-compare: $(Q256_SRC)/applied.txt $(ECO3_SRC)/applied.txt tests/cases/tseq_record_slip.sv
 	@mkdir -p $(Q256_COMPARE)
 	sed 's/^module tseq_record$$/module tseq_reference_record/' $(ECO3_SRC)/rtl/top/tseq_record.sv \
 	  > $(Q256_COMPARE)/tseq_reference_record.sv
