@@ -375,3 +375,68 @@ Row 40 is the one fault of the design that the closure found, and late change 3 
        Releases 1.0 to 1.3 do not follow one mode, and late change 3 (``tseq_top_eco3``) corrects the top by metal alone.
        The edge at which a ``CTRL`` or ``MODE`` write is stored is given as a window ("Store edge of a register write"), and the bench tries each edge of it against the model.
      - ``mode_edge`` on ``test=twotile+hold_twotile+mode_edge`` in release 1.4, which fails on release 1.3's RTL (``runs/verification_closure.rst``), ``enable_edge`` and ``hold_edge`` on ``test=ahb+enable_edge+hold_write+hold_edge+read_hold``
+
+256-record derivative
+---------------------
+
+The plan of the derivative with a 256-record queue in two single-port banks (Kintail-TSEQ specification, section "Derivative with a 256-record queue") was read against the requirements, the queue, wrapper and BIST RTL and the kit's views of the single-port macro, in the same way, and rows 41 to 43 carry its faults.
+The queue as built goes beyond the plan: four records of room after the banks where the plan had one more register.
+That design was read a second time, against the plan and the interface, by a reading that had no part in it, which also ran the queue and banks beside a 256-deep copy of release 1.4's queue for about 34 million random cycles with no mismatch, and the BIST with a fault in each bank.
+Rows 44 to 48 carry what it found. Rows 44 and 45 are reasoning about timing, judged at placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - A record on every second group, ``rec_ready`` low for 200 cycles, then high.
+       Write ``w`` = 100 and read ``r`` = 2 have the same parity, so the write wins and the read slips.
+       The next cycle has no write, so record 2 is read and the pointers again have the same parity, and the next write meets the read again.
+       Reads happen only between writes, one record in two cycles, and the backlog never drains; with writes at random rate ``p`` the read loses ``p(1-p)/(2-p)`` of the cycles.
+     - serious
+     - When the write takes the next read's bank, the queue reads the record after it from the other bank and the skipped one in the next cycle, so a read is made in every cycle in which a record waits and there is room.
+       The interface states that ``rec_valid`` stays high while records are queued and ``rec_ready`` is high.
+     - ``backlog_alternate`` on ``test=rearm+hold_pipeline+hold_rearm+backlog_alternate`` and ``backlog_random`` on ``test=quiescent+backlog_random``, which check ``rec_valid`` at every edge against the model; ``make bench-readahead-fault``, where ``backlog_alternate`` fails on the queue with a plain slip; ``make q256-queue-compare``
+   * - 42
+     - The planned slip parts never make the banks meet.
+       A write every cycle into an empty queue writes record ``k`` while record ``k-1`` is read, always in opposite banks; a full queue released under a write every cycle loses the first write and then keeps an odd distance; a ``REC_HI`` refill that slips one ``clk`` is hidden behind the bus's synchronizers.
+       Fault 41 would pass the bench.
+     - moderate
+     - The parts build a backlog and then write with gaps, check ``rec_valid`` at every edge and every record against the model, and each prints how often the banks met and fails when they never did.
+     - ``backlog_alternate``, ``backlog_random``, ``drain_backlog`` (``REC_LO`` and ``REC_HI`` during a backlog with records arriving), ``full_backlog`` (a full queue of 256 under back-pressure) and ``bist_banks`` (a fault in each bank), each with its count of bank meetings
+   * - 43
+     - A strip of 20.28 um puts the banks at x = 320.83 um on the 0.576 um macro grid, 2.99 um from column 3, where the part of each bank beside tiles 6 and 7 escapes its read-data pins.
+     - minor
+     - The strip is 20.29 um, so the banks stand at x = 321.41 um, 3.56 um from column 3 as before. The die is 343.17 x 176.04 um (60,412 um²), within the goal of 60,450 um².
+     - the floorplan check's derivative items and ``die_area_um2`` in the derivative's sign-off
+   * - 44
+     - The first queue stored an arriving record in its slot only when the head did not take it, so ``rec_ready``, which arrives at half the period, reached the enables of the four 64-bit slots as well as the head's and both banks' chip enables.
+     - minor
+     - Every arriving record is stored in its slot, and the slot's valid bit alone says whether it waits there, so ``rec_ready`` reaches the head's enables and the chip enables only.
+     - ``make q256-queue-compare`` on the changed queue, and the derivative's sign-off on the paths from ``rec_ready``
+   * - 45
+     - A path longer than release 1.4's reaches the banks' address, write and chip enable pins: the removal counters, the full flag, the write enable, the bank compare and the ``+1`` of the read ahead's address, then the row multiplexer.
+     - minor
+     - The path is read at placement, and ``full`` and the next read addresses are computed a cycle ahead if it is tight.
+     - the derivative's stage reports at placement and global route and its sign-off on the banks' pins
+   * - 46
+     - The specification said that three records of room fail only after ``rec_ready`` has toggled.
+       With room for three the queue already falls behind in the plain backlog drain with a record on every second group, about six cycles after ``rec_ready`` rises.
+     - minor
+     - The specification gives that case.
+     - ``make q256-queue-compare``, whose copy with room for three must fail
+   * - 47
+     - A read and a write in one bank, or a read of a record that is not queued, would show only as unknown data or a later mismatch. The compare bench tied the BIST start and the counter clear low.
+     - minor
+     - The compare bench checks both in every cycle, with BIST starts in AHB-Lite drain and counter clears added. The term that keeps a read ahead from starting while a skipped read is made is redundant, since a skipped read follows a write and the write then takes the other bank; it stays, and the bank check covers it.
+     - ``make q256-queue-compare``, whose copy that keeps the skipped record's address must fail with a bank fault
+   * - 48
+     - The plan names one more 64-bit register, and the queue has the head and four slots, five registers of 64 bits where release 1.4 has two, and a 64-bit 4:1 multiplexer at the east end beside the banks.
+     - minor
+     - The specification describes the slots and why four are needed; the east end's density and the top's power are read at placement and in the power check.
+     - the derivative's floorplan and route records, and the power ratio check on the derivative's top
