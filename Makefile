@@ -288,14 +288,17 @@ check-floorplan-spares: $(G125_TILE)/place.def $(G125_TILE_VIEWS)/tseq_tile.lef 
 	  --layout signoff/tseq_top_g125.layout.toml --faults $(faults) &&) true
 
 # Checks on every landing
-# CI builds the shipped release's chain through detailed routing: the grade's tile, the base with
-# spare cells and the ECO's top, and holds the base's placement to the floorplan and scan targets.
-# The earlier releases' levels, rebuilt and held to their release checksums, and their floorplan
-# check moved to make signoff with release 1.3.
+# CI builds both shipped products through detailed routing: release 1.4's chain (the grade's tile,
+# the base with spare cells and both ECO tops) and release 2.0's derivative on the same tile, and
+# holds the base's and the derivative's placements to the floorplan and scan targets, with the early
+# sign-offs of the tile, the base, release 1.4's top and the derivative. The bench, mutants and
+# coverage in CI are the tile's and the derivative's; release 1.4's run in its own sign-off
+# (make signoff SHIPPED_TOP=tseq_top_eco3). The earlier releases' levels, rebuilt and held to their
+# release checksums, and their floorplan checks run in make signoff.
 CI_TARGETS += ci-flow
 .PHONY: ci-flow
 ci-flow: $(G125_TILE)/final.gds abstract-tile-g125 $(SPARES)/final.gds $(ECO2)/final.gds $(ECO3)/final.gds \
-  check-floorplan-spares
+  check-floorplan-spares $(Q256)/final.gds check-floorplan-q256
 
 all: abstract-tile gds-tile
 ci: $(CI_TARGETS)
@@ -313,7 +316,7 @@ include tools/checks.mk
 # build/checks_spares. SHIPPED_TOP=tseq_top_eco2 gives release 1.3's levels again,
 # SHIPPED_TOP=tseq_top_g125 release 1.2's, SHIPPED_TOP=tseq_top_eco1 release 1.1's (release 1.0's
 # tile and the ECO's top), and SHIPPED_TOP=tseq_top release 1.0's.
-SHIPPED_TOP ?= tseq_top_eco3
+SHIPPED_TOP ?= tseq_top_q256
 ifneq ($(filter tseq_top_g125 tseq_top_spares tseq_top_eco2 tseq_top_eco3 tseq_top_q256,$(SHIPPED_TOP)),)
 ifeq ($(SHIPPED_TOP),tseq_top_g125)
 SHIPPED := $(G125_TOP)
@@ -515,11 +518,13 @@ ci-bench-tile: $(SHIPPED_SOURCE_TARGET) $(G125_SRC)/applied.txt
 ci-bench-top: $(SHIPPED_SOURCE_TARGET)
 	signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_bench --only lock,design,bench,mutants,coverage
 
-ci-shipped: ci-bench-tile ci-bench-top ci-flow $(SHIPPED)/final.gds $(SHIPPED_TILE_VIEWS)/tseq_tile_TT.lib $(SHIPPED_EARLY)
+# With the derivative shipped, release 1.4's base and top take their early sign-offs too
+ci-shipped: ci-bench-tile ci-bench-top ci-flow $(SHIPPED)/final.gds $(SHIPPED_TILE_VIEWS)/tseq_tile_TT.lib $(SHIPPED_EARLY) \
+    $(if $(filter tseq_top_q256,$(SHIPPED_TOP)),early-spares early-eco3)
 	$(if $(filter $(ECO1) $(ECO2) $(ECO3),$(SHIPPED)),signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_early \
 	  --early $(SHIPPED)/final.def)
 
-ci: ci-shipped model-selftest
+ci: ci-shipped model-selftest $(if $(filter tseq_top_q256,$(SHIPPED_TOP)),model-selftest-q256 q256-queue-compare bench-readahead-fault)
 
 # Views of each level from its last database: the routed one once it exists. Both come from the
 # shipped levels, under the names tseq_tile and tseq_top whichever release or grade they are.
