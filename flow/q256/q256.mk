@@ -1,14 +1,14 @@
 # Layout of the 256-record derivative, tseq_top_q256
 # Included by the Makefile after the derivative's source rule. The top is synthesized from the
-# derivative's sources at the grade's 800 ps against the grade's released tile views, which are
-# read and never rebuilt here, and laid out by the top's stages, with the derivative's own
+# derivative's sources at the grade's 800 ps against the grade's tile views, which make builds
+# first, and laid out by the top's stages, with the derivative's own
 # floorplan, clock tree and ECO scripts in flow/q256/ and its settings sourced after the base's.
 
 Q256_SDC := $(sort $(wildcard constraints/q256/tseq_top_*.sdc))
 Q256_MACRO_LIBS := $(G125_TILE_VIEWS)/tseq_tile_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-# The grade's released tile is read as built and never remade from here, so its views and stream
-# are no prerequisites. Their content enters every stage's stamp instead.
+# The grade's tile views and stream are prerequisites of synthesis, so that a clean build makes
+# the tile first, and their content enters every stage's stamp.
 Q256_TILE_FILES := $(G125_TILE_VIEWS)/tseq_tile.lef $(TILE_CORNERS:%=$(G125_TILE_VIEWS)/tseq_tile_%.lib) \
   $(G125_TILE)/final.gds
 Q256_TILE_HASH = $(firstword $(shell sha256sum $(Q256_TILE_FILES) | sha256sum))
@@ -38,7 +38,7 @@ picture-q256: runs/tseq_top_q256.png
 # The stamp takes the RTL's content, so that a change of the bench alone leaves the netlist be
 Q256_RTL_HASH = $(firstword $(shell sha256sum $(Q256_TOP_RTL) | sha256sum))
 
-$(Q256)/synth.stamp: $(Q256_SDC) $(Q256_VIEWS) tools/synth.tcl tools/tools.mk FORCE | $(Q256_SRC)/applied.txt
+$(Q256)/synth.stamp: $(Q256_SDC) $(Q256_VIEWS) $(Q256_TILE_FILES) tools/synth.tcl tools/tools.mk FORCE | $(Q256_SRC)/applied.txt
 	$(call stamp,$(SYNTH_VT) $(SYNTH_EFFORT) $(Q256_TILE_HASH) $(Q256_RTL_HASH))
 
 $(Q256)/synth.v: $(Q256)/synth.stamp
