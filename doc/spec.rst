@@ -1406,7 +1406,7 @@ That record always exists, since equal parity with a record waiting means that a
 The skipped record is read in the next cycle, when the write has moved to the other bank, and the records reach the head in order.
 
 A plain slip, the read made one cycle later, is not enough.
-With a record on every second group, each cycle without a write restores equal parity, so reads happen only between writes and a backlog never drains (finding 35 of the plan's review).
+With a record on every second group, each cycle without a write restores equal parity, so reads happen only between writes and a backlog never drains (Kintail-TSEQ design review, row 41).
 
 Records read from the banks wait in four slots, one for each value of the record number's low two bits, until the head register takes them in order.
 The head register drives ``rec_data``, as in release 1.4.
@@ -1527,7 +1527,7 @@ Outline
 Two banks of 16.72 x 21.6 um stand upright, one above the other, in a strip east of column 3.
 The strip is 20.29 um wide, where release 1.4's is 12 um, so that the banks land on the 0.576 um macro grid at x = 321.41 um, 3.56 um from column 3 as before.
 That gap carries the read-data pins of the part of each bank that stands beside tiles 6 and 7.
-A strip of 20.28 um would put the banks at x = 320.83 um, 2.99 um from the column, too narrow for those pins (finding 37).
+A strip of 20.28 um would put the banks at x = 320.83 um, 2.99 um from the column, too narrow for those pins (Kintail-TSEQ design review, row 43).
 Columns, rows, spine and the edge margins are release 1.4's.
 
 ::
@@ -1537,3 +1537,17 @@ Columns, rows, spine and the edge margins are release 1.4's.
    die      343.17 um x 176.04 um                                         =  60,412 um2
 
 The die area's goal in the derivative's limits is at most 60,450 um2.
+
+Banks in the layout
+~~~~~~~~~~~~~~~~~~~
+
+The banks are centred on the spine as a pair, with 0.96 um between them.
+Bank 0 (``u_record_ram.u_bank0``, even records) stands in R0 at (321.408, 66.048) um, below the spine, and bank 1 (``u_record_ram.u_bank1``, odd records) is mirrored about the x axis (MX) at (321.408, 88.632) um, above it.
+Their address, control and write-data pins then face each other along the spine, where the record logic sits, and only the 64 read-data pins of each face tiles 6 and 7 across the 3.56 um gap.
+Mirrored at a place on the macro grid, bank 1's pins fall half an M4 pitch off the tracks, so it is placed on the tracks 0.024 um higher, and the gap is 0.984 um.
+The banks block M1 to M4, and the east ports cross the strip above them on M6 at the spine's height.
+As for release 1.4's register file, rows and taps keep 1 um from each bank and the power grid 0.5 um, and M5 straps feed the banks' M4 rails from the M8 mesh.
+The places are those of the derivative's floorplan record (``runs/q256_floorplan.rst``).
+
+In normal operation a bank is enabled only in the cycles in which it is read or written, so each bank takes half of the records' writes and reads.
+The BIST uses both banks in every cycle.
