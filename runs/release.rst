@@ -1,6 +1,38 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the derivative ``tseq_top_q256`` on release 1.2's tile ``tseq_tile_g125``: a top built from RTL with a 256-record queue in two single-port banks and late changes 1 to 3 in its RTL (``q256_floorplan.rst``, ``q256_route.rst``, ``q256_verification.rst``).
+Its clean-checkout run was ``make -j2 signoff RELEASE=1`` at commit 9eeebf5 on a fresh clone beside the project's folder, with ``build/`` a link to an empty folder under ``/var/cache``.
+The run built releases 1.0 to 1.4 and the derivative from their sources, ran the whole sign-offs of ``tseq_tile_g125`` and ``tseq_top_q256`` with ``--release``, the floorplan checks, the own checks on the derivative's top and the hand-off under ``build/handoff/2.0``.
+Its record is ``make_signoff_2.0.txt``, and the check lines are in ``excerpts/tseq_tile_g125_signoff_2.0.txt`` and ``excerpts/tseq_top_q256_signoff_2.0.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Commit
+     - 9eeebf5
+   * - tseq_tile_g125
+     - ``SIGNOFF PASS tseq_tile_g125: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
+   * - tseq_top_q256
+     - ``SIGNOFF FAIL tseq_top_q256 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults``. The one failure is ``runs/signoff.csv has no row for tseq_top_q256``: the derivative's figures had never been recorded. Setup +7.9 ps, hold +8.3 ps, die area 60,412 um2 within its goal of 60,450 um2, power 86.67 mW by the sign-off's own estimate
+   * - Wall time, threads
+     - 1 h 23 min from 11:24 UTC; tile 6, top 8, own checks 3, make ``-j2``
+   * - Own checks
+     - 13 of 13 PASS on the derivative's top (``make_signoff_2.0.txt``)
+   * - Releases 1.0 to 1.4 rebuilt
+     - equal to their release checksums (``release_gds``)
+   * - Hand-off GDS, sha256
+     - tile ``996e3a2fb9b465dfe961f91ed81c25d15c8f9daab8a795e9f0df5b5fa51b2b84`` (release 1.2's), top ``dc2f0f4ad83ca0ba1888c9ba460c01765afa4c3e0cb0ecf189b9355ab958ab66``
+
+So release 2.0 is not yet signed off.
+A whole sign-off of the derivative with ``--record`` writes its rows into ``signoff.csv``, and a second clean-checkout run after they land is the release run.
+CI passed on a clean clone of 9eeebf5 with an empty ``HOME``, beside the release run: exit 0 after 1,940 s (``excerpts/ci_release_2.0.txt``).
+
 Release 1.4
 -----------
 
@@ -36,6 +68,61 @@ The record that the run wrote at its end is ``make_signoff_1.4.txt``, copied fro
 
 CI passed on a clean clone of the release commit with an empty ``HOME``, beside the release run: exit 0 after 1,598 s, with the new bench parts, the model's self-test and late change 3's layout (``excerpts/ci_release_1.4.txt``).
 The commits after 8acd9d1 hold only records and documents.
+
+Figures of release 1.4, as the README gave them at release 1.4
+---------------------------------------------------------------
+
+This section is the README's targets table and its closed and open items as last changed at commit 4bc1cb2, moved here with release 2.0 and kept as they were.
+
+Figures of release 1.4 at 800 ps. The top's come from the whole sign-off with ``--record`` of ``tseq_top_eco3`` at commit aa490d9 (``runs/excerpts/tseq_top_eco3_recorded.txt``) and ``make checks`` on it; the tile's from release 1.2's recorded sign-off, whose layout every later release ships; the bench figures from commit 5cb5534.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - Release 1.4
+   * - Setup at SS, 0.63 V, 100 C, 5% OCV
+     - 800 ps period
+     - +11.1 ps top, +39.3 ps tile; flat +18.2 ps (``runs/worst_paths_tseq_top_eco3.rst``)
+   * - Hold at FF
+     - 0 ps
+     - +7.8 ps top, +6.5 ps tile; flat +9.9 ps
+   * - Sample rate, two-tile mode
+     - 40.0 GS/s, 10.0 GS/s
+     - one group a cycle
+   * - Latency, pins to trigger
+     - 14 cycles
+     - 11 cycles
+   * - Idle power at TT, of full load
+     - 15%
+     - 12.1% of 79.77 mW (release run of 8acd9d1); 11.4% with the layouts' delays on release 1.3's top (``runs/power_glitch_eco2.rst``)
+   * - Two-tile power at TT, of full load
+     - 35%
+     - 28.5% (release run); 28.9% with the layouts' delays on release 1.3's top
+   * - Static IR drop, tile plus top
+     - 2.4%
+     - 1.68% VDD, 1.58% VSS
+   * - SLVT share of cells
+     - 35%
+     - 1.2% tile, 0.9% top's own, 1.1% design
+   * - Late changes by metal alone
+     - no cell added, removed, moved or resized
+     - none; 15 of 365 spares taken, 8 nets rerouted by late change 3 (bound 8)
+   * - Coverage, lines and branches
+     - 90%
+     - 99.6% and 99.1% at the top
+   * - Mutants of the sign-off's draw
+     - 26 of 30, 14 of 20
+     - 29 of 30 and 18 of 20 top, 29 of 30 and 19 of 20 tile; the survivors of three draws a level answered, and the tile's seed-2 draw under its control bar (``runs/verification_closure.rst``)
+   * - Bench on 32 seeds
+     - every run passes
+     - 384 of 384 (``make bench-seeds``)
+
+
+Closed: the specification (``doc/spec.rst``), the interface with the outcome wherever requests meet (``doc/interface.rst``), the review table (``doc/design_review.rst``, 40 rows, each with its test or run), the integration notes (``doc/integration.rst``), the RTL with three late changes as patches in ``eco/``, every level through sign-off, and the bench's closure of release 1.3's open cases.
+
+Open: the SRAM's power and paths rest on its typical-only Liberty; the DRC deck samples windows; the scan ports' tile budget was not measured; the power check with delays ran on release 1.3's top, not on 1.4's; the bench's remaining gaps and weaknesses are listed in ``runs/verification_closure.rst`` (among them: ``release_window`` depends on the clock phase at its start, and the cut-write parts do not check the store edge of a cut write). Releases 1.0 to 1.3 keep the fault that late change 3 corrects.
 
 Figures of releases 1.1 and 1.3, as the README gave them at release 1.3
 ------------------------------------------------------------------------
