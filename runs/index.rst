@@ -243,3 +243,12 @@ Records of release 1.4, the verification closure of release 1.3 and late change 
 * ``eco3_capture_mode.rst``, the fault of the captured group's mode, the choice of mode, the edit's three versions and the sign-off, with ``tseq_top_eco3.png`` (the spares taken and the changed wires, ``make eco3-picture``).
 * ``worst_paths_tseq_top_eco3.rst``, the worst path of each level, mode and corner from the ECO's recorded sign-off (``make worst-paths``).
 * ``power_glitch_eco2.rst``, power with the layouts' delays at TT on release 1.3's top.
+* ``power_glitch_eco3.rst``, power with the layouts' delays at TT on release 1.4's top.
+
+Records of release 2.0, the 256-record derivative ``tseq_top_q256``:
+
+* ``q256_floorplan.rst`` and ``q256_route.rst``, the derivative's floorplan, placement, global and detailed route with their before-and-after figures, and ``tseq_top_q256.png``, the routed top (``make picture-q256``).
+* ``q256_verification.rst``, the derivative's bench, its five new parts, the seed sweep (``bench_seeds_q256.txt``), the sign-off's bench, mutants and coverage and the survivors' probe.
+* ``worst_paths_tseq_top_q256.rst``, the worst path of each level, mode and corner from the release 2.0 run's sign-off (``make worst-paths``).
+* ``power_glitch_q256.rst``, power with the layouts' delays at TT on the derivative's top.
+* ``make_signoff_2.0.txt``, the release 2.0 run's record, and the check lines of its sign-offs in ``excerpts/``.
