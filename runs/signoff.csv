@@ -133,3 +133,20 @@ tseq_top_spares,setup_slack_ns,0.016095
 tseq_top_spares,synth_cells,15084
 tseq_top_spares,timed_endpoints,15913
 tseq_top_spares,wire_length_um,352834
+tseq_top_q256,bench_groups_per_cycle,1
+tseq_top_q256,bench_power_from_ns,1618.4
+tseq_top_q256,bench_power_to_ns,4020
+tseq_top_q256,bench_trigger_latency_cycles,11
+tseq_top_q256,cell_area_um2,3028.24
+tseq_top_q256,core_area_um2,60411.6
+tseq_top_q256,die_area_um2,60411.6
+tseq_top_q256,excepted_endpoints,2968
+tseq_top_q256,exceptions,8
+tseq_top_q256,hold_slack_ns,0.008257
+tseq_top_q256,max_delays_ns,10.8
+tseq_top_q256,period_ns,0.8
+tseq_top_q256,power_mw,86.6728
+tseq_top_q256,setup_slack_ns,0.007897
+tseq_top_q256,synth_cells,15735
+tseq_top_q256,timed_endpoints,17371
+tseq_top_q256,wire_length_um,375196
