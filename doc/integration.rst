@@ -1112,3 +1112,193 @@ The interface now also states the outcome wherever two requests meet, among them
 These are the RTL's behaviour in every release, now written down and tested.
 
 Release 1.4's hand-off is ``tseq_top_eco3`` with ``tseq_tile_g125``, with the base's GDS checksum beside them as in release 1.3.
+
+Release 2.0: 256-record derivative
+----------------------------------
+
+Release 2.0 ships ``tseq_top_q256``, a top built again from RTL at 800 ps on release 1.2's tile (``tseq_tile_g125``), with a queue of 256 records in two single-port SRAM banks and late changes 1 to 3 in its RTL.
+The Kintail-TSEQ specification, section "Derivative with a 256-record queue", gives the reasons for the design.
+Below is what differs for the chip from release 1.4 (``tseq_top_eco3``, 334.854 x 176.04 um).
+
+The layout figures were read from a clean CI build at commit 9eeebf5 (its ``floorplan.log``, ``grid.log`` and ``final.def``), and ``runs/q256_floorplan.rst`` derives them.
+The sign-off figures come from the release 2.0 run at 9eeebf5 (``runs/release.rst``, ``runs/make_signoff_2.0.txt``), called "the release run" below.
+Its whole sign-off of the top passed 29 checks and failed only the record check, because ``runs/signoff.csv`` had no rows for the derivative yet. A whole sign-off with ``--record`` on the same layout then passed and wrote those rows, and release 2.0 is signed off only by a clean-checkout run after them.
+
+Outline
+~~~~~~~
+
+The block is 343.17 x 176.04 um (60,412 um²), 8.316 um wider than release 1.4's.
+The strip east of column 3 is widened from 12.0 um to 20.29 um to take both banks, and the height is unchanged.
+The eight tiles stand at release 1.2's places, and the origin, R0 as the only orientation and the keep-outs are those of Outline and orientation.
+
+East pins
+~~~~~~~~~
+
+The east pins move east with the edge, by 8.316 um, and keep their order, heights and layer.
+The other 1,081 signal pins are at release 1.4's places, on the same layers, as a comparison of the two ``final.def`` files of the CI build showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, from the south
+     - Layer
+     - Edge x (um)
+     - Pin centres y (um)
+     - Over
+   * - ``rec_ready``, ``rec_valid``, ``rec_data[0]`` to ``[63]``
+     - M6
+     - 343.17
+     - 77.008 to 87.504
+     - bank 0
+   * - ``hclk`` to ``hrdata[31]``, in release 1.4's order
+     - M6
+     - 343.17
+     - 88.656 to 99.152
+     - bank 1
+
+Their wires cross the strip on M6 over the banks, which block M1 to M4 only and carry the grid's M5 straps.
+The chip's wires must still arrive on M6, straight from the east.
+
+Record banks
+~~~~~~~~~~~~
+
+The queue lies in two ``fakeram7_128x64`` banks (16.72 x 21.6 um, 128 words of 64 bits), one above the other in the strip.
+Bank 0 holds the even records and bank 1 the odd ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Instance
+     - Orientation
+     - x (um)
+     - y (um)
+   * - 0
+     - ``u_record_ram.u_bank0``
+     - R0
+     - 321.408 to 338.128
+     - 66.048 to 87.648
+   * - 1
+     - ``u_record_ram.u_bank1``
+     - MX
+     - 321.408 to 338.128
+     - 88.632 to 110.232
+
+Both stand 3.564 um east of column 3 and 5.042 um inside the east edge, with a gap of 0.984 um between them.
+Bank 1 stands 0.024 um above the macro grid, where its mirrored pins meet the M4 tracks.
+Rows and taps keep a halo of 1 um around each bank and the power grid one of 0.5 um.
+The LEF of the banks obstructs M1 to M4 over each whole bank, and while routing the flow also closes M5 along each bank's west edge, where its pins are, so every pin is reached on its own M4 track.
+
+The banks' LEF and Liberty are the kit's own views, and the kit has no layout of them, so their cells in the top's GDS are empty and the chip must supply one.
+Their Liberty is typical only, and the block derates it by 10% at every corner.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Each bank is on the grid through its M4 supply pins, crossed by M5 straps (0.216 um every 1.08 um) that climb to the M8 mesh.
+The mesh and the bump rule are release 1.4's, but the 7 by 4 array is centred on the wider outline, so bump (i, j) is at x = 21.585 + 50i, y = 13.02 + 50j um (``flow/top/bumps.tcl`` on this outline).
+The drop analysis feeds 230 VDD and 240 VSS points under the pads (``grid.log`` of the CI build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at TT
+     - Release 1.4
+     - Release 2.0
+   * - Full load, standard cells, zero delay
+     - 79.77 mW (``runs/power_glitch_eco3.rst``)
+     - 80.72 mW (release run, power check)
+   * - Idle and two-tile, of full load
+     - 12.1% and 28.5% (``runs/power_glitch_eco3.rst``)
+     - 12.6% and 29.3% (release run, power check)
+   * - Full load with the layouts' delays
+     - 86.52 mW (``runs/power_glitch_eco3.rst``)
+     - 87.82 mW, idle 11.6% and two-tile 29.3% (``runs/power_glitch_q256.rst``)
+   * - Full load, whole block, an estimate
+     - 82.06 mW (whole sign-off, ``runs/signoff.csv``)
+     - 86.67 mW (release run, whole sign-off)
+   * - Top's static drop, VDD and VSS
+     - 1.18%, 1.02% (see Release 1.3)
+     - 1.281% (8.97 mV), 1.215% (8.50 mV) (release run, whole sign-off)
+   * - Sum with the tile, VDD and VSS (limit 2.4%)
+     - 1.68%, 1.58% (see Release 1.3)
+     - 1.784%, 1.779% (release run, IR sum)
+
+The whole sign-off counts each tile at 7.971 mW and the banks at their Liberty's power.
+The worst VDD point is a cell beside bank 0 (319.30, 79.11), and the worst VSS point is bank 1 (329.77, 99.82), so the top's drop rests on the banks' estimated power.
+
+Record stream timing
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are the grade's.
+``constraints/q256`` and ``constraints/handoff/tseq_top_q256_views.sdc`` set the record ports as release 1.4's files do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Release 1.4
+     - Release 2.0
+     - Minimum
+   * - ``rec_ready``
+     - in
+     - 400 ps (50%)
+     - 400 ps (50%)
+     - 0
+   * - ``rec_valid``, ``rec_data``
+     - out
+     - 400 ps (50%)
+     - 400 ps (50%)
+     - 0
+
+They count from the mean clock arrival at the top's registers, which in the release run's whole sign-off is 352, 265 and 216 ps for ``clk`` at SS, TT and FF, and 139, 103 and 83 ps for ``hclk``.
+
+``rec_ready`` now reaches each bank's chip enable (``ce_in``) through the last gate of the enable logic (Kintail-TSEQ specification, section "Chip enables").
+The queue stores every arriving record in its slot, so ``rec_ready`` drives only the head's enables and the two chip enables (Kintail-TSEQ design review, row 44).
+The banks' address, write and chip enable pins also see a longer path than release 1.4's, from the removal counters through the bank compare and the read ahead's address (row 45).
+In the release run's sign-off, setup at SS (func) from ``rec_ready`` leaves +12.3 ps at bank 1's chip enable and +22.9 ps at bank 0's.
+Release 1.2's sign-off left +27.5 ps on the matching path into the register file.
+The 400 ps outside the block at ``rec_ready`` is therefore a firm limit.
+The whole top's worst setup path is still ``xtr_arm`` (+7.9 ps at SS), and its worst hold path a scan input (+8.3 ps at FF).
+
+Software-visible differences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, register map and outcomes are release 1.4's except for these (Kintail-TSEQ interface, section "256-record derivative"):
+
+* ``STATUS.COUNT`` takes bits 24:16 and counts 0 to 256.
+* The queue is full at 256 records, and the full-queue rules hold with 256 in place of 128.
+* The BIST runs over both banks and keeps ``BIST.BUSY`` high for 1,542 ``clk`` cycles, against 774.
+* ``BIST_LOG.ADDRESS`` takes bits 7:0 and gives the record address, where bit 0 names the bank and bits 7:1 the row.
+
+Hand-off views of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` with the default ``SHIPPED_TOP`` (``tseq_top_q256``) collects the views in ``build/handoff/2.0``, the top's in ``tseq_top_q256`` and the tile's in ``tseq_tile_g125``, with ``power.txt``, ``power.json`` and ``power.rst`` beside them.
+The tile's views are release 1.2's, and the top's GDS of the release run has sha256 ``dc2f0f4ad83ca0ba1888c9ba460c01765afa4c3e0cb0ecf189b9355ab958ab66``.
+File names carry the level name, and the cells keep theirs (``tseq_top``, ``tseq_tile``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files in ``tseq_top_q256``
+   * - Layout
+     - ``tseq_top_q256.gds``, with the banks as empty cells
+   * - Abstract
+     - ``tseq_top_q256.lef``
+   * - Netlist
+     - ``tseq_top_q256.v``, which instantiates ``tseq_tile`` and ``fakeram7_128x64``
+   * - Liberty
+     - ``tseq_top_q256_SS.lib``, ``_TT.lib``, ``_FF.lib`` (libraries ``tseq_top_q256_SS``, ``_TT``, ``_FF``)
+   * - Parasitics
+     - ``tseq_top_q256.spef``
+   * - Constraints
+     - ``q256/tseq_top_common.sdc``, ``_func``, ``_twotile``, ``_shift`` and ``_grade``, ``tseq_top_q256_views.sdc`` and ``effective/MODE_CORNER.sdc``
+   * - IR maps
+     - ``tseq_top_q256.ir_VDD.csv``, ``_VSS.csv`` and ``tseq_top_q256.ir.png``
+
+The chip times the block's Liberty against ``tseq_top_q256_views.sdc``, which holds the budgets above without driving cells.
+To time the block from its netlist and parasitics, use the files in ``q256/``, which read their own ``tseq_top_common.sdc`` from the same folder, or ``effective/MODE_CORNER.sdc`` for a timer without the sign-off command that places the budgets.
+Release 1.4's ``g125`` files do not fit this block, because their shared file derates the register file and not the banks.
