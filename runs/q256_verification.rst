@@ -132,7 +132,7 @@ Sign-off
      - 12 of 12 runs, 18.1 s in Verilator together (``valid+saturation`` 6.1 s and ``bist+...+bist_banks`` 3.9 s, each timed alone with the sign-off's build)
    * - mutants, all
      - 29 of 30
-     - 29 of 30 (96.7%), one proved equivalent, two set aside
+     - 29 of 30 (96.7%), one proved equivalent, two set aside; 28 of 30 (93.3%) in the CI run and the release run at f8a0d69, which did not set mutant 13 aside
    * - mutants, control
      - 18 of 20
      - 18 of 20 (90%)
@@ -144,16 +144,19 @@ Sign-off
      - 222 of 223 (99.552%)
 
 The release 1.4 column is that release's sign-off run as the release record gives it, with the bench time of the verification closure.
+The derivative's whole-draw figure differs between runs of the same draw: in this run and in the first release run (commit 9eeebf5) the sign-off set mutants 7 and 13 aside by rule and drew others in their place; in the CI run and the release run at commit f8a0d69 it set only 7 aside, ran 13, and 13 survived (``excerpts/tseq_top_q256_signoff_2.0.txt``).
 
 Surviving mutants
 -----------------
 
 The three survivors of the default draw are release 1.4's survivors 21, 92 and 94, at the same places, and they stand on the reasons that "Verification closure of release 1.3" gives for them (section "Surviving mutants", reasons II, III and IV).
-``make probe-mutants-q256`` backs them on this draw.
+In the runs where the sign-off does not set it aside, mutant 13, tile 6's sample input with its reset stuck at 1, survives too; it is a lost reset of the tile's valid chain, and stands on reason (I) of that section, as the tile's survivor 29 does.
+``make probe-mutants-q256`` backs all four on this draw.
 It runs the twelve runs on the sign-off's mutated netlist of the draw in the simulator, with no mutant, with each survivor and with mutant 2, which the bench catches, and hashes every top output at each ``clk`` and ``hclk`` edge and, apart, the net that each survivor's changed term drives (``tests/cases/tseq_mutant_probe_q256.sv``).
 Make finds those nets in the netlist from the mutant's select bit, since the netlist's net numbers move from one sign-off run to the next.
 With each survivor the outputs hashed as without a mutant in all twelve runs, while its net hashed differently in all twelve.
 Mutant 2 differed at the ports in all twelve, so the probe sees a change where there is one.
+Survivor 13's reset net was added to the probe after the release run at f8a0d69, and the probe was run again on that CI run's mutated netlist (3 min 39 s): all five verdicts passed, 13 with its reset net changed in 12 of 12 runs; given 13's gate net instead, the probe failed with "survivor 13 never changed its net (gate)".
 No formal proof was made.
 
 .. list-table::
@@ -186,7 +189,7 @@ No formal proof was made.
    * - 13
      - ``tseq_tile_input.sv:27`` (tile 6)
      - ``reset_n`` stuck at 1
-     - set aside by the sign-off
+     - set aside by the sign-off in this run; where it was run, it survived: (I); probe run above
 
 Release 1.4's survivor 26 (``tseq_ahb.sv:67``) is caught here, as ``release_window`` catches it since the closure.
 

@@ -65,8 +65,8 @@ Q256_PROBE := build/q256_mutant_probe
 Q256_PROBE_RTL = $(addprefix $(Q256_SRC)/,$(filter-out rtl/top/tseq_top.sv rtl/common/tseq_pkg.sv,$(filter rtl/%,\
   $(shell cat $(Q256_SRC)/tb/tseq_tb.f))))
 
-# Mutant, net that it changes (transfer, enable or gate; none for the caught one)
-Q256_PROBE_MUTANTS := 21:gate 92:enable 94:transfer 2:none
+# Mutant, net that it changes (transfer, enable, gate or reset; none for the caught one)
+Q256_PROBE_MUTANTS := 21:gate 92:enable 94:transfer 13:reset 2:none
 
 .PHONY: probe-mutants-q256
 probe-mutants-q256: $(Q256_SRC)/applied.txt tests/cases/tseq_mutant_probe_q256.sv
@@ -79,10 +79,11 @@ probe-mutants-q256: $(Q256_SRC)/applied.txt tests/cases/tseq_mutant_probe_q256.s
 	  sed -E 's/^ *assign ([^ ]+) = .*/\1/'; }; \
 	clock=$$(changed 21); gate_line=$$(grep -n "\.CLK($$clock)" $$netlist | head -1 | cut -d: -f1); \
 	gate=$$(sed -n "$$gate_line,$$((gate_line + 3))p" $$netlist | sed -n 's/.*\.GCLK(\([^)]*\)).*/\1/p'); \
-	enable=$$(user $$(changed 92)); transfer=$$(user $$(changed 94)); \
-	[ -n "$$select" ] && [ -n "$$gate" ] && [ -n "$$enable" ] && [ -n "$$transfer" ] \
+	enable=$$(user $$(changed 92)); transfer=$$(user $$(changed 94)); reset=$$(changed 13); \
+	[ -n "$$select" ] && [ -n "$$gate" ] && [ -n "$$enable" ] && [ -n "$$transfer" ] && [ -n "$$reset" ] \
 	  || { echo "FAIL: the survivors' nets are not found in $$netlist"; exit 1; }; \
-	printf '`define PROBE_GATE %s\n`define PROBE_ENABLE %s\n`define PROBE_TRANSFER %s\n' $$gate $$enable $$transfer \
+	printf '`define PROBE_GATE %s\n`define PROBE_ENABLE %s\n`define PROBE_TRANSFER %s\n`define PROBE_RESET %s\n' \
+	  $$gate $$enable $$transfer $$reset \
 	  > $(Q256_PROBE)/probe_nets.svh; cat $(Q256_PROBE)/probe_nets.svh
 	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= +incdir+$(Q256_SRC)/tb +incdir+$(Q256_PROBE) \
 	  $(Q256_SRC)/rtl/common/tseq_pkg.sv \
@@ -100,7 +101,7 @@ probe-mutants-q256: $(Q256_SRC)/applied.txt tests/cases/tseq_mutant_probe_q256.s
 	done > $(Q256_PROBE)/hashes.txt
 	@awk -v nets="$(Q256_PROBE_MUTANTS)" ' \
 	  BEGIN { split(nets, entries, " "); for (i in entries) { split(entries[i], pair, ":"); net[pair[1]] = pair[2] } \
-	          field["transfer"] = 8; field["enable"] = 10; field["gate"] = 12; status = 0 } \
+	          field["transfer"] = 8; field["enable"] = 10; field["gate"] = 12; field["reset"] = 14; status = 0 } \
 	  $$4 != "PROBE" || $$5 != "outputs" { print "FAIL: unread probe line: " $$0; status = 1; next } \
 	  $$2 == "none" { if ($$3 != "pass") { print "FAIL: " $$1 " fails with no mutant"; status = 1 } \
 	                  out[$$1] = $$6; for (n in field) base[$$1, n] = $$(field[n]); next } \
