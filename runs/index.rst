@@ -251,4 +251,4 @@ Records of release 2.0, the 256-record derivative ``tseq_top_q256``:
 * ``q256_verification.rst``, the derivative's bench, its five new parts, the seed sweep (``bench_seeds_q256.txt``), the sign-off's bench, mutants and coverage and the survivors' probe.
 * ``worst_paths_tseq_top_q256.rst``, the worst path of each level, mode and corner from the release 2.0 run's sign-off (``make worst-paths``).
 * ``power_glitch_q256.rst``, power with the layouts' delays at TT on the derivative's top.
-* ``make_signoff_2.0.txt``, the release 2.0 run's record, and the check lines of its sign-offs in ``excerpts/``.
+* ``make_signoff_2.0.txt``, the release 2.0 run's record at f8a0d69, and its sign-offs' logs and CI's verdict lines in ``excerpts/``; ``make_signoff_2.0_first.txt`` and the ``_first`` excerpts, the first run at 9eeebf5, which failed on the record check alone (``release.rst``).

@@ -5,9 +5,9 @@ Release 2.0
 -----------
 
 Release 2.0 is the derivative ``tseq_top_q256`` on release 1.2's tile ``tseq_tile_g125``: a top built from RTL with a 256-record queue in two single-port banks and late changes 1 to 3 in its RTL (``q256_floorplan.rst``, ``q256_route.rst``, ``q256_verification.rst``).
-Its clean-checkout run was ``make -j2 signoff RELEASE=1`` at commit 9eeebf5 on a fresh clone beside the project's folder, with ``build/`` a link to an empty folder under ``/var/cache``.
+Its clean-checkout run was ``make -j2 signoff RELEASE=1`` at commit f8a0d69 on a fresh clone beside the project's folder, with ``build/`` a link to an empty folder under ``/var/cache``, beside a CI run of the same commit.
 The run built releases 1.0 to 1.4 and the derivative from their sources, ran the whole sign-offs of ``tseq_tile_g125`` and ``tseq_top_q256`` with ``--release``, the floorplan checks, the own checks on the derivative's top and the hand-off under ``build/handoff/2.0``.
-Its record is ``make_signoff_2.0.txt``, and the check lines are in ``excerpts/tseq_tile_g125_signoff_2.0.txt`` and ``excerpts/tseq_top_q256_signoff_2.0.txt``.
+Its record is ``make_signoff_2.0.txt``, and the sign-offs' logs are ``excerpts/tseq_tile_g125_signoff_2.0.txt`` and ``excerpts/tseq_top_q256_signoff_2.0.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -15,23 +15,34 @@ Its record is ``make_signoff_2.0.txt``, and the check lines are in ``excerpts/ts
    * - Item
      - Result
    * - Commit
-     - 9eeebf5
+     - f8a0d69
    * - tseq_tile_g125
      - ``SIGNOFF PASS tseq_tile_g125: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
    * - tseq_top_q256
-     - ``SIGNOFF FAIL tseq_top_q256 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults``. The one failure is ``runs/signoff.csv has no row for tseq_top_q256``: the derivative's figures had never been recorded. Setup +7.9 ps, hold +8.3 ps, die area 60,412 um2 within its goal of 60,450 um2, power 86.67 mW by the sign-off's own estimate
+     - ``SIGNOFF PASS tseq_top_q256: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, goals and record included. Setup +7.9 ps, hold +8.3 ps, die area 60,412 um2 within its goal of 60,450 um2, power 86.67 mW by the sign-off's own estimate; mutants 28 of 30 (93.3%) and 18 of 20 (90%), coverage 486 of 488 lines (99.6%) and 222 of 223 branches (99.6%)
    * - Wall time, threads
-     - 1 h 23 min from 11:24 UTC; tile 6, top 8, own checks 3, make ``-j2``
+     - 2 h 36 min from 18:15 UTC, beside the CI run; tile 6, top 8, own checks 3, make ``-j2``
    * - Own checks
      - 13 of 13 PASS on the derivative's top (``make_signoff_2.0.txt``)
    * - Releases 1.0 to 1.4 rebuilt
      - equal to their release checksums (``release_gds``)
    * - Hand-off GDS, sha256
-     - tile ``996e3a2fb9b465dfe961f91ed81c25d15c8f9daab8a795e9f0df5b5fa51b2b84`` (release 1.2's), top ``dc2f0f4ad83ca0ba1888c9ba460c01765afa4c3e0cb0ecf189b9355ab958ab66``
+     - tile ``996e3a2fb9b465dfe961f91ed81c25d15c8f9daab8a795e9f0df5b5fa51b2b84`` (release 1.2's), top ``dc2f0f4ad83ca0ba1888c9ba460c01765afa4c3e0cb0ecf189b9355ab958ab66``, equal to the first run's
 
-So release 2.0 is not yet signed off.
-A whole sign-off of the derivative with ``--record`` writes its rows into ``signoff.csv``, and a second clean-checkout run after they land is the release run.
-CI passed on a clean clone of 9eeebf5 with an empty ``HOME``, beside the release run: exit 0 after 1,940 s (``excerpts/ci_release_2.0.txt``).
+CI passed on a clean clone of f8a0d69 with an empty ``HOME``, beside the release run: exit 0 after 3,470 s (``excerpts/ci_release_2.0.txt``).
+On its own, CI at 9eeebf5 took 1,940 s (``excerpts/ci_release_2.0_first.txt``).
+The commits after f8a0d69 hold only records, documents and the mutant probe's fourth survivor (``q256_verification.rst``).
+
+``SHIPPED_TOP`` selects the top that the checks, the hand-off and ``make signoff`` follow: ``tseq_top_q256`` for 2.0 (the default), ``tseq_top_eco3`` for 1.4, ``tseq_top_eco2`` for 1.3, ``tseq_top_g125`` for 1.2, ``tseq_top_eco1`` for 1.1, ``tseq_top`` for 1.0, and ``tseq_top_spares`` for the base's own checks.
+
+First run, at 9eeebf5
+~~~~~~~~~~~~~~~~~~~~~
+
+The first clean-checkout run, at commit 9eeebf5 from 11:24 UTC, took 1 h 23 min on its own.
+The tile gave SIGNOFF PASS with 28 checks and the 13 own checks passed, with the same figures and hand-off GDS as above, but the derivative gave ``SIGNOFF FAIL tseq_top_q256 (not signed off): 29 passed; failed: record``, because ``runs/signoff.csv`` had no row for ``tseq_top_q256``: the derivative's figures had never been recorded.
+A whole sign-off of the derivative with ``--record`` on that run's layout then gave SIGNOFF PASS with 29 checks and wrote its rows (commit 9de5111, ``excerpts/tseq_top_q256_recorded.txt``), and the run above followed.
+Its record is ``make_signoff_2.0_first.txt``, with ``excerpts/tseq_tile_g125_signoff_2.0_first.txt``, ``excerpts/tseq_top_q256_signoff_2.0_first.txt`` and ``excerpts/ci_release_2.0_first.txt``.
+In that run the sign-off set mutant 13 aside by rule, drew another in its place, and caught 29 of 30 of the whole draw; in the CI run and the release run above it did not set 13 aside, and 13 survived, so 28 of 30 were caught (``q256_verification.rst``, section "Surviving mutants").
 
 Release 1.4
 -----------
