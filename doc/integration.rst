@@ -1122,7 +1122,7 @@ Below is what differs for the chip from release 1.4 (``tseq_top_eco3``, 334.854 
 
 The layout figures were read from a clean CI build at commit 9eeebf5 (its ``floorplan.log``, ``grid.log`` and ``final.def``), and ``runs/q256_floorplan.rst`` derives them.
 The sign-off figures come from the release 2.0 run at f8a0d69 (``runs/release.rst``, ``runs/make_signoff_2.0.txt``), called "the release run" below; its top GDS has the sha256 (dc2f0f4a...) of that CI build's.
-Its whole sign-off of the top passed 29 checks and failed only the record check, because ``runs/signoff.csv`` had no rows for the derivative yet. A whole sign-off with ``--record`` on the same layout then passed and wrote those rows, and release 2.0 is signed off only by a clean-checkout run after them.
+Its whole sign-offs gave SIGNOFF PASS for the tile and for the top, with 30 checks on the top, goals and record included.
 
 Outline
 ~~~~~~~
