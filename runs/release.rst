@@ -30,7 +30,7 @@ Its record is ``make_signoff_2.0.txt``, and the sign-offs' logs are ``excerpts/t
      - tile ``996e3a2fb9b465dfe961f91ed81c25d15c8f9daab8a795e9f0df5b5fa51b2b84`` (release 1.2's), top ``dc2f0f4ad83ca0ba1888c9ba460c01765afa4c3e0cb0ecf189b9355ab958ab66``, equal to the first run's
 
 CI passed on a clean clone of f8a0d69 with an empty ``HOME``, beside the release run: exit 0 after 3,470 s (``excerpts/ci_release_2.0.txt``).
-On its own, CI at 9eeebf5 took 1,940 s (``excerpts/ci_release_2.0_first.txt``).
+On its own, CI at 9eeebf5 took 1,940 s (``excerpts/ci_release_2.0_first.txt``), and at 245ce5f, after the records, 3,217 s on a 15-core host, where the bench, mutants and coverage steps took about twice as long as in the run at 9eeebf5 (``excerpts/ci_245ce5f.txt``); on that host CI is over the about 30 minutes that release 2.0 asks.
 The commits after f8a0d69 hold only records, documents and the mutant probe's fourth survivor (``q256_verification.rst``).
 
 ``SHIPPED_TOP`` selects the top that the checks, the hand-off and ``make signoff`` follow: ``tseq_top_q256`` for 2.0 (the default), ``tseq_top_eco3`` for 1.4, ``tseq_top_eco2`` for 1.3, ``tseq_top_g125`` for 1.2, ``tseq_top_eco1`` for 1.1, ``tseq_top`` for 1.0, and ``tseq_top_spares`` for the base's own checks.
