@@ -31,7 +31,7 @@ synthesize = mkdir -p $(5) && \
 # One layout stage, a script of OpenROAD commands
 # $(call layout,script,log,environment)
 layout = mkdir -p $(dir $(2)) && \
-  $(3) PLACE_HOOK=tools/hooks/place_report.tcl CTS_HOOK=tools/hooks/cts_skew.tcl \
+  $(3) PLACE_HOOK=tools/hooks/place_report.tcl CTS_HOOK=tools/hooks/cts_skew.tcl POWER_TEST_HOOK=tools/hooks/power_test.tcl \
   $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # Simulation and equivalence, for the checks that the project runs itself
