@@ -2,6 +2,9 @@
 
 include tools/tools.mk
 
+# The shipped top, which the checks, the hand-off and make signoff follow (see below)
+SHIPPED_TOP ?= tseq_top_q256
+
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff FORCE
@@ -255,6 +258,9 @@ include flow/q256/source.mk
 include flow/q256/q256.mk
 include flow/q256/bench.mk
 include flow/q256/signoff.mk
+include flow/lp/source.mk
+include flow/lp/lp.mk
+include flow/lp/breakdown.mk
 
 # The floorplan check covers the grade's placed levels too, its own settings read after the shared
 # ones. Its faults run on release 1.0's levels alone.
@@ -288,17 +294,23 @@ check-floorplan-spares: $(G125_TILE)/place.def $(G125_TILE_VIEWS)/tseq_tile.lef 
 	  --layout signoff/tseq_top_g125.layout.toml --faults $(faults) &&) true
 
 # Checks on every landing
-# CI builds both shipped products through detailed routing: release 1.4's chain (the grade's tile,
-# the base with spare cells and both ECO tops) and release 2.0's derivative on the same tile, and
-# holds the base's and the derivative's placements to the floorplan and scan targets, with the early
-# sign-offs of the tile, the base, release 1.4's top and the derivative. The bench, mutants and
-# coverage in CI are the tile's and the derivative's; release 1.4's run in its own sign-off
-# (make signoff SHIPPED_TOP=tseq_top_eco3). The earlier releases' levels, rebuilt and held to their
-# release checksums, and their floorplan checks run in make signoff.
+# With release 2.1 shipped, CI builds its chain through detailed routing (release 2.1's tile and
+# top), holds the top's placement to the floorplan and scan targets and its abstract to release
+# 2.0's, and runs the early sign-offs of both levels. The bench, mutants and coverage in CI are the
+# top's; the tile's, the same bench on the same tile RTL, run in the tile's whole sign-off in make
+# signoff. Releases 1.4's and 2.0's layouts are rebuilt and held to their release checksums in make
+# signoff. With release 2.0 shipped (SHIPPED_TOP=tseq_top_q256), CI builds both earlier products
+# through detailed routing as before: release 1.4's chain (the grade's tile, the base with spare
+# cells and both ECO tops) and release 2.0's derivative on the same tile, with the floorplan checks
+# of the base and the derivative.
 CI_TARGETS += ci-flow
 .PHONY: ci-flow
+ifeq ($(SHIPPED_TOP),tseq_top_lp)
+ci-flow: $(LP_TILE)/final.gds abstract-tile-lp $(LP)/final.gds check-floorplan-lp check-lef-lp
+else
 ci-flow: $(G125_TILE)/final.gds abstract-tile-g125 $(SPARES)/final.gds $(ECO2)/final.gds $(ECO3)/final.gds \
   check-floorplan-spares $(Q256)/final.gds check-floorplan-q256
+endif
 
 all: abstract-tile gds-tile
 ci: $(CI_TARGETS)
@@ -317,7 +329,7 @@ include tools/checks.mk
 # SHIPPED_TOP=tseq_top_g125 release 1.2's, SHIPPED_TOP=tseq_top_eco1 release 1.1's (release 1.0's
 # tile and the ECO's top), and SHIPPED_TOP=tseq_top release 1.0's.
 SHIPPED_TOP ?= tseq_top_q256
-ifneq ($(filter tseq_top_g125 tseq_top_spares tseq_top_eco2 tseq_top_eco3 tseq_top_q256,$(SHIPPED_TOP)),)
+ifneq ($(filter tseq_top_g125 tseq_top_spares tseq_top_eco2 tseq_top_eco3 tseq_top_q256 tseq_top_lp,$(SHIPPED_TOP)),)
 ifeq ($(SHIPPED_TOP),tseq_top_g125)
 SHIPPED := $(G125_TOP)
 SHIPPED_CONFIG := signoff/tseq_top_g125.toml
@@ -365,6 +377,18 @@ SHIPPED_SETTINGS := flow/q256/top.tcl
 SHIPPED_EARLY := early-tile-g125 early-q256
 SHIPPED_VERDICTS := $(Q256)/signoff.verdict
 HANDOFF := build/handoff/2.0
+else ifeq ($(SHIPPED_TOP),tseq_top_lp)
+SHIPPED := $(LP)
+SHIPPED_CONFIG := signoff/tseq_top_lp.toml
+SHIPPED_DESIGN := designs/tseq_top_lp.json
+SHIPPED_SOURCES := $(LP_SRC)
+SHIPPED_STITCH_LOG := $(LP)/place.log
+SHIPPED_SOURCE_TARGET := $(LP_SRC)/applied.txt
+SHIPPED_SETTINGS := flow/lp/top.tcl
+SHIPPED_EARLY := early-tile-lp early-lp
+# The tile is signed off ahead of the top, whose levels check reads the tile's report
+SHIPPED_VERDICTS := $(LP_TILE)/signoff.verdict $(LP)/signoff.verdict
+HANDOFF := build/handoff/2.1
 else
 SHIPPED := $(ECO3)
 SHIPPED_CONFIG := signoff/tseq_top_eco3.toml
@@ -386,6 +410,11 @@ SHIPPED_LIMITS := signoff/tseq_top_q256.limits.toml
 SHIPPED_LAYOUT := signoff/tseq_top_q256.layout.toml
 SHIPPED_LEF := $(Q256_LEF)
 SHIPPED_SRAM := fakeram7_128x64
+else ifeq ($(SHIPPED_TOP),tseq_top_lp)
+SHIPPED_LIMITS := signoff/tseq_top_lp.limits.toml
+SHIPPED_LAYOUT := signoff/tseq_top_lp.layout.toml
+SHIPPED_LEF := $(LP_LEF)
+SHIPPED_SRAM := fakeram7_128x64
 else
 SHIPPED_LIMITS := signoff/tseq_top_g125.limits.toml
 SHIPPED_LAYOUT := signoff/tseq_top_g125.layout.toml
@@ -398,12 +427,21 @@ SHIPPED_TILE_DESIGN := designs/tseq_tile_g125.json
 SHIPPED_TILE_VIEWS := $(G125_TILE_VIEWS)
 SHIPPED_TILE_READY := $(G125_TILE)/final.odb
 SHIPPED_SUFFIX := _g125
+ifeq ($(SHIPPED_TOP),tseq_top_lp)
+SHIPPED_TILE := $(LP_TILE)
+SHIPPED_TILE_LEVEL := tseq_tile_lp
+SHIPPED_TILE_CONFIG := signoff/tseq_tile_lp.toml
+SHIPPED_TILE_DESIGN := designs/tseq_tile_lp.json
+SHIPPED_TILE_VIEWS := $(LP_TILE_VIEWS)
+SHIPPED_TILE_READY := $(LP_TILE)/final.odb $(LP_SRC)/applied.txt
+SHIPPED_SUFFIX := _lp
+endif
 
 # Flat timing in the grade's own modes. Shift keeps the 1.1 GHz grade's constraints, since it runs
 # at 100 MHz in both.
 SHIPPED_FLAT_SDC := func=constraints/g125/tseq_top_func.sdc twotile=constraints/g125/tseq_top_twotile.sdc \
   shift=constraints/tseq_top_shift.sdc
-ifeq ($(SHIPPED_TOP),tseq_top_q256)
+ifneq ($(filter tseq_top_q256 tseq_top_lp,$(SHIPPED_TOP)),)
 SHIPPED_FLAT_SDC := func=constraints/q256/tseq_top_func.sdc twotile=constraints/q256/tseq_top_twotile.sdc \
   shift=constraints/q256/tseq_top_shift.sdc
 endif
@@ -411,14 +449,14 @@ endif
 HANDOFF_TILE := tseq_tile$(SHIPPED_SUFFIX)
 HANDOFF_TOP := $(SHIPPED_TOP)
 HANDOFF_TILE_SDC := $(G125_TILE_SDC)
-ifeq ($(SHIPPED_TOP),tseq_top_q256)
+ifneq ($(filter tseq_top_q256 tseq_top_lp,$(SHIPPED_TOP)),)
 HANDOFF_TOP_SDC := $(Q256_SDC)
 HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_q256_views.sdc
 else
 HANDOFF_TOP_SDC := $(G125_TOP_SDC) constraints/tseq_top_shift.sdc
 HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_g125_views.sdc
 endif
-HANDOFF_ENV := FLOW_SETTINGS=$(SHIPPED_SETTINGS) TILE_VIEWS=$(G125_TILE_VIEWS) HANDOFF_TOP=$(SHIPPED) \
+HANDOFF_ENV := FLOW_SETTINGS=$(SHIPPED_SETTINGS) TILE_VIEWS=$(SHIPPED_TILE_VIEWS) HANDOFF_TOP=$(SHIPPED) \
   HANDOFF_OUT=$(HANDOFF)/$(HANDOFF_TOP) HANDOFF_NAME=$(HANDOFF_TOP) HANDOFF_SDC=$(HANDOFF_VIEWS_SDC)
 
 else ifneq ($(filter tseq_top tseq_top_eco1,$(SHIPPED_TOP)),)
@@ -460,7 +498,7 @@ HANDOFF_VIEWS_SDC := constraints/handoff/tseq_top_views.sdc
 HANDOFF_ENV := TILE_VIEWS=$(TILE_VIEWS) HANDOFF_TOP=$(SHIPPED)
 
 else
-$(error SHIPPED_TOP is tseq_top_q256, tseq_top_eco3, tseq_top_eco2, tseq_top_spares, tseq_top_g125, tseq_top_eco1 or tseq_top, not $(SHIPPED_TOP))
+$(error SHIPPED_TOP is tseq_top_lp, tseq_top_q256, tseq_top_eco3, tseq_top_eco2, tseq_top_spares, tseq_top_g125, tseq_top_eco1 or tseq_top, not $(SHIPPED_TOP))
 endif
 
 # Core period of the shipped top, from its design file, for the bench
@@ -505,14 +543,14 @@ ci-checks: $(if $(filter ci,$(MAKECMDGOALS)),ci-flow)
 
 ci: ci-checks
 
-# Bench, coverage and mutants of the shipped top's RTL and bench, and of the grade's tile, on every
-# landing. They read no layout, so they start at once and run beside the flow (make -j). The early
+# Bench, coverage and mutants of the shipped top's RTL and bench, and of the grade's tile with
+# release 2.0 or earlier shipped, on every landing. They read no layout, so they start at once and run beside the flow (make -j). The early
 # sign-offs run on each shipped level's placed DEF, and an ECO's top's on the DEF that the ECO
 # routed.
 .PHONY: ci-shipped ci-bench-tile ci-bench-top
 CI_BENCH_THREADS := 4
 ci-bench-tile: $(SHIPPED_SOURCE_TARGET) $(G125_SRC)/applied.txt
-	$(if $(filter-out $(TILE),$(SHIPPED_TILE)),signoff run $(SHIPPED_TILE_CONFIG) -j $(CI_BENCH_THREADS) \
+	$(if $(filter-out $(TILE) $(LP_TILE),$(SHIPPED_TILE)),signoff run $(SHIPPED_TILE_CONFIG) -j $(CI_BENCH_THREADS) \
 	  --out $(SHIPPED_TILE)/signoff_bench --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 
 ci-bench-top: $(SHIPPED_SOURCE_TARGET)
@@ -524,7 +562,8 @@ ci-shipped: ci-bench-tile ci-bench-top ci-flow $(SHIPPED)/final.gds $(SHIPPED_TI
 	$(if $(filter $(ECO1) $(ECO2) $(ECO3),$(SHIPPED)),signoff run $(SHIPPED_CONFIG) -j $(TOP_THREADS) --out $(SHIPPED)/signoff_early \
 	  --early $(SHIPPED)/final.def)
 
-ci: ci-shipped model-selftest $(if $(filter tseq_top_q256,$(SHIPPED_TOP)),model-selftest-q256 q256-queue-compare bench-readahead-fault)
+ci: ci-shipped model-selftest $(if $(filter tseq_top_q256 tseq_top_lp,$(SHIPPED_TOP)),model-selftest-q256 q256-queue-compare \
+  bench-readahead-fault)
 
 # Views of each level from its last database: the routed one once it exists. Both come from the
 # shipped levels, under the names tseq_tile and tseq_top whichever release or grade they are.
@@ -597,7 +636,7 @@ check-ir-sum:
 # Power ratios from the bench's runs on the final netlists
 check-power: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
 	python3 scripts/power_ratio.py --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) \
-	  --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --sram $(SHIPPED_SRAM)
+	  --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --sram $(SHIPPED_SRAM) $(CHECK_POWER_FLAGS)
 
 # Flat timing of the top with every tile copy, each mode at SS and FF
 check-flat-top: $(TILE_NETLIST) $(TOP_NETLIST)
@@ -637,13 +676,14 @@ endif
 
 # The released GDS, rebuilt from each release's sources, against the checksums of the releases'
 # records: release 1.0's tile and top, release 1.1's top (the ECO's), whose tile is release 1.0's,
-# release 1.2's tile and top, the 1.25 GHz grade, release 1.3's base and top on that tile, and
-# release 1.4's top
+# release 1.2's tile and top, the 1.25 GHz grade, release 1.3's base and top on that tile,
+# release 1.4's top and release 2.0's, the derivative on release 1.2's tile
 RELEASE_SUMS := eco/release-1.0.sha256 eco/release-1.1.sha256 eco/release-1.2.sha256 eco/release-1.3.sha256 \
-  eco/release-1.4.sha256
+  eco/release-1.4.sha256 eco/release-2.0.sha256
 RELEASE_GDS := tseq_tile=$(TILE)/final.gds tseq_top=$(TOP)/final.gds tseq_top_eco1=$(ECO1)/final.gds \
   tseq_tile_g125=$(G125_TILE)/final.gds tseq_top_g125=$(G125_TOP)/final.gds \
-  tseq_top_spares=$(SPARES)/final.gds tseq_top_eco2=$(ECO2)/final.gds tseq_top_eco3=$(ECO3)/final.gds
+  tseq_top_spares=$(SPARES)/final.gds tseq_top_eco2=$(ECO2)/final.gds tseq_top_eco3=$(ECO3)/final.gds \
+  tseq_top_q256=$(Q256)/final.gds
 RELEASE_GDS_FILES := $(foreach pair,$(RELEASE_GDS),$(lastword $(subst =, ,$(pair))))
 
 check-release-gds: $(RELEASE_GDS_FILES)
@@ -698,23 +738,27 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_
 	  --name gds_repro_fault --pair $(SHIPPED_TILE_LEVEL)=$(SHIPPED_TILE)/final.gds$(comma)$(SHIPPED)/final.gds)
 	@$(call expect_failure,release_gds_fault,GDS differs from the release.* for tseq_tile$$,python3 scripts/gds_repro.py \
 	  --name release_gds_fault --expect tests/cases/release_gds_wrong.sha256 --expect eco/release-1.1.sha256 \
-	  --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 --expect eco/release-1.4.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 --expect eco/release-1.4.sha256 --expect eco/release-2.0.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,release_gds_fault_1.1,GDS differs from the release.* for tseq_top_eco1$$,python3 \
 	  scripts/gds_repro.py --name release_gds_fault_1.1 --expect eco/release-1.0.sha256 \
 	  --expect tests/cases/release_gds_wrong_1.1.sha256 --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 \
-	  --expect eco/release-1.4.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect eco/release-1.4.sha256 --expect eco/release-2.0.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,release_gds_fault_1.2,GDS differs from the release.* for tseq_top_g125$$,python3 \
 	  scripts/gds_repro.py --name release_gds_fault_1.2 --expect eco/release-1.0.sha256 --expect eco/release-1.1.sha256 \
 	  --expect tests/cases/release_gds_wrong_1.2.sha256 --expect eco/release-1.3.sha256 --expect eco/release-1.4.sha256 \
-	  $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect eco/release-2.0.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,release_gds_fault_1.3,GDS differs from the release.* for tseq_top_eco2$$,python3 \
 	  scripts/gds_repro.py --name release_gds_fault_1.3 --expect eco/release-1.0.sha256 --expect eco/release-1.1.sha256 \
 	  --expect eco/release-1.2.sha256 --expect tests/cases/release_gds_wrong_1.3.sha256 --expect eco/release-1.4.sha256 \
-	  $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect eco/release-2.0.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,release_gds_fault_1.4,GDS differs from the release.* for tseq_top_eco3$$,python3 \
 	  scripts/gds_repro.py --name release_gds_fault_1.4 --expect eco/release-1.0.sha256 --expect eco/release-1.1.sha256 \
 	  --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 --expect tests/cases/release_gds_wrong_1.4.sha256 \
-	  $(addprefix --pair ,$(RELEASE_GDS)))
+	  --expect eco/release-2.0.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
+	@$(call expect_failure,release_gds_fault_2.0,GDS differs from the release.* for tseq_top_q256$$,python3 \
+	  scripts/gds_repro.py --name release_gds_fault_2.0 --expect eco/release-1.0.sha256 --expect eco/release-1.1.sha256 \
+	  --expect eco/release-1.2.sha256 --expect eco/release-1.3.sha256 --expect eco/release-1.4.sha256 \
+	  --expect tests/cases/release_gds_wrong_2.0.sha256 $(addprefix --pair ,$(RELEASE_GDS)))
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
 	  --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --sram $(SHIPPED_SRAM) --run idle=+test=workload)

@@ -62,7 +62,7 @@ def tile_copies(tile_netlist, folder):
     return path
 
 
-def split_power(work, groups, routed_top):
+def split_power(work, groups, routed_top, keep=False):
     """Power in W of the top's own cells, each tile copy and the SRAM, from the leaf cells of one
     session. The top's own cells are the standard-cell power outside the tiles."""
     path = common.need(os.path.join(work, "instances.json"), "instance power report")
@@ -85,7 +85,8 @@ def split_power(work, groups, routed_top):
                      f"{groups['Total']['total']:.6e} W")
     if not all(tiles):
         raise Failed(f"{path}: no power in tile copies {[copy for copy, watts in enumerate(tiles) if not watts]}")
-    os.remove(path)
+    if not keep:
+        os.remove(path)
     standard = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
     if not routed_top:
         return {"tiles_w": tiles, "top_w": None, "sram_w": None}
@@ -126,6 +127,9 @@ def main():
     parser.add_argument("--run", action="append", default=[], metavar="FIGURE=PLUSARGS",
                         help="the bench run that gives a figure, in place of +test=FIGURE, for a fault case")
     parser.add_argument("--keep-dumps", action="store_true")
+    parser.add_argument("--keep-instances", action="store_true",
+                        help="keep each run's per-instance table (instances.json in its work folder) for the "
+                        "power breakdown, and list the folders in power.json")
     parser.add_argument("--sram", default=SRAM, help="the record SRAM's macro, whose instances the limits count alike")
     parser.add_argument("--name", default="power_ratio")
     args = parser.parse_args()
@@ -186,7 +190,8 @@ def main():
             key = digest(sorted(set(key_files)), plusargs + [power_design, power_sdc, SPLIT_SCRIPT])
             work = os.path.join(cache, key)
             result_file = os.path.join(work, "result.json")
-            if os.path.isfile(result_file):
+            if os.path.isfile(result_file) and (not args.keep_instances or
+                                                os.path.isfile(os.path.join(work, "instances.json"))):
                 with open(result_file) as text:
                     return json.load(text)
             shutil.rmtree(work, ignore_errors=True)
@@ -230,7 +235,7 @@ def main():
             result = {"plusargs": " ".join(plusargs), "window_ns": window,
                       "total_w": groups["Total"]["total"], "macro_w": groups["Macro"]["total"],
                       "pad_w": groups["Pad"]["total"], "annotated": annotated,
-                      **split_power(work, groups, bool(top_netlist))}
+                      "work": work, **split_power(work, groups, bool(top_netlist), args.keep_instances)}
             with open(result_file, "w") as out:
                 json.dump(result, out, indent=1)
             return result
@@ -277,6 +282,8 @@ def main():
                 "standard_cell_mw": 1000 * power[figure],
                 "ratio_pct": 100 * power[figure] / power["workload"],
             }
+            if args.keep_instances:
+                split[figure]["instances"] = os.path.join(result["work"], "instances.json")
             parts = {"top's own cells": split[figure]["top_mw"], "eight tiles": split[figure]["tiles_mw"],
                      "SRAM": split[figure]["sram_mw"], "standard cells": split[figure]["standard_cell_mw"]}
             lines.append(f"split of {figure}: " + ", ".join(

@@ -9,10 +9,10 @@ Q256_BENCH_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(arg.remov
 # Every run of the derivative's design file in the simulator, with one seed. timestamp_wrap
 # deposits a count inside the design, as for the shipped top, and runs here alone.
 .PHONY: bench-q256
-bench-q256: $(Q256_SRC)/applied.txt
+bench-q256: $(DERIVATIVE_SRC)/applied.txt
 	@mkdir -p build/bench_runs_q256; status=0; \
 	for run in $(Q256_BENCH_RUNS); do \
-	  (cd $(Q256_SRC) && $(call simulate,tb/tseq_tb.f,tseq_tb,$(BENCH_SEED),+test=$$run +period_ns=$(Q256_PERIOD_NS))) \
+	  (cd $(DERIVATIVE_SRC) && $(call simulate,tb/tseq_tb.f,tseq_tb,$(BENCH_SEED),+test=$$run +period_ns=$(Q256_PERIOD_NS))) \
 	    > build/bench_runs_q256/$$run.log 2>&1; \
 	  verdict=$$(tail -1 build/bench_runs_q256/$$run.log); echo "$$run: $$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
@@ -23,9 +23,9 @@ bench-q256: $(Q256_SRC)/applied.txt
 # stream rule while the backlog waits.
 Q256_SLIP := build/q256_readahead_fault
 .PHONY: bench-readahead-fault
-bench-readahead-fault: $(Q256_SRC)/applied.txt tests/cases/tseq_record_slip.sv
+bench-readahead-fault: $(DERIVATIVE_SRC)/applied.txt tests/cases/tseq_record_slip.sv
 	rm -rf $(Q256_SLIP)
-	cp -r $(Q256_SRC) $(Q256_SLIP)
+	cp -r $(DERIVATIVE_SRC) $(Q256_SLIP)
 	cp tests/cases/tseq_record_slip.sv $(Q256_SLIP)/rtl/top/tseq_record.sv
 	-(cd $(Q256_SLIP) && $(call simulate,tb/tseq_tb.f,tseq_tb,1,+test=backlog_alternate +period_ns=$(Q256_PERIOD_NS))) \
 	  > $(Q256_SLIP).log 2>&1
@@ -39,9 +39,9 @@ bench-readahead-fault: $(Q256_SRC)/applied.txt tests/cases/tseq_record_slip.sv
 # four at a time, with the minimum of each run's own counts over the seeds
 Q256_SEED_COMMAND = $(call simulate,tb/tseq_tb.f,tseq_tb,{seed},+test={run} +seed={seed} +period_ns=$(Q256_PERIOD_NS))
 .PHONY: bench-seeds-q256
-bench-seeds-q256: $(Q256_SRC)/applied.txt
+bench-seeds-q256: $(DERIVATIVE_SRC)/applied.txt
 	@mkdir -p build/bench_seeds_q256
-	python3 scripts/bench_seeds.py --command '$(Q256_SEED_COMMAND)' --directory $(Q256_SRC) --jobs 4 \
+	python3 scripts/bench_seeds.py --command '$(Q256_SEED_COMMAND)' --directory $(DERIVATIVE_SRC) --jobs 4 \
 	  --label "tseq_top_q256's bench, the runs of $(Q256_DESIGN), in the simulator" \
 	  --logs build/bench_seeds_q256/failed --raw build/bench_seeds_q256/counts.txt \
 	  --record build/bench_seeds_q256/record.txt $(filter-out timestamp_wrap,$(Q256_BENCH_RUNS))
@@ -49,10 +49,10 @@ bench-seeds-q256: $(Q256_SRC)/applied.txt
 # Model self-test of the derivative's model: the full queue at 256, the stream rule and the BIST
 # log over both banks, and a copy with one wrong expected value, which must fail at that line
 .PHONY: model-selftest-q256
-model-selftest-q256: $(Q256_SRC)/applied.txt
+model-selftest-q256: $(DERIVATIVE_SRC)/applied.txt
 	@mkdir -p build/selftest; status=0; \
-	$(call selftest_case,$(Q256_SRC),model_q256,) \
-	$(call selftest_case,$(Q256_SRC),model_q256_wrong,line 184: ) \
+	$(call selftest_case,$(DERIVATIVE_SRC),model_q256,) \
+	$(call selftest_case,$(DERIVATIVE_SRC),model_q256_wrong,line 184: ) \
 	exit $$status
 
 # Probe of the surviving mutants of the derivative's sign-off draw, on that run's mutated netlist:

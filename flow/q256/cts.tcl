@@ -150,6 +150,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# Power recovery, where a level's settings ask for it: the setup slack beyond a margin goes to
+# smaller cells and, among the thresholds that the level allows for it, higher ones; hold is
+# repaired again behind it
+if {[info exists power_recovery]} {
+  recover_power $power_recovery
+}
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,9 @@
 
 Q256 := build/tseq_top_q256
 Q256_SRC := $(Q256)/src
+# Sources that the derivative's bench checks run on: release 2.1's when it is the shipped top, else
+# release 2.0's
+DERIVATIVE_SRC := $(if $(filter tseq_top_lp,$(SHIPPED_TOP)),build/tseq_top_lp/src,$(Q256_SRC))
 Q256_OWN := $(sort $(shell find q256 -type f -name '*.sv*' -o -type f -name '*.f'))
 Q256_TOP_RTL := $(addprefix $(Q256_SRC)/,$(filter-out macros/fakeregfile_128x64.sv,$(TOP_RTL)) \
   rtl/top/tseq_bist_log.sv macros/fakeram7_128x64.sv)
@@ -33,24 +36,24 @@ $(Q256_SRC)/applied.txt: $(Q256)/src.stamp
 # one with room for three records in place of four.
 Q256_COMPARE := build/q256_compare
 Q256_COMPARE_CYCLES := 400000
-q256_compare_files = $(Q256_SRC)/rtl/common/tseq_pkg.sv $(Q256_COMPARE)/tseq_reference_record.sv $(1) \
-  $(Q256_SRC)/rtl/top/tseq_record_ram.sv $(Q256_SRC)/macros/fakeram7_128x64.sv $(Q256_SRC)/tb/tseq_queue_compare_tb.sv
+q256_compare_files = $(DERIVATIVE_SRC)/rtl/common/tseq_pkg.sv $(Q256_COMPARE)/tseq_reference_record.sv $(1) \
+  $(DERIVATIVE_SRC)/rtl/top/tseq_record_ram.sv $(DERIVATIVE_SRC)/macros/fakeram7_128x64.sv $(DERIVATIVE_SRC)/tb/tseq_queue_compare_tb.sv
 q256_compare = $(call simulate,$(Q256_COMPARE)/$(1).f,tseq_queue_compare_tb,1,+cycles=$(Q256_COMPARE_CYCLES)) \
   > $(Q256_COMPARE)/$(1).log 2>&1
 
 .PHONY: q256-queue-compare
-q256-queue-compare: $(Q256_SRC)/applied.txt $(ECO3_SRC)/applied.txt tests/cases/tseq_record_slip.sv
+q256-queue-compare: $(DERIVATIVE_SRC)/applied.txt $(ECO3_SRC)/applied.txt tests/cases/tseq_record_slip.sv
 	@mkdir -p $(Q256_COMPARE)
 	sed 's/^module tseq_record$$/module tseq_reference_record/' $(ECO3_SRC)/rtl/top/tseq_record.sv \
 	  > $(Q256_COMPARE)/tseq_reference_record.sv
 	sed 's/^\(  assign ram_read_address = \)meet ? .*$$/\1read_pointer[QUEUE_ADDR_BITS-1:0];/' \
-	  $(Q256_SRC)/rtl/top/tseq_record.sv > $(Q256_COMPARE)/same_bank_record.sv
-	sed 's/^\(  localparam int HELD = \)4;$$/\13;/' $(Q256_SRC)/rtl/top/tseq_record.sv > $(Q256_COMPARE)/three_record.sv
+	  $(DERIVATIVE_SRC)/rtl/top/tseq_record.sv > $(Q256_COMPARE)/same_bank_record.sv
+	sed 's/^\(  localparam int HELD = \)4;$$/\13;/' $(DERIVATIVE_SRC)/rtl/top/tseq_record.sv > $(Q256_COMPARE)/three_record.sv
 	@for copy in same_bank three; do \
-	  test "$$(diff $(Q256_SRC)/rtl/top/tseq_record.sv $(Q256_COMPARE)/$${copy}_record.sv | grep -c '^>')" = 1 \
+	  test "$$(diff $(DERIVATIVE_SRC)/rtl/top/tseq_record.sv $(Q256_COMPARE)/$${copy}_record.sv | grep -c '^>')" = 1 \
 	    || { echo "FAIL: the $$copy copy of the queue does not differ in exactly one line"; exit 1; }; \
 	done
-	@printf '%s\n' $(call q256_compare_files,$(Q256_SRC)/rtl/top/tseq_record.sv) > $(Q256_COMPARE)/derivative.f
+	@printf '%s\n' $(call q256_compare_files,$(DERIVATIVE_SRC)/rtl/top/tseq_record.sv) > $(Q256_COMPARE)/derivative.f
 	@printf '%s\n' $(call q256_compare_files,tests/cases/tseq_record_slip.sv) > $(Q256_COMPARE)/slip.f
 	@printf '%s\n' $(call q256_compare_files,$(Q256_COMPARE)/same_bank_record.sv) > $(Q256_COMPARE)/same_bank.f
 	@printf '%s\n' $(call q256_compare_files,$(Q256_COMPARE)/three_record.sv) > $(Q256_COMPARE)/three.f

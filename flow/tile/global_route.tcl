@@ -15,6 +15,12 @@ set_dont_use $dont_use_cells
 
 # Layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Power of a test, where a level's settings name one: placement and repairs price the power of
+# the test's activity besides area
+if {[info exists power_test_vcd]} {
+  source $::env(POWER_TEST_HOOK)
+}
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # Global route
@@ -33,6 +39,12 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# Power recovery, where a level's settings ask for it: the setup slack beyond a margin goes to
+# smaller cells and, among the thresholds that the level allows for it, higher ones; hold is
+# repaired again behind it
+if {[info exists power_recovery]} {
+  recover_power $power_recovery
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repaired.rpt

@@ -13,6 +13,12 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Power of a test, where a level's settings name one: placement and repairs price the power of
+# the test's activity besides area
+if {[info exists power_test_vcd]} {
+  source $::env(POWER_TEST_HOOK)
+}
+
 # Chains from a first placement
 global_placement -density $place_density
 source flow/common/scan_stitch.tcl

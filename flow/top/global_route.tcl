@@ -49,6 +49,12 @@ repair_timing -hold -hold_margin $hold_margin
 source flow/top/hold_trim.tcl
 trim_hold_buffers $sram_instance $hold_trim_setup $hold_trim_floor
 repair_timing -hold -hold_margin $hold_margin
+# Power recovery, where a level's settings ask for it: the setup slack beyond a margin goes to
+# smaller cells and, among the thresholds that the level allows for it, higher ones; hold is
+# repaired again behind it
+if {[info exists power_recovery]} {
+  recover_power $power_recovery
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repaired.rpt
