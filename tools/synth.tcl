@@ -64,7 +64,15 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # estimate puts no clock tree between the clock port and the registers
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+# A test's activity at the ports and a weight on power, where the level's rule gives them: gates
+# and sizes are then chosen by what moves in that test
+set power_options {}
+if {[info exists ::env(SYNTH_ACTIVITY)] && $::env(SYNTH_ACTIVITY) ne ""} {
+  read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) $::env(SYNTH_ACTIVITY)
+  lappend power_options -power $::env(SYNTH_POWER)
+}
+
+synthesize -effort $::env(SYNTH_EFFORT) {*}$power_options -stages $out/stages
 
 # Reports
 report_results > $out/results.txt

@@ -19,6 +19,10 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null; $(PNR) -version 2>/dev/
 # Synthesis settings
 SYNTH_VT := LVT
 SYNTH_EFFORT := medium
+# A test's activity at the ports, its scope and the weight on power; a level's rule may set them
+SYNTH_ACTIVITY :=
+SYNTH_ACTIVITY_SCOPE :=
+SYNTH_POWER :=
 
 # Synthesis of one level
 # $(call synthesize,top,sources,sdc,netlist,report folder,macro libraries,black boxes,kept modules)
@@ -26,6 +30,7 @@ synthesize = mkdir -p $(5) && \
   SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIST='$(4)' SYNTH_OUT='$(5)' \
   SYNTH_MACRO_LIBS='$(6)' SYNTH_BLACKBOX='$(7)' SYNTH_KEEP='$(8)' \
   SYNTH_VT='$(SYNTH_VT)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(THREADS)' \
+  SYNTH_ACTIVITY='$(SYNTH_ACTIVITY)' SYNTH_ACTIVITY_SCOPE='$(SYNTH_ACTIVITY_SCOPE)' SYNTH_POWER='$(SYNTH_POWER)' \
   $(SYNTH) tools/synth.tcl > $(5)/synth.log 2>&1 || { tail -30 $(5)/synth.log; exit 1; }
 
 # One layout stage, a script of OpenROAD commands
