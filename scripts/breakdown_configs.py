@@ -13,6 +13,16 @@ import sys
 import tomllib
 
 
+def write_if_changed(path, text):
+    """Writes the file only when its content changes, so that make sees a new date only then."""
+    if os.path.isfile(path):
+        with open(path) as old:
+            if old.read() == text:
+                return
+    with open(path, "w") as out:
+        out.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
@@ -62,9 +72,8 @@ def main():
 
     os.makedirs(os.path.dirname(args.out), exist_ok=True)
     layout_out = args.out.removesuffix(".toml") + ".layout.toml"
-    with open(layout_out, "w") as out:
-        out.write(f"# Written by scripts/breakdown_configs.py from {layouts[0]}, workload {args.workload}\n")
-        out.write(layout)
+    write_if_changed(layout_out, f"# Written by scripts/breakdown_configs.py from {layouts[0]}, workload "
+                     f"{args.workload}\n" + layout)
 
     design = args.design or config["design"]
     with open(design) as text:
@@ -74,8 +83,7 @@ def main():
         for old, new in replacements:
             design_text = design_text.replace(old, new)
         design = args.out.removesuffix(".toml") + ".json"
-        with open(design, "w") as out:
-            out.write(design_text)
+        write_if_changed(design, design_text)
     others = [path for path in includes if path not in layouts]
     lines = [f"# Written by scripts/breakdown_configs.py from {args.config}, workload {args.workload}",
              "include = [" + ", ".join(f'"{path}"' for path in others + [layout_out]) + "]",
@@ -90,8 +98,7 @@ def main():
             tables = tables.replace(old, new)
         lines.append("")
         lines.append(tables)
-    with open(args.out, "w") as out:
-        out.write("\n".join(lines) + "\n")
+    write_if_changed(args.out, "\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -91,17 +91,86 @@ def unit_rows(sums_by_run, order_run="workload"):
     rows = []
     for unit in units:
         full = sums_by_run["workload"].get(unit, {})
-        row = [unit] + [mw(full.get(kind, 0.0)) for kind in power_units.KINDS] + [mw(sum(full.values()))]
+        row = [unit] + [mw(full.get(kind, 0.0)) for kind in SHOWN] + [mw(sum(full.values()))]
         row += [mw(sum(sums_by_run[run].get(unit, {}).values())) for run in WORKLOADS[1:]]
         rows.append(row)
     totals = ["all"] + [mw(sum(sums_by_run["workload"][unit].get(kind, 0.0) for unit in sums_by_run["workload"]))
-                        for kind in power_units.KINDS]
+                        for kind in SHOWN]
     totals += [mw(sum(sum(kinds.values()) for kinds in sums_by_run[run].values())) for run in WORKLOADS]
     rows.append(totals)
     return rows
 
 
 UNIT_HEADS = ["Unit", "Registers", "Clock gates", "Clock buffers", "Logic", "Full load", "Idle", "Two-tile"]
+# Kinds shown by unit; the macros themselves are listed apart
+SHOWN = ("registers", "clock gates", "clock buffers", "logic")
+
+
+def kind_sum(units, kind, only=None):
+    return sum(kinds.get(kind, 0.0) for unit, kinds in units.items() if only is None or unit in only)
+
+
+def levers(tile_units, top_units, tile_figures):
+    """The levers that the breakdown points to, each with its estimate from the tables above: the
+    tile's figure times eight where the top's total counts the tiles at their own runs. Ratios
+    that come from the kit's Liberty are named in the text."""
+    out = ["Levers", "------", ""]
+    out += ["Each estimate is worked out from the tables above: a tile's gain counts eight times in the "
+            "top's total, which counts each tile at its own run's figure. The kit's typical Liberty gives "
+            "the regular-threshold scan flop about 12% less internal energy at its clock pin and 16% less "
+            "at its data pin than the low-threshold one, and logic cells about 4% less input capacitance. "
+            "The area change is of the tile's placed cells (3,005 um2 in release 2.0, at 61.5% of the core, "
+            "in a band of 60% to 64%).", ""]
+    rows = []
+    def row(name, full, idle, twotile, area, risk, top=False):
+        rows.append([name, f"{full:.2f} (top's cells)" if top else f"{full:.2f} ({8 * full:.2f})",
+                     f"{idle:.2f}", f"{twotile:.2f}", area, risk])
+    config = {run: sum(tile_units[run].get("u_tile_config", {}).get(kind, 0.0) for kind in ("clock buffers", "clock gates"))
+              for run in WORKLOADS}
+    row("One clock gate, opened by the write's valid, above the 89 word gates of the tile's configuration (RTL)",
+        config["workload"], config["idle"], config["twotile"], "+0.3 um2 (one gate)",
+        "timing: the tree must not balance the table registers one gate deeper, or it delays every other branch; "
+        "scan: the gate takes scan_en as its test enable; function: none, every word gate's enable holds the valid")
+    registers = {run: kind_sum(tile_units[run], "registers") for run in WORKLOADS}
+    logic = {run: kind_sum(tile_units[run], "logic") for run in WORKLOADS}
+    row("Setup slack beyond the repair given to smaller and regular-threshold cells after the clock tree and global "
+        "route repairs (sizing)", 0.12 * registers["workload"] + 0.02 * logic["workload"],
+        0.12 * registers["idle"] + 0.02 * logic["idle"], 0.12 * registers["twotile"] + 0.02 * logic["twotile"],
+        "0 (same footprints)", "timing: slack moves towards the repair's target; hold repaired again behind it; "
+        "scan and function: none")
+    switching = tile_figures["workload"]["switching_power_mw"]
+    row("Synthesis weighing power by the activity of the tile's ports in the full-load run (a tenth of the "
+        "logic's switching, by the synthesis estimate of a quarter less switching in logic)",
+        0.1 * switching, 0.1 * tile_figures["idle"]["switching_power_mw"],
+        0.1 * tile_figures["twotile"]["switching_power_mw"], "+2% to +3% by the synthesis estimate",
+        "timing: synthesis slack 42 ps falls to about 29 ps; area towards the band's ceiling; scan and function: "
+        "none, the netlist is proved equal to the RTL")
+    hold = kind_sum({u: k for u, k in tile_units["workload"].items() if u == "u_sample_input"}, "logic")
+    row("Hold margin of the tile's repairs from 10 to 5 ps (about a third of the sample inputs' hold cells)",
+        hold / 3, 0.0, hold / 3, "about -1 um2", "timing: flat timing's hold inside the tile, +9.9 ps in release "
+        "2.0, would keep about 5 ps less; scan and function: none")
+    clock = kind_sum(tile_units["workload"], "clock buffers")
+    row("Smaller cells in the tile's clock tree (a tenth of its buffers' power)", 0.1 * clock, 0.0, 0.1 * clock,
+        "about -5 um2", "timing: the tile's insertion delay moves, and with it the top's mean arrival (row 40)")
+    row("The bench's full-load test priced in placement and repairs (no estimate from the tables; the tool prices "
+        "glitches, which the sign-off leaves out)", 0.0, 0.0, 0.0, "unknown", "timing: placement changes")
+    inputs = {run: sum(top_units[run].get("tile inputs", {}).values()) for run in WORKLOADS}
+    top_registers = {run: kind_sum(top_units[run], "registers") for run in WORKLOADS}
+    row("The top: regular-threshold twins of its cells where the routed top's slack allows (registers as above)",
+        0.12 * top_registers["workload"], 0.12 * top_registers["idle"], 0.12 * top_registers["twotile"],
+        "0 (same footprints)", "timing: the top's setup is +7.9 ps at sign-off; routes stay", top=True)
+    row("The top: samples into the tiles held still while no group is valid (RTL)", 0.0,
+        inputs["idle"], inputs["twotile"] - inputs["workload"] * 2 / 8 if inputs["twotile"] > inputs["workload"] * 2 / 8 else 0.0,
+        "+1% of the top's cells or more (hold registers or gates on 1,024 sample bits)",
+        "timing: the samples' path across the spine to the north row has the least room; function: the tiles load "
+        "samples only for a valid group, so nothing reads the held ones", top=True)
+    out.append(table(rows, ["Lever", "Full load, tile (top) mW", "Idle, tile mW", "Two-tile, tile mW",
+                            "Placed area", "Risk"]))
+    out += ["The last two rows are the top's own cells. "
+            "A tenth of the tile's full load is "
+            f"{0.1 * tile_figures['workload']['power_mw']:.2f} mW; the levers above add up to about that only if "
+            "each reaches its estimate in the layout.", ""]
+    return out
 
 
 def main():
@@ -112,6 +181,8 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--commit", default="", help="the commit whose build was read")
+    parser.add_argument("--whole", type=float, help="the top's power_mw in its whole sign-off, for the split")
+    parser.add_argument("--whole-run", default="", help="the run that gave --whole")
     args = parser.parse_args()
     rr = args.release.replace(".", "")
     folder = args.folder
@@ -124,7 +195,7 @@ def main():
     tile_components, tile_nets = power_units.read_def(args.tile_def)
     tile_result = power_units.trace(tile_components, tile_nets)
     top_components, top_nets = power_units.read_def(args.top_def)
-    top_result = power_units.trace(top_components, top_nets)
+    top_result = power_units.trace(top_components, top_nets, {"tseq_tile": "tile inputs", "fakeram7_128x64": "banks"})
     macros = {name for name, master in top_components.items() if master in ("tseq_tile", "fakeram7_128x64")}
     tiles = {name for name in macros if top_components[name] == "tseq_tile"}
     banks = macros - tiles
@@ -138,12 +209,14 @@ def main():
         power = power_units.read_power(need(os.path.join(folder, f"top{rr}_{run}", "power", "instances.tsv")), "")
         if not macros <= set(power):
             fail(f"top, {run}: the table lacks {sorted(macros - set(power))}")
-        bank_mw[run] = sum(power[name][3] for name in banks)
         tiles_mw[run] = sum(power[name][3] for name in tiles)
+        # The banks count as their Liberty states and as the specification's figure, which the check
+        # adds to its macro figure alone
+        bank_mw[run] = top_figures[run]["macro_power_mw"] - tiles_mw[run]
         top_units[run], total = unit_sums(top_result, power, exclude=macros)
-        whole = total + bank_mw[run] + tiles_mw[run]
-        if abs(whole - top_figures[run]["power_mw"]) > TOLERANCE * top_figures[run]["power_mw"]:
-            fail(f"top, {run}: the instances add up to {whole:.4f} mW, the check gives {top_figures[run]['power_mw']:.4f}")
+        own_cells = top_figures[run]["power_mw"] - top_figures[run]["macro_power_mw"]
+        if abs(total - own_cells) > TOLERANCE * top_figures[run]["power_mw"]:
+            fail(f"top, {run}: the top's own instances add up to {total:.4f} mW, the check gives {own_cells:.4f}")
 
     # Own check by unit: tile copy 0 and the top's own cells
     with open(need(os.path.join(folder, f"own{rr}", "power.json"))) as text:
@@ -218,13 +291,33 @@ def main():
     for unit in units:
         a = top_units["workload"].get(unit, {})
         b = own_top["workload"].get(unit, {})
-        rows.append([unit] + [f"{b.get(kind, 0.0) - a.get(kind, 0.0):+.3f}" for kind in power_units.KINDS]
+        rows.append([unit] + [f"{b.get(kind, 0.0) - a.get(kind, 0.0):+.3f}" for kind in SHOWN]
                     + [mw(sum(a.values())), mw(sum(b.values())), f"{sum(b.values()) - sum(a.values()):+.3f}"])
     out.append(table(rows, ["Unit", "Registers", "Clock gates", "Clock buffers", "Logic", "Sign-off",
                             "Own check", "Gap (mW)"]))
+    alone = top_figures["workload"]["power_mw"] - top_figures["workload"]["macro_power_mw"]
+    own_total = sum(sum(kinds.values()) for kinds in own_top["workload"].values())
+    out += [f"Run alone, the sign-off's power check gives the top's own cells {alone:.2f} mW at full load and the "
+            f"own check {own_total:.2f} mW, {own_total - alone:+.2f} mW apart, with the largest differences in the "
+            "units above."]
+    if args.whole is not None:
+        tile_released = (released or tile_figures["workload"])["power_mw"]
+        implied = args.whole - 8 * tile_released - bank_mw["workload"]
+        out += [f"In the whole sign-off ({args.whole_run}) the top counts {args.whole:.2f} mW; less eight tiles at "
+                f"{tile_released:.2f} mW and the banks at {bank_mw['workload']:.2f} mW, that leaves {implied:.2f} mW "
+                f"for the top's own cells, {alone - implied:.2f} mW below the same check run alone on the same layout. "
+                "The gap between the methods is therefore not in the top's own cells as either method measures them: "
+                "it lies in how the whole sign-off counts the top's cells beside its tiles, which the runs above do not "
+                "show, since run alone the check counts the tiles at zero (their Liberty states no power). The whole "
+                "sign-off's own per-instance table of the top would show it; release 2.0's was not kept, and release "
+                "2.1's whole run is to be read for it."]
+    out += [""]
     out += ["Both read the same routed top; the own check's windows are "
             + ", ".join(f"{NAMES[run]} {own_split[run]['window_ns'][0]:g} to {own_split[run]['window_ns'][1]:g} ns"
                         for run in WORKLOADS) + ".", ""]
+
+    if rr == "20":
+        out += levers(tile_units, top_units, tile_figures)
 
     with open(args.output, "w") as text:
         text.write("\n".join(out))

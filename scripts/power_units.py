@@ -22,14 +22,16 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
-CLOCK_PINS = {"CLK"}
+CLOCK_PINS = {"CLK", "clk"}
 # Register data and scan inputs; the scan enable is left out, since it is held low in function
 DATA_PINS = {"D", "SI"}
-KINDS = ("registers", "clock gates", "clock buffers", "logic")
+KINDS = ("registers", "clock gates", "clock buffers", "logic", "macros")
 
 
 def plain(name):
-    return name.replace("\\", "")
+    """A cell's name without escapes, with the hierarchy divider of kept modules as a dot, as the
+    own checks' views write it"""
+    return name.replace("\\", "").replace("/", ".")
 
 
 def read_def(path):
@@ -83,8 +85,11 @@ def is_gate(master):
     return master.startswith("ICG")
 
 
-def trace(components, nets):
-    """Unit and kind of every instance."""
+def trace(components, nets, macros=None):
+    """Unit and kind of every instance. macros maps a macro's master to the unit that stands for the
+    logic feeding its inputs (the tiles' inputs, the banks' inputs); the macros themselves are of
+    kind 'macros' in that unit."""
+    macros = macros or {}
     drivers = {}
     loads = collections.defaultdict(list)
     for net, pins in nets.items():
@@ -109,6 +114,8 @@ def trace(components, nets):
             result[instance] = (unit_of(instance) or "unnamed registers", "registers")
         elif is_gate(master):
             result[instance] = (unit_of(instance) or "unnamed gates", "clock gates")
+        elif master in macros:
+            result[instance] = (macros[master], "macros")
 
     # Clock nets: forward from every register's and gate's clock pin, backwards to the root
     clock_cells = set()
@@ -146,9 +153,12 @@ def trace(components, nets):
     # Logic: backwards from the registers' data pins and the gates' enables
     reached = collections.defaultdict(set)
     for instance, (unit, kind) in list(result.items()):
-        if kind not in ("registers", "clock gates"):
+        if kind not in ("registers", "clock gates", "macros"):
             continue
-        start = [net for pin, net in inputs[instance] if pin in DATA_PINS or (kind == "clock gates" and pin != "CLK")]
+        if kind == "macros":
+            start = [net for pin, net in inputs[instance] if net not in seen]
+        else:
+            start = [net for pin, net in inputs[instance] if pin in DATA_PINS or (kind == "clock gates" and pin != "CLK")]
         stack = list(start)
         visited = set()
         while stack:
@@ -188,13 +198,14 @@ def read_power(path, prefix):
     else:
         with open(path) as text:
             for item in json.load(text):
-                name = plain(item["name"])
+                name = item["name"].replace("\\", "")
                 if prefix:
                     if not name.startswith(prefix):
                         continue
                     name = name[len(prefix):]
                 elif re.match(r"u_tile_\d+/", name):
                     continue
+                name = plain(name)
                 table[name] = tuple(1e3 * float(item[key]) for key in ("internal", "switching", "leakage", "total"))
     if not table:
         sys.exit(f"FAIL: {path}: no instances read{' under ' + prefix if prefix else ''}")
@@ -206,12 +217,14 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--power", required=True)
     parser.add_argument("--prefix", default="", help="instance prefix in the own check's table, e.g. u_tile_0/")
+    parser.add_argument("--macro", action="append", default=[], metavar="MASTER=UNIT",
+                        help="a macro whose input logic forms a unit of its own, e.g. tseq_tile='tile inputs'")
     parser.add_argument("--json", help="write the sums here")
     args = parser.parse_args()
 
     components, nets = read_def(args.def_path)
     power = read_power(args.power, args.prefix)
-    result = trace(components, nets)
+    result = trace(components, nets, dict(item.split("=", 1) for item in args.macro))
     missing = [name for name in power if name not in result and power[name][3] > 0]
     if missing:
         sys.exit(f"FAIL: {len(missing)} instances with power are not in {args.def_path}, e.g. {missing[:3]}")

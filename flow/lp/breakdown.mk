@@ -24,17 +24,23 @@ $(BREAKDOWN)/top$(1)_%.toml: $(3) scripts/breakdown_configs.py FORCE
 	python3 scripts/breakdown_configs.py --config $(3) --workload '$$(call breakdown_workload,$$*)' \
 	  --tile-report $(BREAKDOWN)/tile$(1)_workload/report.json --out $$@
 
-# Each run's report is its target; a failed run leaves no report behind
-$(BREAKDOWN)/tile$(1)_%/report.json: $(BREAKDOWN)/tile$(1)_%.toml $(4)/final.def $(4)/final.gds
-	rm -rf $(BREAKDOWN)/tile$(1)_$$*
-	signoff run $$< --only power -j $(BREAKDOWN_THREADS) --out $(BREAKDOWN)/tile$(1)_$$* > $(BREAKDOWN)/tile$(1)_$$*.log 2>&1 \
-	  || { tail -5 $(BREAKDOWN)/tile$(1)_$$*.log; rm -f $$@; exit 1; }
+# Each run's report is its target, redone when the content of its configuration or layout changes;
+# a failed run leaves no report behind
+$(BREAKDOWN)/tile$(1)_%.stamp: $(BREAKDOWN)/tile$(1)_%.toml $(4)/final.def $(4)/final.gds FORCE
+	$$(call stamp)
 
-$(BREAKDOWN)/top$(1)_%/report.json: $(BREAKDOWN)/top$(1)_%.toml $(5)/final.def $(5)/final.gds \
-    $(BREAKDOWN)/tile$(1)_workload/report.json
+$(BREAKDOWN)/tile$(1)_%/report.json: $(BREAKDOWN)/tile$(1)_%.stamp
+	rm -rf $(BREAKDOWN)/tile$(1)_$$*
+	signoff run $(BREAKDOWN)/tile$(1)_$$*.toml --only power -j $(BREAKDOWN_THREADS) --out $(BREAKDOWN)/tile$(1)_$$* \
+	  > $(BREAKDOWN)/tile$(1)_$$*.log 2>&1 || { tail -5 $(BREAKDOWN)/tile$(1)_$$*.log; rm -f $$@; exit 1; }
+
+$(BREAKDOWN)/top$(1)_%.stamp: $(BREAKDOWN)/top$(1)_%.toml $(5)/final.def $(5)/final.gds $(BREAKDOWN)/tile$(1)_workload.stamp FORCE
+	$$(call stamp)
+
+$(BREAKDOWN)/top$(1)_%/report.json: $(BREAKDOWN)/top$(1)_%.stamp
 	rm -rf $(BREAKDOWN)/top$(1)_$$*
-	signoff run $$< --only power -j $(BREAKDOWN_THREADS) --out $(BREAKDOWN)/top$(1)_$$* > $(BREAKDOWN)/top$(1)_$$*.log 2>&1 \
-	  || { tail -5 $(BREAKDOWN)/top$(1)_$$*.log; rm -f $$@; exit 1; }
+	signoff run $(BREAKDOWN)/top$(1)_$$*.toml --only power -j $(BREAKDOWN_THREADS) --out $(BREAKDOWN)/top$(1)_$$* \
+	  > $(BREAKDOWN)/top$(1)_$$*.log 2>&1 || { tail -5 $(BREAKDOWN)/top$(1)_$$*.log; rm -f $$@; exit 1; }
 endef
 
 $(eval $(call breakdown_rules,20,signoff/tseq_tile_lp.toml,signoff/tseq_top_q256.toml,$(G125_TILE),$(Q256),\
@@ -45,11 +51,14 @@ $(eval $(call breakdown_rules,21,signoff/tseq_tile_lp.toml,signoff/tseq_top_lp.t
 $(BREAKDOWN)/tile20g_workload.toml: signoff/tseq_tile_g125.toml scripts/breakdown_configs.py FORCE
 	python3 scripts/breakdown_configs.py --config signoff/tseq_tile_g125.toml --workload test=workload --out $@
 
-$(BREAKDOWN)/tile20g_workload/report.json: $(BREAKDOWN)/tile20g_workload.toml $(G125_TILE)/final.def $(G125_TILE)/final.gds \
-    $(G125_SRC)/applied.txt
+$(BREAKDOWN)/tile20g_workload.stamp: $(BREAKDOWN)/tile20g_workload.toml $(G125_TILE)/final.def $(G125_TILE)/final.gds \
+    $(G125_SRC)/applied.txt FORCE
+	$(call stamp)
+
+$(BREAKDOWN)/tile20g_workload/report.json: $(BREAKDOWN)/tile20g_workload.stamp
 	rm -rf $(BREAKDOWN)/tile20g_workload
-	signoff run $< --only power -j $(BREAKDOWN_THREADS) --out $(BREAKDOWN)/tile20g_workload > $(BREAKDOWN)/tile20g_workload.log 2>&1 \
-	  || { tail -5 $(BREAKDOWN)/tile20g_workload.log; rm -f $@; exit 1; }
+	signoff run $(BREAKDOWN)/tile20g_workload.toml --only power -j $(BREAKDOWN_THREADS) --out $(BREAKDOWN)/tile20g_workload \
+	  > $(BREAKDOWN)/tile20g_workload.log 2>&1 || { tail -5 $(BREAKDOWN)/tile20g_workload.log; rm -f $@; exit 1; }
 
 # The own power check on a release's levels, with its own checks folder, keeping the per-instance
 # tables
@@ -57,7 +66,7 @@ $(BREAKDOWN)/own%/power.json: FORCE
 	$(MAKE) --no-print-directory check-power CHECKS=$(BREAKDOWN)/own$*_checks \
 	  SHIPPED_TOP=$(if $(filter 20,$*),tseq_top_q256,tseq_top_lp) CHECK_POWER_FLAGS=--keep-instances
 	mkdir -p $(@D)
-	cp $(BREAKDOWN)/own$*_checks/power_ratio/power.json $@
+	cmp -s $(BREAKDOWN)/own$*_checks/power_ratio/power.json $@ || cp $(BREAKDOWN)/own$*_checks/power_ratio/power.json $@
 
 # The record
 # $(call breakdown_record,release,tile build,top build,record)
@@ -69,7 +78,8 @@ BREAKDOWN_RUNS_21 := $(foreach level,tile21 top21,$(BREAKDOWN_WORKLOADS:%=$(BREA
 .PHONY: power-breakdown-2.0 power-breakdown-2.1
 power-breakdown-2.0: $(BREAKDOWN_RUNS_20)
 	python3 scripts/power_breakdown.py --release 2.0 --folder $(BREAKDOWN) --tile-def $(G125_TILE)/final.def \
-	  --top-def $(Q256)/final.def --output runs/power_breakdown_2.0.rst
+	  --top-def $(Q256)/final.def --commit "$$(git rev-parse --short HEAD)" --whole 86.673 --whole-run "release 2.0's, runs/excerpts/tseq_top_q256_signoff_2.0.txt" \
+	  --output runs/power_breakdown_2.0.rst
 
 power-breakdown-2.1: $(BREAKDOWN_RUNS_21)
 	python3 scripts/power_breakdown.py --release 2.1 --folder $(BREAKDOWN) --tile-def $(LP_TILE)/final.def \
