@@ -1,13 +1,14 @@
 # Layout of release 2.1, the power-recovered derivative: tseq_tile_lp and tseq_top_lp
 # Included by the Makefile after release 2.1's source rule. The tile runs the tile's stages with
-# the grade's settings and release 2.1's own in flow/lp/tile.tcl, the top the derivative's stages
-# with flow/lp/top.tcl sourced after the derivative's settings. Constraints are release 2.0's, by
+# the grade's settings and release 2.1's own in flow/lp/tile.tcl. The top is release 2.0's routed
+# top with release 2.1's tiles, through the derivative's ECO and final stages with flow/lp/top.tcl
+# sourced after the derivative's settings. Constraints are release 2.0's, by
 # mode and clock, and both levels write their own folders, so that release 2.0's stay as make
 # builds them.
 
 LP_TILE_SDC := $(G125_TILE_SDC)
 LP_TILE_ENV := FLOW_SETTINGS=flow/lp/tile.tcl
-LP_TILE_FLOW := $(G125_TILE_FLOW) flow/lp/tile.tcl tools/hooks/power_test.tcl $(LP_TILE)/ports.vcd
+LP_TILE_FLOW := $(G125_TILE_FLOW) flow/lp/tile.tcl
 LP_TILE_VIEWS := $(LP_TILE)/abstract
 $(LP)/%: private THREADS := $(TOP_THREADS)
 
@@ -23,16 +24,12 @@ LP_TIMING := flow/top/corner_views.tcl flow/common/read_corners.tcl flow/common/
   $(LP_FLOW) $(LP_SDC) $(LP_CORNER_VIEWS) tools/hooks/estimates.tcl tools/tools.mk
 
 .PHONY: synth-tile-lp place-tile-lp cts-tile-lp route-tile-lp abstract-tile-lp gds-tile-lp \
-  synth-lp floorplan-lp grid-lp place-lp cts-lp grt-lp route-lp eco-lp gds-lp picture-lp early-lp \
+  synth-lp place-lp route-lp eco-lp gds-lp picture-lp early-lp \
   bump-sources-lp check-floorplan-lp slack-lp lp
 
 cts-tile-lp: $(LP_TILE)/cts.odb
 synth-lp: $(LP)/synth.v
-floorplan-lp: $(LP)/floorplan.def
-grid-lp: $(LP)/grid.def
 place-lp: $(LP)/place.def
-cts-lp: $(LP)/cts.odb
-grt-lp: $(LP)/grt.odb
 eco-lp: $(LP)/eco.odb
 route-lp: $(LP)/final.def
 gds-lp: $(LP)/final.gds
@@ -44,9 +41,18 @@ route-tile-lp: $(LP_TILE)/final.def
 gds-tile-lp: $(LP_TILE)/final.gds
 abstract-tile-lp: $(LP_TILE_VIEWS)/tseq_tile.lef $(TILE_CORNERS:%=$(LP_TILE_VIEWS)/tseq_tile_%.lib)
 
-$(LP_TILE)/synth.stamp: $(LP)/src.stamp $(LP_SRC)/applied.txt constraints/g125/tseq_tile_func.sdc \
+# Synthesis of the tile for power as well as time: the breakdown puts most of the tile's power in
+# its logic at full load, so synthesis reads the activity of the tile's ports in the bench's
+# full-load run and weighs power at half the weight of area, at high effort, which keeps the area
+# within the floorplan's utilization band
+$(LP_TILE)/synth.stamp $(LP_TILE)/synth.v: private SYNTH_EFFORT := high
+$(LP_TILE)/synth.stamp $(LP_TILE)/synth.v: private SYNTH_ACTIVITY := $(LP_TILE)/ports.vcd
+$(LP_TILE)/synth.stamp $(LP_TILE)/synth.v: private SYNTH_ACTIVITY_SCOPE := tile_port_dump/bench/dut/u_tile_0
+$(LP_TILE)/synth.stamp $(LP_TILE)/synth.v: private SYNTH_POWER := 0.5
+
+$(LP_TILE)/synth.stamp: $(LP)/src.stamp $(LP_SRC)/applied.txt $(LP_TILE)/ports.vcd constraints/g125/tseq_tile_func.sdc \
     constraints/g125/tseq_tile_ports.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,$(SYNTH_VT) $(SYNTH_EFFORT))
+	$(call stamp,$(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_ACTIVITY_SCOPE) $(SYNTH_POWER))
 
 $(LP_TILE)/synth.v: $(LP_TILE)/synth.stamp
 	$(call synthesize,tseq_tile,$(LP_TILE_RTL),constraints/g125/tseq_tile_func.sdc,$@,$(LP_TILE)/synth,,,)
@@ -108,64 +114,32 @@ $(LP_TILE_VIEWS)/tseq_tile_%.lib: $(LP_TILE)/abstract.stamp
 	$(call layout,flow/tile/abstract.tcl,$(LP_TILE)/abstract_$*.log,$(LP_TILE_ENV) FLOW_CORNER=$*)
 
 
-# Synthesis, with the tiles and both banks as boxes and the composer stages kept whole
-# The stamp takes the RTL's content, so that a change of the bench alone leaves the netlist be
-LP_RTL_HASH = $(firstword $(shell sha256sum $(LP_TOP_RTL) | sha256sum))
+# The top's own layout is release 2.0's. Release 2.1's tile has release 2.0's abstract, byte for
+# byte (the floorplan check and the LEF compare hold it so), and the top's RTL is release 2.0's, so
+# the top keeps release 2.0's netlist, placement, clock trunk and routes: its clock arrival, pins,
+# banks and bumps stay where the chip was closed against them. Only the timing through the tiles
+# changes, which the ECO stage below takes up with release 2.1's tile views. Release 2.0's routed
+# top after its own ECO stage is the start.
+$(LP)/synth.v: $(Q256)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(LP)/synth.stamp: $(LP_SDC) $(LP_VIEWS) $(LP_TILE_FILES) tools/synth.tcl tools/tools.mk FORCE | $(LP_SRC)/applied.txt
-	$(call stamp,$(SYNTH_VT) $(SYNTH_EFFORT) $(LP_TILE_HASH) $(LP_RTL_HASH))
+$(LP)/place.def: $(Q256)/place.def
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(LP)/synth.v: $(LP)/synth.stamp
-	$(call synthesize,tseq_top,$(LP_TOP_RTL),constraints/q256/tseq_top_func.sdc,$@,$(LP)/synth,$(LP_MACRO_LIBS),tseq_tile fakeram7_128x64,tseq_compose_stage tseq_reset_sync)
+$(LP)/bump_sources.toml: $(Q256)/bump_sources.toml
+	@mkdir -p $(@D)
+	cp $< $@
 
-# Floorplan: outline, tiles, banks, regions, pins and taps
-$(LP)/floorplan.stamp: $(LP)/synth.v flow/q256/floorplan.tcl flow/q256/macros.tcl flow/top/regions.tcl \
-    flow/top/pins.tcl flow/common/scan_swap.tcl $(LP_FLOW) $(LP_VIEWS) tools/tools.mk FORCE
-	$(call stamp,$(LP_TILE_HASH))
-
-$(LP)/floorplan.odb $(LP)/floorplan.def &: $(LP)/floorplan.stamp
-	$(call layout,flow/q256/floorplan.tcl,$(LP)/floorplan.log,$(LP_ENV))
-
-# Power grid and the bump sources
-$(LP)/grid.stamp: $(LP)/floorplan.odb flow/top/grid.tcl flow/top/bumps.tcl $(LP_FLOW) $(LP_VIEWS) \
-    tools/tools.mk FORCE
-	$(call stamp,$(LP_TILE_HASH))
-
-$(LP)/grid.odb $(LP)/grid.def $(LP)/bump_sources.toml &: $(LP)/grid.stamp
-	$(call layout,flow/top/grid.tcl,$(LP)/grid.log,$(LP_ENV))
-
-# Placement, with the spare clusters and the chains after the first global placement
-$(LP)/place.stamp: $(LP)/grid.odb flow/top/place.tcl flow/top/spares.tcl flow/top/scan_chains.tcl $(LP_FLOW) \
-    $(LP_SDC) $(LP_VIEWS) tools/hooks/place_report.tcl tools/hooks/estimates.tcl tools/tools.mk FORCE
-	$(call stamp,$(LP_TILE_HASH))
-
-$(LP)/place.odb $(LP)/place.def &: $(LP)/place.stamp
-	$(call layout,flow/top/place.tcl,$(LP)/place.log,$(LP_ENV))
-
-# Clock tree, with the banks' clock pins hung on the register tree, and the repair behind it
-$(LP)/cts.stamp: $(LP)/place.odb flow/q256/cts.tcl flow/top/clock_procs.tcl $(LP_TIMING) \
-    tools/hooks/cts_skew.tcl FORCE
-	$(call stamp,$(LP_TILE_HASH))
-
-$(LP)/cts.odb: $(LP)/cts.stamp
-	$(call layout,flow/q256/cts.tcl,$(LP)/cts.log,$(LP_ENV))
-
-# Global route, the spine's tracks and the repair on the routes
-$(LP)/grt.stamp: $(LP)/cts.odb flow/top/global_route.tcl flow/top/hold_trim.tcl flow/top/spine_tracks.tcl \
-    flow/top/clock_procs.tcl $(LP_TIMING) FORCE
-	$(call stamp,$(LP_TILE_HASH))
-
-$(LP)/grt.odb: $(LP)/grt.stamp
-	$(call layout,flow/top/global_route.tcl,$(LP)/grt.log,$(LP_ENV))
-
-$(LP)/route.stamp: $(LP)/grt.odb flow/top/detail_route.tcl $(LP_TIMING) FORCE
-	$(call stamp,$(LP_TILE_HASH))
+$(LP)/route.stamp: $(Q256)/eco.odb FORCE
+	$(call stamp)
 
 $(LP)/route.odb: $(LP)/route.stamp
-	$(call layout,flow/top/detail_route.tcl,$(LP)/route.log,$(LP_ENV))
+	cp $(Q256)/eco.odb $@
 
 # Threshold swaps on the routed database, for the ends that only the extracted routes leave short
-$(LP)/eco.stamp: $(LP)/route.odb flow/q256/eco.tcl $(LP_TIMING) FORCE
+$(LP)/eco.stamp: $(LP)/route.odb flow/q256/eco.tcl $(LP_TIMING) $(LP_TILE_FILES) FORCE
 	$(call stamp,$(LP_TILE_HASH))
 
 $(LP)/eco.odb: $(LP)/eco.stamp
@@ -265,8 +239,8 @@ check-lef-lp: $(LP)/final.odb $(Q256)/final.odb flow/handoff/top_lef.tcl scripts
 	@echo "fault case: $$(cat $(LEF_COMPARE)/fault.txt)"
 	python3 scripts/lef_compare.py --reference $(LEF_COMPARE)/tseq_top_q256.lef --lef $(LEF_COMPARE)/tseq_top_lp.lef
 
-# The test whose power the tile's placement and repairs price: the ports of tile copy 0 over the
-# power window of the bench's full-load run on release 2.1's RTL. A first run gives the window,
+# The test whose activity the tile's synthesis reads: the ports of tile copy 0 over the power
+# window of the bench's full-load run on release 2.1's RTL. A first run gives the window,
 # a second with the same seed dumps it, as in the own power check.
 LP_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
   designs/tseq_top_lp.json)
@@ -296,3 +270,23 @@ quick-tile-power: $(QUICK_TILE)/final.odb $(LP_SRC)/applied.txt
 	  --limits signoff/tseq_top_lp.limits.toml --views $(QUICK)/views --models $(LP_SRC)/macros/fakeram7_128x64.sv \
 	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --sram fakeram7_128x64 --keep-instances; \
 	  grep -h "split of\|tiles only" $(QUICK)/power_ratio/power.txt
+
+# Release 2.1 keeps release 2.0's clock arrival at the top's registers (the architecture's row 40):
+# each corner's timing view of the top, written as the hand-off writes it, against release 2.0's,
+# by the clock-to-output arcs of each clock's outputs, within 10 ps. The check must fail on
+# release 2.0's fast view taken as the slow one.
+ARRIVAL := build/arrival
+.PHONY: check-arrival-lp
+check-arrival-lp: $(LP)/final.odb $(Q256)/final.odb flow/handoff/top_liberty.tcl scripts/liberty_arrival.py
+	$(foreach corner,SS TT FF,$(call layout,flow/handoff/top_liberty.tcl,$(ARRIVAL)/tseq_top_q256_$(corner).log,\
+	  FLOW_SETTINGS=flow/q256/top.tcl TILE_VIEWS=$(G125_TILE_VIEWS) HANDOFF_TOP=$(Q256) HANDOFF_OUT=$(ARRIVAL) \
+	  HANDOFF_NAME=tseq_top_q256 HANDOFF_SDC=constraints/handoff/tseq_top_q256_views.sdc FLOW_CORNER=$(corner)) && \
+	  $(call layout,flow/handoff/top_liberty.tcl,$(ARRIVAL)/tseq_top_lp_$(corner).log,\
+	  FLOW_SETTINGS=flow/lp/top.tcl TILE_VIEWS=$(LP_TILE_VIEWS) HANDOFF_TOP=$(LP) HANDOFF_OUT=$(ARRIVAL) \
+	  HANDOFF_NAME=tseq_top_lp HANDOFF_SDC=constraints/handoff/tseq_top_q256_views.sdc FLOW_CORNER=$(corner)) &&) true
+	@if python3 scripts/liberty_arrival.py --name liberty_arrival_fault --unit-ps 1 --clocks clk hclk \
+	    --reference $(ARRIVAL)/tseq_top_q256_SS.lib --view $(ARRIVAL)/tseq_top_q256_FF.lib > $(ARRIVAL)/fault.txt; then \
+	  cat $(ARRIVAL)/fault.txt; echo "FAIL liberty_arrival: the fast view was not seen to differ"; exit 1; fi
+	@echo "fault case: $$(cat $(ARRIVAL)/fault.txt)"
+	$(foreach corner,SS TT FF,python3 scripts/liberty_arrival.py --name liberty_arrival_$(corner) --unit-ps 1 \
+	  --clocks clk hclk --reference $(ARRIVAL)/tseq_top_q256_$(corner).lib --view $(ARRIVAL)/tseq_top_lp_$(corner).lib &&) true

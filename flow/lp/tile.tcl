@@ -21,8 +21,3 @@ proc recover_power {percent} {
   repair_timing -hold -hold_margin $::hold_margin
 }
 
-# Placement and repairs: the breakdown finds the tile's power in its logic and registers at full
-# load, where every stage loads every cycle, so the flow prices the power of the bench's full-load
-# test besides area: placement keeps the wires of busy nets short, and repairs size for it.
-set power_test_vcd build/tseq_tile_lp/ports.vcd
-set power_test_scope tile_port_dump/bench/dut/u_tile_0

@@ -85,6 +85,10 @@ proc swap_along {end delay from to target other_floor} {
     if {$twin_master eq "NULL" || [$twin_master getWidth] != [[$inst getMaster] getWidth]} {
       continue
     }
+    # A twin without timing views in this session would leave its paths untimed
+    if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+      continue
+    }
     set before [get_property [end_object $end] $kind]
     replace_cell [get_cells $cell] $twin
     set after [get_property [end_object $end] $kind]
@@ -111,6 +115,13 @@ foreach end $setup_ends {
 }
 foreach end $hold_ends {
   incr swapped [swap_along $end min SL L $eco_hold_target $eco_setup_floor]
+}
+# Where a level's settings allow it, ends still short of hold take regular-threshold cells, slower
+# again, on their data paths
+if {[info exists eco_hold_regular]} {
+  foreach end [short_ends min $eco_hold_floor] {
+    incr swapped [swap_along $end min L R $eco_hold_target $eco_setup_floor]
+  }
 }
 set left [concat [short_ends max $eco_setup_floor] [short_ends min $eco_hold_floor]]
 if {[llength $left]} {
