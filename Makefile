@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 # The shipped top, which the checks, the hand-off and make signoff follow (see below)
-SHIPPED_TOP ?= tseq_top_q256
+SHIPPED_TOP ?= tseq_top_lp
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -295,8 +295,8 @@ check-floorplan-spares: $(G125_TILE)/place.def $(G125_TILE_VIEWS)/tseq_tile.lef 
 
 # Checks on every landing
 # With release 2.1 shipped, CI builds its chain through detailed routing (release 2.1's tile and
-# top), holds the top's placement to the floorplan and scan targets and its abstract to release
-# 2.0's, and runs the early sign-offs of both levels. The bench, mutants and coverage in CI are the
+# top), holds the top's placement to the floorplan and scan targets, its abstract and its clock
+# arrival to release 2.0's, and runs the early sign-offs of both levels. The bench, mutants and coverage in CI are the
 # top's; the tile's, the same bench on the same tile RTL, run in the tile's whole sign-off in make
 # signoff. Releases 1.4's and 2.0's layouts are rebuilt and held to their release checksums in make
 # signoff. With release 2.0 shipped (SHIPPED_TOP=tseq_top_q256), CI builds both earlier products
@@ -306,7 +306,7 @@ check-floorplan-spares: $(G125_TILE)/place.def $(G125_TILE_VIEWS)/tseq_tile.lef 
 CI_TARGETS += ci-flow
 .PHONY: ci-flow
 ifeq ($(SHIPPED_TOP),tseq_top_lp)
-ci-flow: $(LP_TILE)/final.gds abstract-tile-lp $(LP)/final.gds check-floorplan-lp check-lef-lp
+ci-flow: $(LP_TILE)/final.gds abstract-tile-lp $(LP)/final.gds check-floorplan-lp check-lef-lp check-arrival-lp
 else
 ci-flow: $(G125_TILE)/final.gds abstract-tile-g125 $(SPARES)/final.gds $(ECO2)/final.gds $(ECO3)/final.gds \
   check-floorplan-spares $(Q256)/final.gds check-floorplan-q256
@@ -322,13 +322,15 @@ ci: $(CI_TARGETS)
 include tools/checks.mk
 
 # The levels that the release ships, which the sign-off, the own checks, the hand-off and the
-# record follow. Release 1.4 ships the 1.25 GHz grade's tile and late change 3's top, made on
+# record follow: release 2.1's tseq_tile_lp and tseq_top_lp by default. SHIPPED_TOP=tseq_top_q256
+# gives release 2.0's levels (the grade's tile and the derivative), SHIPPED_TOP=tseq_top_eco3
+# release 1.4's. Release 1.4 ships the 1.25 GHz grade's tile and late change 3's top, made on
 # release 1.3's top, late change 2's, which was made on the base with spare cells. It signs off
 # all three tops. SHIPPED_TOP=tseq_top_spares runs the own checks on that base, in
 # build/checks_spares. SHIPPED_TOP=tseq_top_eco2 gives release 1.3's levels again,
 # SHIPPED_TOP=tseq_top_g125 release 1.2's, SHIPPED_TOP=tseq_top_eco1 release 1.1's (release 1.0's
 # tile and the ECO's top), and SHIPPED_TOP=tseq_top release 1.0's.
-SHIPPED_TOP ?= tseq_top_q256
+SHIPPED_TOP ?= tseq_top_lp
 ifneq ($(filter tseq_top_g125 tseq_top_spares tseq_top_eco2 tseq_top_eco3 tseq_top_q256 tseq_top_lp,$(SHIPPED_TOP)),)
 ifeq ($(SHIPPED_TOP),tseq_top_g125)
 SHIPPED := $(G125_TOP)

@@ -164,9 +164,14 @@ def spine(design, macros):
 # Checks of the top
 
 def area_goal(limits):
-    """The die_area_um2 goal of a limits file, or None."""
-    match = re.search(r'figure = "die_area_um2"\s*\nmax = ([\d.]+)', limits)
-    return float(match.group(1)) if match else None
+    """The bounds (least or None, most) of a limits file's die_area_um2 goal, or None."""
+    match = re.search(r'figure = "die_area_um2"\s*\n((?:(?:min|max) = [\d.]+\s*\n?)+)', limits)
+    if not match:
+        return None
+    bounds = dict(re.findall(r'(min|max) = ([\d.]+)', match.group(1)))
+    if "max" not in bounds:
+        return None
+    return (float(bounds["min"]) if "min" in bounds else None), float(bounds["max"])
 
 
 def check_top_outline(context):
@@ -175,12 +180,16 @@ def check_top_outline(context):
     if abs(ratio - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         raise Failed(f"outline {x1 - x0:.1f} x {y1 - y0:.1f} um is {ratio:.3f}:1, not about {ASPECT}:1")
     area = (x1 - x0) * (y1 - y0)
-    goal = area_goal(context["limits"])
-    if goal is None:
+    bounds = area_goal(context["limits"])
+    if bounds is None:
         raise Failed("the limits give no die_area_um2 goal")
+    least, goal = bounds
     if area > goal:
         raise Failed(f"die of {area:.0f} um2, over the goal of {goal:.0f} um2")
-    return f"{x1 - x0:.2f} x {y1 - y0:.2f} um, {ratio:.3f}:1, {area:.0f} um2 of at most {goal:.0f}"
+    if least is not None and area < least:
+        raise Failed(f"die of {area:.0f} um2, under the goal's least {least:.0f} um2")
+    return (f"{x1 - x0:.2f} x {y1 - y0:.2f} um, {ratio:.3f}:1, {area:.0f} um2 of "
+            + (f"{least:.0f} to {goal:.0f}" if least is not None else f"at most {goal:.0f}"))
 
 
 def check_top_tiles(context):

@@ -122,6 +122,8 @@ $(LP_TILE_VIEWS)/tseq_tile_%.lib: $(LP_TILE)/abstract.stamp
 # top after its own ECO stage is the start.
 $(LP)/synth.v: $(Q256)/synth.v
 	@mkdir -p $(@D)
+	rm -rf $(LP)/synth
+	cp -r $(Q256)/synth $(LP)/synth
 	cp $< $@
 
 $(LP)/place.def: $(Q256)/place.def
@@ -188,7 +190,7 @@ check-floorplan: check-floorplan-lp
 check-floorplan-lp: $(LP)/place.def $(LP)/bump_sources.toml $(LP_SRC)/applied.txt
 	$(LP_CHECK)
 	$(foreach faults,tests/cases/floorplan_faults_g125.tsv tests/cases/floorplan_faults_spares.tsv \
-	  tests/cases/floorplan_faults_q256.tsv,$(LP_CHECK) --faults $(faults) &&) true
+	  tests/cases/floorplan_faults_q256.tsv tests/cases/floorplan_faults_lp.tsv,$(LP_CHECK) --faults $(faults) &&) true
 
 # Clock arrival at the top's, the ports', the banks' and the tiles' registers, one session a corner
 $(LP)/reports/%_clock_balance_SS.txt $(LP)/reports/%_clock_balance_FF.txt: $(LP)/%.odb \
