@@ -440,3 +440,55 @@ Rows 44 to 48 carry what it found. Rows 44 and 45 are reasoning about timing, ju
      - minor
      - The specification describes the slots and why four are needed; the east end's density and the top's power are read at placement and in the power check.
      - the derivative's floorplan and route records, and the power ratio check on the derivative's top
+
+Power recovery (release 2.1)
+----------------------------
+
+The plan of release 2.1, release 2.0's derivative with a tenth less full-load power as the levels ``tseq_tile_lp`` and ``tseq_top_lp`` (Kintail-TSEQ specification, section "Power recovery: release 2.1"), was read against the requirements, the derivative's bench and model, release 2.0's layouts and its sign-off figures, in the same way. Rows 49 to 55 carry its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 49
+     - The plan allowed taking out pipeline registers that the 800 ps closure no longer needs.
+       Without the tile's map register or a composer stage the trigger leaves at edge 10 and every record one edge early, while the bench fixes a latency of 10 and the model writes records 11 edges after their group, so every run fails from the first live group.
+     - serious
+     - Every pipeline stage stays. Only registers that no output reads, and duplicates made by timing repair, may be taken out; release 2.1 takes none out.
+     - the derivative's bench, unchanged, on every run of both levels' sign-offs; flat timing of the whole design
+   * - 50
+     - The tile places at 61.5% of its core, so about 2% of its cell area lies above the band's floor of 60%.
+       A tenth of the power from smaller cells and fewer buffers crosses it; growing or shrinking the tile moves pins, banks and bumps.
+     - serious
+     - Both outlines stay release 2.0's. Each lever's estimate carries its change in placed area, and a tenth that needs more is a missed target. The die goals bound the area from both sides.
+     - ``die_area_um2`` in both sign-offs; the floorplan check's tile utilization (62.4% for release 2.1) and its fault under the least area; ``make check-lef-lp``
+   * - 51
+     - Fewer or smaller tree buffers on the top's trunk, or a tile whose registers are clocked later, move the mean ``clk`` arrival at the top's registers by tens of ps; the block's own sign-off still passes, since its port budgets count from its own mean arrival, but the chip was closed against release 2.0's.
+     - serious
+     - The top's trunk stays: release 2.1's top keeps release 2.0's clock tree and routes. The mean arrival of each clock at the top's registers stays within 10 ps of release 2.0's at SS, TT and FF, compared in each corner's timing view.
+     - ``make check-arrival-lp`` (+0.00 ps for ``clk`` and ``hclk`` at each corner, and its fault case); ``runs/power_levers_2.1.rst``, where a tile one gate deeper moved the mean by 38 ps
+   * - 52
+     - The top's goal rests on a split of 86.67 mW into tiles, top cells and banks that the own power check does not reproduce: it gives 15.80 mW for the top's cells, where the split leaves 10.12 mW.
+     - moderate
+     - The breakdown reads the banks as the sign-off counts them, and runs the sign-off's power check alone on the top: it gives the top's cells 15.38 mW, 0.43 mW from the own check, so the gap lies in how the whole sign-off counts the top beside its tiles.
+     - ``runs/power_breakdown_2.0.rst``, section "The gap between the methods in the top's own cells"
+   * - 53
+     - The bench reaches inside the design: the timestamp deposit writes and reads ``u_timestamp``'s counter registers, and the queue compare bench instantiates the record queue and SRAM wrapper by their ports. A lever that splits the counter or adds a port there breaks a locked file.
+     - moderate
+     - Those registers and ports stay; release 2.1 changes no RTL of the top, and its sources keep release 2.0's bench, models and SRAM model, which make checks equal to release 2.0's assembled files.
+     - the derivative's bench in both sign-offs, ``make q256-queue-compare`` on release 2.1's sources, and the source rule's comparison of ``tb/``, ``model/`` and ``macros/``
+   * - 54
+     - CI aimed at 45 minutes, over the requirements' 30, and the derivative's bench sign-off alone took 1,936 s and 3,206 s on two hosts.
+     - moderate
+     - CI builds release 2.1's chain and runs the top's bench, mutants and coverage; the tile's bench sign-off, the same bench on the same tile RTL, runs in the tile's whole sign-off in make signoff. The README records what CI still takes.
+     - the CI record of release 2.1 (``runs/excerpts/``)
+   * - 55
+     - A mutant that holds a new clock gate or hold enable on changes only power, so no test catches it, and the sign-off's proof did not finish on this top for survivor 92; three such mutants fail a bar.
+     - moderate
+     - Release 2.1 adds no enable: the clock gate above the configuration's word gates was tried and not taken (``runs/power_levers_2.1.rst``), so the mutant draw runs on release 2.0's RTL with its survivors.
+     - the mutant check at ``tseq_tile_lp`` and ``tseq_top_lp``

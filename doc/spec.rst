@@ -1551,3 +1551,45 @@ The places are those of the derivative's floorplan record (``runs/q256_floorplan
 
 In normal operation a bank is enabled only in the cycles in which it is read or written, so each bank takes half of the records' writes and reads.
 The BIST uses both banks in every cycle.
+
+Power recovery: release 2.1
+---------------------------
+
+Release 2.0 was closed for timing, and its full-load power was never worked on.
+Release 2.1 replaces it with the levels ``tseq_tile_lp`` and ``tseq_top_lp``, which drop into release 2.0's place on the die and take at least a tenth off what the cells draw at full load.
+Release 2.0's function stays at every port in every cycle, its latency included, and so do the ports, modes, clocks, port budgets, timing limits, ``NUM_STATES`` = 16, the 256-record queue in two banks, both outlines, the top's pin places and layers, the banks' places, the bumps, the IR split and the SLVT rule.
+Every pipeline stage stays; only registers that no output reads, and duplicates made by timing repair, may be taken out (Kintail-TSEQ design review, row 49).
+The counter registers of ``u_timestamp`` and the ports of the record queue and SRAM wrapper stay, since the bench reaches them (row 53).
+The sources are release 2.0's with release 2.1's own RTL files from ``lp/rtl/`` in place, written by make as whole files into ``build/tseq_top_lp/src``; the bench, the models and the SRAM model are release 2.0's and may not be replaced there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Tile, whole sign-off's power at full load
+     - 7.97 mW
+     - at most 7.17 mW
+   * - Top, whole sign-off's power at full load
+     - 86.67 mW
+     - at most 79.3 mW (a tenth of the 74.0 mW of the tiles and the top's own cells; the banks' 12.7 mW stay)
+   * - Idle and two-tile standard-cell power, bench at TT
+     - 10.17 and 23.65 mW
+     - no more in mW, and at most 15% and 35% of full load
+   * - Full load with the layouts' delays
+     - 87.82 mW
+     - lower, recorded
+   * - Outlines
+     - tile 70.74 um square, top 343.17 x 176.04 um
+     - the same (die goals bounded from both sides: tile 5,003 to 5,005 um2, top 60,400 to 60,450 um2)
+   * - Mean clock arrival at the top's registers
+     - ``clk`` 352, 265, 216 ps and ``hclk`` 139, 103, 83 ps at SS, TT, FF
+     - within 10 ps of release 2.0's, in each corner's timing view (row 51)
+
+Each lever is estimated from a breakdown of release 2.0's layouts by kind and by unit (``runs/power_breakdown_2.0.rst``) with its change in placed area, which the tile's utilization band of 60% to 64% bounds (row 50), and is judged on a routed layout by the sign-off's power check run alone.
+A target that three different, well-founded attempts miss stays in the pending list with its best figure and cause, and the release goes on from the best routed database.
+
+Release 2.1's tile is synthesized weighing power by the activity of its ports in the bench's full-load run, and its clock tree and global route stages give the setup slack beyond their repair to smaller and regular-threshold cells.
+Its abstract is release 2.0's byte for byte, so the top keeps release 2.0's netlist, placement, clock tree and routes, and takes the new tiles' timing in its ECO stage; its clock arrival is then release 2.0's.
+The levers tried, taken and left are in ``runs/power_levers_2.1.rst``.
