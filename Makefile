@@ -635,10 +635,14 @@ check-ir-sum:
 	python3 scripts/ir_sum.py --tile $(SHIPPED_TILE)/signoff/report.json --tile-layout $(SHIPPED_TILE)/final.def \
 	  --top $(SHIPPED)/signoff/report.json --top-layout $(SHIPPED)/final.def
 
+# Power ratios from the bench's runs on the final netlists. Release 2.1's idle and two-tile power may
+# be no higher in mW than release 2.0's, which it replaces (release 2.0's own check at f8a0d69).
+SHIPPED_POWER_BOUNDS := $(if $(filter tseq_top_lp,$(SHIPPED_TOP)),--at-most idle=10.17 --at-most twotile=23.65)
 # Power ratios from the bench's runs on the final netlists
 check-power: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_READY)
 	python3 scripts/power_ratio.py --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) \
-	  --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --sram $(SHIPPED_SRAM) $(CHECK_POWER_FLAGS)
+	  --models $(SRAM_MODEL) --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --sram $(SHIPPED_SRAM) $(CHECK_POWER_FLAGS) \
+	  $(SHIPPED_POWER_BOUNDS)
 
 # Flat timing of the top with every tile copy, each mode at SS and FF
 check-flat-top: $(TILE_NETLIST) $(TOP_NETLIST)
@@ -764,6 +768,9 @@ check-faults: $(TILE_NETLIST) $(TOP_NETLIST) $(SHIPPED_SOURCE_TARGET) $(SHIPPED_
 	@$(call expect_failure,power_ratio_fault,idle 100.0% over,python3 scripts/power_ratio.py --name power_ratio_fault \
 	  --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
 	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --sram $(SHIPPED_SRAM) --run idle=+test=workload)
+	@$(call expect_failure,power_bound_fault,idle .* mW over 1 mW,python3 scripts/power_ratio.py --name power_bound_fault \
+	  --design $(SHIPPED_DESIGN) --limits $(SHIPPED_LIMITS) --views $(CHECK_VIEWS) --models $(SRAM_MODEL) \
+	  --simulate '$(CHECK_BENCH_SIM)' --timer '$(CHECK_POWER)' --sram $(SHIPPED_SRAM) --at-most idle=1)
 
 # Model self-test
 # The reference model against hand-worked cases: the every-release cases on the base's model, the

@@ -131,6 +131,8 @@ def main():
                         help="keep each run's per-instance table (instances.json in its work folder) for the "
                         "power breakdown, and list the folders in power.json")
     parser.add_argument("--sram", default=SRAM, help="the record SRAM's macro, whose instances the limits count alike")
+    parser.add_argument("--at-most", action="append", default=[], metavar="RUN=MW",
+                        help="a run's standard-cell power may be at most this, e.g. idle=10.17 (a replaced release's)")
     parser.add_argument("--name", default="power_ratio")
     args = parser.parse_args()
     sram_source = f"the kit's typical-only Liberty of {args.sram} with the run's activity on its pins"
@@ -266,6 +268,17 @@ def main():
             if ratio > limit:
                 over.append(f"{figure} {ratio:.1f}% over {limit:.0f}%")
         lines.append("ratios: " + ", ".join(ratios))
+        bounds = []
+        for item in args.at_most:
+            figure, _, most = item.partition("=")
+            if figure not in RUNS:
+                raise Failed(f"--at-most {item}: no run {figure}")
+            watts = power[figure]
+            bounds.append(f"{figure} {1000 * watts:.2f} mW (at most {float(most):g} mW)")
+            if 1000 * watts > float(most):
+                over.append(f"{figure} {1000 * watts:.2f} mW over {float(most):g} mW")
+        if bounds:
+            lines.append("bounds: " + ", ".join(bounds))
 
         # Split of each run
         split = {}
@@ -299,6 +312,8 @@ def main():
                       out, indent=1)
 
         text = f"{', '.join(ratios)} of full load {1000 * power['workload']:.2f} mW at {period} ns, {scope_text}"
+        if bounds:
+            text += "; " + ", ".join(bounds)
         if over:
             return False, f"{'; '.join(over)}: {text}"
         if not top_netlist:

@@ -23,7 +23,7 @@ LP_FLOW := $(Q256_FLOW) flow/lp/top.tcl
 LP_TIMING := flow/top/corner_views.tcl flow/common/read_corners.tcl flow/common/stage_reports.tcl \
   $(LP_FLOW) $(LP_SDC) $(LP_CORNER_VIEWS) tools/hooks/estimates.tcl tools/tools.mk
 
-.PHONY: synth-tile-lp place-tile-lp cts-tile-lp route-tile-lp abstract-tile-lp gds-tile-lp \
+.PHONY: picture-tile-lp synth-tile-lp place-tile-lp cts-tile-lp route-tile-lp abstract-tile-lp gds-tile-lp \
   synth-lp place-lp route-lp eco-lp gds-lp picture-lp early-lp \
   bump-sources-lp check-floorplan-lp slack-lp lp
 
@@ -100,6 +100,10 @@ $(LP_TILE)/final.gds: $(LP_TILE)/final.def flow/common/stream_gds.py
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) --out $@ > $(LP_TILE)/gds.log 2>&1 \
 	  || { tail -20 $(LP_TILE)/gds.log; exit 1; }
 
+picture-tile-lp: runs/tseq_tile_lp.png
+runs/tseq_tile_lp.png: $(LP_TILE)/tseq_tile.png
+	cp $< $@
+
 $(LP_TILE)/tseq_tile.png: $(LP_TILE)/final.def flow/tile/picture.tcl flow/lp/tile.tcl
 	QT_QPA_PLATFORM=offscreen $(LP_TILE_ENV) openroad -no_init -no_splash -exit flow/tile/picture.tcl \
 	  > $(LP_TILE)/picture.log 2>&1 || { tail -20 $(LP_TILE)/picture.log; exit 1; }
@@ -138,6 +142,8 @@ $(LP)/route.stamp: $(Q256)/eco.odb FORCE
 	$(call stamp)
 
 $(LP)/route.odb: $(LP)/route.stamp
+	mkdir -p $(LP)/reports
+	cp $(Q256)/reports/route_drc.rpt $(LP)/reports/route_drc.rpt
 	cp $(Q256)/eco.odb $@
 
 # Threshold swaps on the routed database, for the ends that only the extracted routes leave short
