@@ -123,6 +123,11 @@ if {[info exists eco_hold_regular]} {
     incr swapped [swap_along $end min L R $eco_hold_target $eco_setup_floor]
   }
 }
+# Power recovery on the routed top, where a level's settings ask for it; the checks below still
+# hold every end to its floors
+if {[info exists eco_power_recovery]} {
+  eco_recover_power
+}
 set left [concat [short_ends max $eco_setup_floor] [short_ends min $eco_hold_floor]]
 if {[llength $left]} {
   write_db $build/eco_failed.odb
