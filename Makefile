@@ -384,7 +384,8 @@ SHIPPED := $(LP)
 SHIPPED_CONFIG := signoff/tseq_top_lp.toml
 SHIPPED_DESIGN := designs/tseq_top_lp.json
 SHIPPED_SOURCES := $(LP_SRC)
-SHIPPED_STITCH_LOG := $(LP)/place.log
+# The top's scan chains are release 2.0's, stitched in its placement
+SHIPPED_STITCH_LOG := $(Q256)/place.log
 SHIPPED_SOURCE_TARGET := $(LP_SRC)/applied.txt
 SHIPPED_SETTINGS := flow/lp/top.tcl
 SHIPPED_EARLY := early-tile-lp early-lp
