@@ -31,6 +31,22 @@ tseq_tile_g125,setup_slack_ns,0.039287
 tseq_tile_g125,synth_cells,14987
 tseq_tile_g125,timed_endpoints,15260
 tseq_tile_g125,wire_length_um,124944
+tseq_tile_lp,bench_groups_per_cycle,1
+tseq_tile_lp,bench_power_from_ns,1618.4
+tseq_tile_lp,bench_power_to_ns,4020
+tseq_tile_lp,bench_trigger_latency_cycles,11
+tseq_tile_lp,cell_area_um2,3101.27
+tseq_tile_lp,core_area_um2,4703.22
+tseq_tile_lp,die_area_um2,5004.15
+tseq_tile_lp,excepted_endpoints,0
+tseq_tile_lp,exceptions,2
+tseq_tile_lp,hold_slack_ns,0.005753
+tseq_tile_lp,period_ns,0.8
+tseq_tile_lp,power_mw,7.65808
+tseq_tile_lp,setup_slack_ns,0.033183
+tseq_tile_lp,synth_cells,15976
+tseq_tile_lp,timed_endpoints,15260
+tseq_tile_lp,wire_length_um,129819
 tseq_top,bench_groups_per_cycle,1
 tseq_top,bench_power_from_ns,1850.7
 tseq_top,bench_power_to_ns,4579.5
@@ -116,23 +132,6 @@ tseq_top_g125,setup_slack_ns,0.014075
 tseq_top_g125,synth_cells,15084
 tseq_top_g125,timed_endpoints,15805
 tseq_top_g125,wire_length_um,355220
-tseq_top_spares,bench_groups_per_cycle,1
-tseq_top_spares,bench_power_from_ns,1618.4
-tseq_top_spares,bench_power_to_ns,4020
-tseq_top_spares,bench_trigger_latency_cycles,11
-tseq_top_spares,cell_area_um2,2837.89
-tseq_top_spares,core_area_um2,58947.7
-tseq_top_spares,die_area_um2,58947.7
-tseq_top_spares,excepted_endpoints,2842
-tseq_top_spares,exceptions,8
-tseq_top_spares,hold_slack_ns,0.008603
-tseq_top_spares,max_delays_ns,10.8
-tseq_top_spares,period_ns,0.8
-tseq_top_spares,power_mw,82.0538
-tseq_top_spares,setup_slack_ns,0.016095
-tseq_top_spares,synth_cells,15084
-tseq_top_spares,timed_endpoints,15913
-tseq_top_spares,wire_length_um,352834
 tseq_top_q256,bench_groups_per_cycle,1
 tseq_top_q256,bench_power_from_ns,1618.4
 tseq_top_q256,bench_power_to_ns,4020
@@ -150,3 +149,20 @@ tseq_top_q256,setup_slack_ns,0.007897
 tseq_top_q256,synth_cells,15735
 tseq_top_q256,timed_endpoints,17371
 tseq_top_q256,wire_length_um,375196
+tseq_top_spares,bench_groups_per_cycle,1
+tseq_top_spares,bench_power_from_ns,1618.4
+tseq_top_spares,bench_power_to_ns,4020
+tseq_top_spares,bench_trigger_latency_cycles,11
+tseq_top_spares,cell_area_um2,2837.89
+tseq_top_spares,core_area_um2,58947.7
+tseq_top_spares,die_area_um2,58947.7
+tseq_top_spares,excepted_endpoints,2842
+tseq_top_spares,exceptions,8
+tseq_top_spares,hold_slack_ns,0.008603
+tseq_top_spares,max_delays_ns,10.8
+tseq_top_spares,period_ns,0.8
+tseq_top_spares,power_mw,82.0538
+tseq_top_spares,setup_slack_ns,0.016095
+tseq_top_spares,synth_cells,15084
+tseq_top_spares,timed_endpoints,15913
+tseq_top_spares,wire_length_um,352834
