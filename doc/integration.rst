@@ -1302,3 +1302,53 @@ File names carry the level name, and the cells keep theirs (``tseq_top``, ``tseq
 The chip times the block's Liberty against ``tseq_top_q256_views.sdc``, which holds the budgets above without driving cells.
 To time the block from its netlist and parasitics, use the files in ``q256/``, which read their own ``tseq_top_common.sdc`` from the same folder, or ``effective/MODE_CORNER.sdc`` for a timer without the sign-off command that places the budgets.
 Release 1.4's ``g125`` files do not fit this block, because their shared file derates the register file and not the banks.
+
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 ships ``tseq_tile_lp`` and ``tseq_top_lp`` in release 2.0's place (Kintail-TSEQ specification, section "Power recovery: release 2.1").
+Its function at every port in every cycle is release 2.0's: the top's RTL is release 2.0's, and the tile's RTL too; what changed is the tile's synthesis and sizing and the thresholds of the top's registers away from its ports.
+
+Drop-in
+~~~~~~~
+
+The outline, the pins, their layers and places, the banks' places and the bump array are release 2.0's.
+The tile's abstract is release 2.0's byte for byte, and the top keeps release 2.0's netlist, placement, clock tree and routes, so the top's abstract equals release 2.0's in size and in all 1,237 pins, their directions, layers and shapes (``make check-lef-lp``, which fails on a copy with ``rec_valid`` moved 0.128 um).
+The mean arrival of ``clk`` and ``hclk`` at the top's registers is release 2.0's: in each corner's timing view, written as the hand-off writes it, the clock-to-output arcs of ``clk``'s 91 outputs move by -0.31, -0.25 and -0.22 ps on average at SS, TT and FF, and those of ``hclk``'s 35 outputs by -0.02 ps or less (``make check-arrival-lp``, against release 2.0's views of the same build).
+The 230 registers at the ports keep release 2.0's cells, so the timing at the pins is release 2.0's: the release 2.0 section's port budgets and ``rec_ready`` paths stand.
+
+What changed inside
+~~~~~~~~~~~~~~~~~~~
+
+- The tile is synthesized weighing power by the activity of its ports in the bench's full-load run, and its clock tree and global route stages give the setup slack beyond their repair to smaller and regular-threshold cells. Its registers are clocked 8 to 17 ps later at SS than release 2.0's, inside the tile's abstract timing.
+- 1,720 of the top's registers away from the ports are regular-threshold twins of release 2.0's, with the same footprints and pins.
+- The top's ECO stage holds hold at 3 ps or more at FF in the flow's timing, where release 2.0's held 5 ps: three sample inputs of tiles 1 and 6 have 3.5 to 4.6 ps.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Tile, whole sign-off at full load
+     - 7.97 mW
+     - 7.66 mW (goal 7.17 mW, open)
+   * - Own check at TT, full load, idle, two-tile (standard cells)
+     - 80.72, 10.17, 23.65 mW
+     - 78.47, 10.21, 22.97 mW
+   * - Full load with the layouts' delays
+     - 87.82 mW
+     - 84.99 mW
+   * - Tile's static drop
+     - release 2.0's tile sign-off
+     - IR check passed in the tile's whole sign-off
+
+The banks count as before. The top's whole sign-off, with its drop and its power at full load, had not finished when these notes were written (``runs/release.rst``, section "Release 2.1"), so the summed drop of tile and top is not given here.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` with the default ``SHIPPED_TOP`` (``tseq_top_lp``) collects the views in ``build/handoff/2.1``, named ``tseq_tile_lp`` and ``tseq_top_lp``, as for release 2.0; it needs both levels' whole sign-offs and was not run yet.

@@ -252,3 +252,10 @@ Records of release 2.0, the 256-record derivative ``tseq_top_q256``:
 * ``worst_paths_tseq_top_q256.rst``, the worst path of each level, mode and corner from the release 2.0 run's sign-off (``make worst-paths``).
 * ``power_glitch_q256.rst``, power with the layouts' delays at TT on the derivative's top.
 * ``make_signoff_2.0.txt``, the release 2.0 run's record at f8a0d69, and its sign-offs' logs and CI's verdict lines in ``excerpts/``; ``make_signoff_2.0_first.txt`` and the ``_first`` excerpts, the first run at 9eeebf5, which failed on the record check alone (``release.rst``).
+
+Records of release 2.1, the power recovery ``tseq_tile_lp`` and ``tseq_top_lp``:
+
+* ``power_breakdown_2.0.rst``, release 2.0's power by kind and by unit in the sign-off's power check and the own check, the gap between them in the top's own cells, and the levers with their estimates (``make power-breakdown-2.0``).
+* ``power_levers_2.1.rst``, the levers built into trial tiles with the sign-off's figure and the flow's timing of each, and what the top took.
+* ``tseq_tile_lp.png`` and ``tseq_top_lp.png``, the routed tile and top (``make picture-tile-lp picture-lp``); the top's routes are release 2.0's.
+* ``excerpts/tseq_tile_lp_signoff.txt`` and ``excerpts/tseq_top_lp_signoff.txt``, the whole sign-offs with ``--record``, and ``excerpts/ci_*.txt``, CI's verdict lines (``release.rst``, section "Release 2.1").

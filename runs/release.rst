@@ -1,6 +1,20 @@
 Releases
 ========
 
+Release 2.1 (in progress)
+-------------------------
+
+Release 2.1 is the power recovery of release 2.0, the levels ``tseq_tile_lp`` and ``tseq_top_lp`` (``power_breakdown_2.0.rst``, ``power_levers_2.1.rst``).
+It has had no clean-checkout release run yet: both levels' full-load power goals are open (``tb/pending``), and the top's whole sign-off had not finished when these records were written.
+What has run, each on the development build in the project's folder unless named otherwise:
+
+- The tile's whole sign-off with ``--record`` (``signoff run signoff/tseq_tile_lp.toml --record -j 6``), on the tile of commit bd51b06's flow, started at a138ba2: SIGNOFF OPEN, 26 checks passed, open: goals (``power_mw`` 7.6581 mW, at most 7.17); setup +33.2 ps, hold +5.8 ps, IR check passed, mutants 29 of 30 and 19 of 20 (survivors 29 and 90, as in release 2.0's tile), coverage 100% and 100% (``excerpts/tseq_tile_lp_signoff.txt``). Its rows are in ``signoff.csv``. It took 2 h beside CI and the top's sign-off.
+- CI on a clean clone of 927a676 with an empty ``HOME``: exit 0 after 3,192 s beside those runs (``excerpts/ci_927a676.txt``), with the top's draw at 28 of 30 and 18 of 20 (survivors 13, 21, 92 and 94, as in release 2.0's) and coverage 99.6% and 99.6%. ``make probe-mutants-q256`` on that run's mutated netlist of the top passed for all four survivors and for mutant 2, which the bench catches. A first CI at a138ba2 failed only on the slack gate, which read a router report that the reused top did not have (fixed in 22074d8), and a CI at 22074d8 was stopped once its own checks had passed, for the commits that followed.
+- On the build of 8552924: ``make check-power`` (FAIL, idle 10.21 mW over release 2.0's 10.17 mW; two-tile 22.97 mW; full load 78.47 mW), ``make check-power-glitch`` (PASS, 84.99 mW with delays, ``power_glitch_lp.rst``), ``check-scan-top`` (PASS, 17 chains), ``check-reset-netlist`` (PASS), ``check-lef-lp`` and ``check-arrival-lp`` (PASS, within 0.31 ps).
+- Release 2.0's levels rebuilt in this build to their release GDS byte for byte (``dc2f0f4a...`` and ``996e3a2f...``), with the flow's hooks for release 2.1 in place.
+
+Not run: the top's whole sign-off to its end, the summed IR drop that reads it, the hand-off, and the release run.
+
 Release 2.0
 -----------
 
@@ -43,6 +57,65 @@ The tile gave SIGNOFF PASS with 28 checks and the 13 own checks passed, with the
 A whole sign-off of the derivative with ``--record`` on that run's layout then gave SIGNOFF PASS with 29 checks and wrote its rows (commit 9de5111, ``excerpts/tseq_top_q256_recorded.txt``), and the run above followed.
 Its record is ``make_signoff_2.0_first.txt``, with ``excerpts/tseq_tile_g125_signoff_2.0_first.txt``, ``excerpts/tseq_top_q256_signoff_2.0_first.txt`` and ``excerpts/ci_release_2.0_first.txt``.
 In that run the sign-off set mutant 13 aside by rule, drew another in its place, and caught 29 of 30 of the whole draw; in the CI run and the release run above it did not set 13 aside, and 13 survived, so 28 of 30 were caught (``q256_verification.rst``, section "Surviving mutants").
+
+Figures of releases 1.4 and 2.0, as the README gave them at release 2.0
+------------------------------------------------------------------------
+
+This section is the README's targets table as last changed at commit 8e53bf4, moved here with release 2.1 and kept as it was.
+
+Figures come from the release runs, 1.4's at commit 8acd9d1 (``runs/make_signoff_1.4.txt``) and 2.0's at f8a0d69 (``runs/make_signoff_2.0.txt``, ``runs/excerpts/``), and from ``runs/power_glitch_*.rst`` and ``runs/bench_seeds_*.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - Release 1.4
+     - Release 2.0
+   * - Setup at SS, 0.63 V, 100 C
+     - 800 ps period
+     - +11.1 ps top, +39.3 ps tile, flat +18.2 ps
+     - +7.9 ps top, +39.3 ps tile, flat +13.8 ps
+   * - Hold at FF
+     - 0 ps
+     - +7.8 ps top, +6.5 ps tile, flat +9.9 ps
+     - +8.3 ps top, +6.5 ps tile, flat +9.9 ps
+   * - Record queue
+     - 256 in 2.0
+     - 128
+     - 256
+   * - Die area
+     - 58,950 um2; 60,450 um2
+     - 58,948 um2
+     - 60,412 um2
+   * - Idle, two-tile power at TT, of full load
+     - 15%, 35%
+     - 12.1%, 28.5% of 79.77 mW
+     - 12.6%, 29.3% of 80.72 mW
+   * - The same with the layouts' delays
+     - 15%, 35%
+     - 11.1%, 28.3% of 86.52 mW
+     - 11.6%, 29.3% of 87.82 mW
+   * - Static IR drop, tile plus top
+     - 2.4%
+     - 1.68% VDD, 1.58% VSS
+     - 1.78% VDD, 1.78% VSS
+   * - SLVT share of cells
+     - 35%
+     - 1.1%
+     - 1.1%
+   * - Coverage, lines and branches
+     - 90%
+     - 99.6%, 99.1%
+     - 99.6%, 99.6%
+   * - Mutants, all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - Bench on 32 seeds
+     - every run passes
+     - 384 of 384
+     - 384 of 384
 
 Release 1.4
 -----------
