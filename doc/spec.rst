@@ -1592,4 +1592,5 @@ A target that three different, well-founded attempts miss stays in the pending l
 
 Release 2.1's tile is synthesized weighing power by the activity of its ports in the bench's full-load run, and its clock tree and global route stages give the setup slack beyond their repair to smaller and regular-threshold cells.
 Its abstract is release 2.0's byte for byte, so the top keeps release 2.0's netlist, placement, clock tree and routes, and takes the new tiles' timing in its ECO stage; its clock arrival is then release 2.0's.
+In that stage the top's registers away from its ports take their regular-threshold twins, of the same footprint, where setup and hold keep the stage's floors; the registers at the ports keep release 2.0's cells.
 The levers tried, taken and left are in ``runs/power_levers_2.1.rst``.

@@ -117,6 +117,9 @@ The top
 Release 2.1's tile has release 2.0's abstract byte for byte (``tseq_tile.lef``), so the top keeps release 2.0's netlist, placement, clock tree and routes, and takes the new tiles' timing in the ECO stage (``flow/q256/eco.tcl`` with ``flow/lp/top.tcl``).
 In the flow's timing of the routed top this leaves setup +10.64 ps at SS and hold +3.74 ps at FF, the latter at three sample inputs of tiles 1 and 6, whose tiles clock their registers 8 to 17 ps later than release 2.0's; no swap of the same footprint is timed on those hold cells, so the ECO's hold floor is 3 ps for release 2.1.
 The clock arrival at the top's registers is release 2.0's: each corner's timing view against release 2.0's gives a mean change of +0.00 ps for ``clk`` (91 outputs) and ``hclk`` (35 outputs) at SS, TT and FF (``make check-arrival-lp``), and the abstract matches release 2.0's in size and all 1,237 pins (``make check-lef-lp``).
-Regular-threshold twins on the routed top found no setup slack beyond the ECO's target of 12 ps (worst +10.7 ps), so no cell changed; not taken.
-The top's own cells therefore draw as in release 2.0, and its total falls by eight times the tile's gain.
+Regular-threshold twins on the routed top, first by the repair's power recovery with same-footprint cells, found no setup slack beyond the ECO's target of 12 ps (worst +10.7 ps) and changed no cell; its hold repair behind it left 131 new buffers unrouted, so it was dropped.
+The own check then gave idle 10.24 mW, 0.07 mW over release 2.0's 10.17 mW, from the new tiles' larger sample pin loads.
+Register by register instead (``eco_recover_power`` in ``flow/lp/top.tcl``), a register away from the ports takes its twin where setup keeps the ECO's target and hold its floor: 1,937 took theirs at first, and the clock-to-output arcs of the top's timing views moved by +26 ps on average, since port registers were among them; with the 230 registers at the functional and scan data ports kept, 1,720 took theirs, 6 kept theirs, and the views moved by 0.31 ps or less.
+That took idle from 10.24 to 10.21 mW and full load from 78.56 to 78.47 mW in the own check, with the flow's setup at +10.3 ps; idle stays 0.04 mW over release 2.0's.
+The top's own cells otherwise draw as in release 2.0, and its total falls by eight times the tile's gain and this.
 The samples into the tiles, 3.95 mW at idle in the top's own cells (breakdown), could be held still while no group is valid; it changes no full-load figure and needs logic on the samples' path across the spine, and was not built.
