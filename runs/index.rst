@@ -211,6 +211,36 @@ The pictures ``tseq_tile.png`` and ``tseq_top.png`` are drawn from the routed la
      - 0
      - 0
      - 3,005 (tile), 2,838 (base and ECO)
+   * - `Release 2.1 tile, levers taken <power_levers_2.1.rst>`_
+     - bd51b06
+     - tile (``tseq_tile_lp``), trial k
+     - routed, flow's own timing
+     - +6.73
+     - 0
+     - +7.01 (FF)
+     - 0
+     - 0
+     - 3,101 (sign-off)
+   * - `Release 2.1 top, ECO on release 2.0's routes <power_levers_2.1.rst>`_
+     - 8552924
+     - top (``tseq_top_lp``)
+     - ECO and final, flow's own timing
+     - +10.26
+     - 0
+     - +3.55 (FF)
+     - 0
+     - 0
+     - release 2.0's
+   * - `Release 2.1 tile sign-off <release.rst>`_
+     - a138ba2
+     - tile (``tseq_tile_lp``)
+     - whole sign-off with ``--record``, SIGNOFF OPEN (power goal)
+     - +33.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,101
 
 Other records of the layouts of commit 4b0472c:
 
