@@ -13,7 +13,10 @@ What has run, each on the development build in the project's folder unless named
 - On the build of 8552924: ``make check-power`` (FAIL, idle 10.21 mW over release 2.0's 10.17 mW; two-tile 22.97 mW; full load 78.47 mW), ``make check-power-glitch`` (PASS, 84.99 mW with delays, ``power_glitch_lp.rst``), ``check-scan-top`` (PASS, 17 chains), ``check-reset-netlist`` (PASS), ``check-lef-lp`` and ``check-arrival-lp`` (PASS, within 0.31 ps).
 - Release 2.0's levels rebuilt in this build to their release GDS byte for byte (``dc2f0f4a...`` and ``996e3a2f...``), with the flow's hooks for release 2.1 in place.
 
-Not run: the top's whole sign-off to its end, the summed IR drop that reads it, the hand-off, and the release run.
+- The top's whole sign-off with ``--record`` on the build of 8552924, started at 03:52 beside the tile's: SIGNOFF FAIL, 25 checks passed, failed: power, ir and levels, each with "there is no file build/tseq_tile_lp/signoff/report.json", since the tile's run wrote its report about an hour after the top's run began and the top's run looks for it at its start; setup +8.5 ps, hold +2.8 ps, mutants 28 of 30 and 18 of 20 with survivors 13, 21, 92 and 94 (``excerpts/tseq_top_lp_signoff.txt``). Its rows were not kept in ``signoff.csv``.
+- CI on a clean clone of 3e64b0d: exit 0 after 3,359 s beside that run (``excerpts/ci_3e64b0d.txt``).
+
+Not run: the top's whole sign-off after the tile's, the summed IR drop that reads it, the hand-off, and the release run.
 
 Release 2.0
 -----------
