@@ -331,7 +331,7 @@ After ``rst_n`` rises, the synchronizer lets go after the second ``clk`` edge an
 The tiles leave reset after edge 3, and their clock gates stay open until edge 8, so the release reaches every tile register before a tile clock may stop.
 At edge 8 the core takes its first group (timestamp 0) and samples ``xtr_arm`` for the first time.
 The AHB-Lite side sees the release up to three ``hclk`` cycles later.
-An access whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7 or later is served, and an earlier one ends with ERROR.
+The first access served is the one that the Kintail-TSEQ interface, section "Accesses around the core's release", gives, and an earlier one ends with ERROR at once.
 A transfer may start in the first ``hclk`` cycle after ``hresetn`` rises.
 
 There is no order between the two resets.

@@ -110,6 +110,8 @@ Top ports
 Chains 0 to 15 run through the tiles (chain ``2k+j`` through chain ``j`` of tile ``k``) and carry the top's own ``clk`` registers as well.
 Chain 16 holds the ``hclk`` registers.
 In functional use ``scan_en`` and ``test_mode`` are held low.
+Either clock may stop while low without loss: ``hclk`` with the bus idle, and ``clk`` with the sequencer quiescent and the bus idle.
+The edge counts of this page then count the edges that occur.
 
 Sequencer
 ---------
@@ -156,12 +158,14 @@ If ``xtr_arm`` is seen high at edge ``a``, the sequencer is armed from edge ``a+
 * the arm request has been low since the last trigger.
 
 Otherwise the arm waits until these hold.
+A tile configuration write stored at edge ``w`` is in the broadcast pipeline after edges ``w`` to ``w+2``, so an arm request seen at those edges is armed from edge ``w+4``.
 If ``xtr_arm`` is seen low at edge ``d``, the group captured at edge ``d+1`` is the last live one.
-A group is live when the sequencer was armed at its capture and the group is valid.
+A group is live when the sequencer was armed at its capture and had not halted at an earlier trigger of the arm, and the group is valid.
 Groups already in the pipeline at a disarm are still resolved, so a trigger can follow a disarm by up to ten cycles.
 With ``CTRL.TRIG_HOLD`` set such a trigger reaches ``xtr_trig`` only after a re-arm within 11 cycles (see Held trigger).
 
 Groups whose fed ``smp_valid`` bits disagree are dropped whole and counted in ``DROP_COUNT``, armed or not.
+A group dropped at its capture edge ``t`` is counted at edge ``t+2``.
 Invalid and dropped groups leave the state alone.
 
 Re-arm after a trigger
@@ -524,8 +528,9 @@ If the writes stop instead, the position of the first transfer decides how many 
 When the last record of a burst is written at edge ``w`` and the first transfer is at edge ``w-k``, the last ``k`` records of the burst are kept and the one written at edge ``w-k`` is lost.
 For ``k = 0`` every record of the burst written after the queue filled is lost, and ``OVERFLOW`` goes to the next record written.
 
-In AHB-Lite drain a ``REC_HI`` read removes the head at the fourth ``clk`` edge after the ``hclk`` edge that ends the first cycle of its data phase.
-That edge takes the place of ``n`` above for one removal.
+In AHB-Lite drain a ``REC_HI`` read removes the head at the fourth ``clk`` edge after the ``hclk`` edge at which its request rises (the end of data-phase cycle ``k``, see Accesses cut by hresetn).
+A ``REC_HI`` read that waited for a record written at edge ``W`` removes it at edge ``W+3``.
+That edge takes the place of ``n`` above for one removal, and so decides which record a full queue keeps.
 With the writes going on, the record written at the next edge is kept with ``OVERFLOW`` set, and the queue is full again after it.
 
 AHB-Lite
@@ -533,7 +538,7 @@ AHB-Lite
 
 The subordinate takes 32-bit word accesses only. ``haddr[11:0]`` is a byte address.
 A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high.
-A transfer with ``hsize`` other than word, or with ``haddr[1:0]`` not zero, ends with ERROR.
+A transfer with ``hsize`` other than word, or with ``haddr[1:0]`` not zero, ends with ERROR at once (``hresp`` high with ``hreadyout`` low in the first data-phase cycle), and nothing crosses to the core.
 Accesses to the core take several ``hclk`` cycles with ``hreadyout`` low.
 ERROR is the usual two-cycle response (``hresp`` high with ``hreadyout`` low, then both high).
 
@@ -582,7 +587,7 @@ Register map
    * - 0x208
      - ``DRAIN``
      - RW, quiescent and held record
-     - Bit 0 ``AHB``, reset 0
+     - Bit 0 ``AHB``, reset 0. After a write of ``AHB`` from 1 to 0 stored at edge ``w``, ``rec_valid`` rises at edge ``w`` with the head record
    * - 0x20C
      - ``INIT_STATE``
      - RW, quiescent
@@ -634,12 +639,15 @@ At ``NUM_STATES`` below 16 only the low state bits of ``NEXT`` and ``INIT_STATE`
 Software writes no ``NEXT`` or ``INIT_STATE`` value at or above ``NUM_STATES``, because the sequencer's behaviour after one is undefined.
 
 ``REC_LO`` and ``REC_HI`` read the head record only in AHB-Lite drain with a record queued. Otherwise they read zero and remove nothing.
+``STATUS.ARMED`` is set from the edge at which an arm is taken.
+It is clear from edge ``d+1`` when ``xtr_arm`` is seen low at edge ``d`` (``w+1`` for an ``ENABLE`` clear stored at ``w``), and from edge ``t+9`` when the arm's own trigger, of the group captured at edge ``t``, is resolved.
+It therefore still reads 1 while the groups captured at edges ``t+1`` to ``t+8`` pass, which are not live because the sequencer has halted.
 ``STATUS.TRIGGERED`` is set by the trigger of the current arm and cleared when the next arm is taken.
 ``STATUS.STATE`` is the resolved state one cycle before ``xtr_state`` shows it.
 A counter cleared by a write in the same cycle as a new event reads 1 afterwards.
 The ``OVERFLOW`` mark of the next record survives a ``LOST_COUNT`` clear and the memory BIST.
-Addresses that end with ERROR for their own sake (unmapped, write to a read-only register) are answered after the crossing to the core, like every other access.
-Software reads ``REC_LO`` first and then ``REC_HI``.
+Addresses that end with ERROR for their own sake (unmapped, write to a read-only register) are answered after the crossing to the core, like every other word access.
+Software reads ``REC_LO`` first and then ``REC_HI``, and reads a pair only after ``STATUS`` has shown a record queued (``EMPTY`` clear).
 
 The tables, patterns and trigger mask have no reset. They are undefined after power-up and keep their contents over a core reset, so software writes all of them before the first arm.
 
@@ -647,6 +655,7 @@ Accepted writes
 ~~~~~~~~~~~~~~~
 
 A write marked quiescent is accepted only while the sequencer is quiescent: not armed, arm request low, no live group in the pipeline, no record being written, no BIST running and no earlier configuration write in flight.
+A write stored at edge ``w`` is accepted when the last live group was captured at edge ``w-10`` or earlier, or at ``w-12`` or earlier when that group writes a record, the other conditions holding.
 ``STATUS.QUIESCENT`` shows this.
 A write marked held record also needs ``rec_valid`` low.
 A write that is not accepted ends with ERROR and changes nothing.
@@ -665,6 +674,7 @@ A write to a core register crosses from ``hclk`` to ``clk`` as a request that th
 Let ``A`` be the ``hclk`` edge that ends the write's address phase.
 The AHB-Lite side raises the request at edge ``A+1``, and the core stores the write at the third ``clk`` edge after ``A+1``.
 In this section ``w`` is that ``clk`` edge, which this page also calls the edge that stores the write.
+A read is taken at the same edge ``w``, and a read of a register other than ``REC_LO`` and ``REC_HI`` returns its value before that edge.
 
 Counted in ``clk`` edges after edge ``A``, ``w`` is edge ``3 + n``, where ``n`` is the number of ``clk`` edges in the ``hclk`` cycle from ``A`` to ``A+1``.
 ``n`` is ``floor(T_hclk / T_clk)`` or one more, depending on where ``A`` falls against ``clk``, so the write is stored at one of two edges.
@@ -783,15 +793,15 @@ From that edge the core takes groups, arms and register accesses, and the timest
 The synchronizer releases after edge 2. The tiles leave reset after edge 3, and their clock gates stay open until edge 8, so the release reaches every tile register before a tile clock may stop.
 The group captured at edge 8 is the first that the core takes, with timestamp 0, and edge 8 is also the first that samples ``xtr_arm``.
 
-A core reset empties the record queue, clears the state to 0, clears ``CTRL``, ``MODE``, ``DRAIN``, ``INIT_STATE``, ``BIST``, the BIST failure log, both counters and the arm, and drives ``xtr_trig``, ``xtr_trig_pos``, ``xtr_state`` and ``rec_valid`` low.
+A core reset empties the record queue, clears the state to 0, clears ``CTRL``, ``MODE``, ``DRAIN``, ``INIT_STATE``, ``BIST``, the BIST failure log, both counters, the ``OVERFLOW`` mark of the next record and the arm, and drives ``xtr_trig``, ``xtr_trig_pos``, ``xtr_state`` and ``rec_valid`` low.
 It leaves the tables, patterns and trigger mask as they are.
 The outputs are low from the second ``clk`` edge after ``rst_n`` falls.
 While the core is in reset the sample and cross-trigger inputs are ignored, the stream holds ``rec_valid`` low, and AHB-Lite accesses to every address end with ERROR at once.
 
 The AHB-Lite side learns of a core reset through a reset synchronizer that ``rst_n`` clears asynchronously, so even a short pulse ends any access waiting on the core with ERROR.
-An access that meets a core reset ends with ERROR.
+An access that meets a core reset before ``hreadyout`` rises with OKAY ends with ERROR. Once ``hreadyout`` has risen with OKAY, the transfer ends with OKAY.
 If it was a tile configuration write, the addressed word may or may not have been stored, so software writes it again.
-An access whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7 or later is served normally, and an earlier one ends with ERROR at once (see Accesses around the core's release).
+After the release the core serves accesses from the edge that "Accesses around the core's release" gives, and an earlier one ends with ERROR at once.
 
 Traffic across the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -851,7 +861,7 @@ Core reset during the memory BIST
 A core reset stops a running BIST at once, like any other core reset.
 After the release ``BIST`` reads 0 (``BUSY``, ``DONE`` and ``FAIL`` clear), the failure log reads zero in all three registers, and the queue is empty.
 An arm request that was waiting for the BIST is taken as soon as ``ENABLE`` is written again, and groups across the release behave as in "Traffic across the release".
-The first access whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7 is served normally, as after any core reset.
+The first access served is the one that "Accesses around the core's release" gives, as after any core reset.
 The next BIST start runs a full BIST.
 
 Accesses around the core's release
@@ -859,8 +869,10 @@ Accesses around the core's release
 
 The AHB-Lite side sees the core's reset through two synchronizers on ``hclk``.
 The first is cleared by ``rst_n`` and releases at the second ``hclk`` edge after ``rst_n`` rises.
-The second takes the core's release, which is set at ``clk`` edge 7, and passes it on at the second ``hclk`` edge after that edge.
-Both must have released before an address phase ends, so the first access that the core serves is the one whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7.
+The second takes the core's release, which is set at ``clk`` edge 7.
+It is held in reset until the first has released, and passes the core's release on at the second ``hclk`` edge after the later of ``clk`` edge 7 and that release.
+Both must have released before an address phase ends, so the first access that the core serves is the one whose address phase ends at the third ``hclk`` edge after ``clk`` edge 7, or at the fifth ``hclk`` edge after ``rst_n`` rises where that is later.
+The second edge is later only at 800 ps, when ``clk`` edge 7 comes before the second ``hclk`` edge after the rise.
 Every earlier access ends with ERROR at once and changes nothing, including one that ends after the first synchronizer has released.
 
 For example, when ``clk`` edge 7 falls between the second and third ``hclk`` edges after ``rst_n`` rises:
@@ -899,8 +911,11 @@ The subordinate passes an access to the core by raising its request at the end o
 Counting the data-phase cycles from 1 after the address phase, the request rises at the end of cycle ``k``:
 
 * ``k = 1`` when the address phase ends at the third ``hclk`` edge or later after the edge at which ``hreadyout`` rose to end the previous transfer,
-* ``k = 2`` when the address phase ends at the first edge after ``hresetn`` rises, because the acknowledge synchronizer reads high for one more edge, provided that ``hresetn`` was low for at least two edges or no access was waiting on the core,
-* ``k = 2`` or ``k = 3``, as the phase of the two clocks falls, when the address phase ends at the edge that ends the previous transfer (back to back), since the request waits until the subordinate sees the previous acknowledge low.
+* ``k = 2`` when the address phase ends at the first edge after ``hresetn`` rises, because the acknowledge synchronizer reads high for one more edge, and ``k = 1`` when it ends at the second edge or later, provided that ``hresetn`` was low for at least two edges or no access was waiting on the core,
+* after a one-edge ``hresetn`` that met an access waiting on the core, at 909 ps, ``k = 2`` or ``k = 3`` at the first edge after the release and ``k = 1`` or ``k = 2`` at the second, because the core can still hold the cut access's acknowledge, and ``k = 1`` from the third,
+* ``k = 2`` at 800 ps and ``k = 2`` or ``k = 3`` at 909 ps, as the phase of the two clocks falls, when the address phase ends at the edge that ends the previous transfer (back to back) and the core ended that transfer with OKAY, since the request waits until the subordinate sees the previous acknowledge low,
+* ``k = 1`` at 800 ps and ``k = 1`` or ``k = 2`` at 909 ps for a back-to-back transfer after one that the core ended with ERROR (a refused or read-only write, an unmapped address), because the ERROR's two cycles give the acknowledge one more cycle to be seen low,
+* ``k = 1`` for the first access that the core serves after a core reset, even back to back with an access that ended with ERROR at once, because the core clears its acknowledge with the reset.
 
 An access cut by ``hresetn`` takes effect exactly when its request has risen, that is when ``hresetn`` is first sampled low at the end of cycle ``k+1`` or later.
 The core then completes it in full, although the transfer ends without a response.
@@ -1075,7 +1090,7 @@ The example has records 0 to 7 queued under back-pressure, ``rec_ready`` high fr
 The backlog is gone after edge ``n+13``, and from then on each record is shown two edges after its write and leaves at the next edge.
 
 ``REC_LO`` and ``REC_HI`` behave in AHB-Lite drain as in release 1.4, with records arriving too.
-A ``REC_HI`` read removes the head at the fourth ``clk`` edge after the ``hclk`` edge that ends the first cycle of its data phase, and that edge takes the place of ``T(k-1)`` in the rule above for the next record.
+A ``REC_HI`` read removes the head at the edge that release 1.4's "Full queue" (under Records) gives, and that edge takes the place of ``T(k-1)`` in the rule above for the next record.
 A ``REC_LO`` or ``REC_HI`` read with a record queued but not yet in the head waits with ``hreadyout`` low until the head holds it.
 
 Full queue

@@ -295,7 +295,7 @@ When it is full, new records are dropped and counted in ``LOST_COUNT``, and the 
 
 The queue drains to the stream or to AHB-Lite reads, as ``DRAIN`` selects.
 With ``rec_ready`` held high the stream moves one record a cycle, and the queue cannot fill while records are written at most once a cycle.
-In AHB-Lite drain software reads ``REC_LO`` and then ``REC_HI``, and the read of ``REC_HI`` removes the head record.
+In AHB-Lite drain the read of ``REC_HI`` removes the head record, and the Kintail-TSEQ interface, section "Register map", gives how software reads a record.
 The record format and the stream rules are given in the Kintail-TSEQ interface, section "Records".
 
 Configuration writes
