@@ -16,6 +16,7 @@ What has run, each on the development build in the project's folder unless named
 - The top's whole sign-off with ``--record`` on the build of 8552924, started at 03:52 beside the tile's: SIGNOFF FAIL, 25 checks passed, failed: power, ir and levels, each with "there is no file build/tseq_tile_lp/signoff/report.json", since the tile's run wrote its report about an hour after the top's run began and the top's run looks for it at its start; setup +8.5 ps, hold +2.8 ps, mutants 28 of 30 and 18 of 20 with survivors 13, 21, 92 and 94 (``excerpts/tseq_top_lp_signoff.txt``). Its rows were not kept in ``signoff.csv``.
 - CI on a clean clone of 3e64b0d: exit 0 after 3,359 s beside that run (``excerpts/ci_3e64b0d.txt``).
 - CI on a clean clone of e3a1c6f, which changes only documents and the pending list after af759ac: exit 0 after 1,353 s alone on the host (``excerpts/ci_e3a1c6f.txt``), with the same figures as at 3e64b0d (flat timing +13.42 ps and +9.96 ps, slack gate, SLVT 1.3%, arrival within 0.31 ps).
+- CI on a clean clone of d7c9f8b, which adds only records: exit 0 after 1,858 s alone on the host (``excerpts/ci_d7c9f8b.txt``), the mutants step 1,854 s against 1,348 s at e3a1c6f.
 
 Not run: the top's whole sign-off after the tile's, the summed IR drop that reads it, the hand-off, and the release run.
 
