@@ -106,7 +106,7 @@ Revised plan
      - Writes that needed only a disarmed sequencer were accepted while live groups of the last arm were still in the pipeline, and also in the cycle in which an arm request arrived.
        Those groups, or the first groups of the new arm, then met a half-written table or a changed mode.
      - serious
-     - Such writes need quiescence: not armed, arm request low, no live group, no record being written, no BIST and no configuration write in flight.
+     - Such writes need quiescence (Kintail-TSEQ interface, section "Accepted writes").
        A write is refused in any cycle that could take an arm, because it needs the arm request low, and the arm needs an empty broadcast pipeline.
      - ``test=quiescent``
    * - 12

@@ -654,8 +654,9 @@ The tables, patterns and trigger mask have no reset. They are undefined after po
 Accepted writes
 ~~~~~~~~~~~~~~~
 
-A write marked quiescent is accepted only while the sequencer is quiescent: not armed, arm request low, no live group in the pipeline, no record being written, no BIST running and no earlier configuration write in flight.
-A write stored at edge ``w`` is accepted when the last live group was captured at edge ``w-10`` or earlier, or at ``w-12`` or earlier when that group writes a record, the other conditions holding.
+A write marked quiescent is accepted only while the sequencer is quiescent: not armed, arm request low, no valid group captured while the sequencer was armed in the pipeline, live or not, no record being written, no BIST running and no earlier configuration write in flight.
+A write stored at edge ``w`` is accepted when every valid group captured while the sequencer was armed was captured at edge ``w-10`` or earlier, and every group that writes a record at edge ``w-12`` or earlier, the other conditions holding.
+After the arm's trigger, of the group captured at edge ``t``, these are the groups captured up to edge ``t+9``, or up to edge ``d+1`` when ``xtr_arm`` is seen low at an edge ``d`` before ``t+8``, although the sequencer ignores them.
 ``STATUS.QUIESCENT`` shows this.
 A write marked held record also needs ``rec_valid`` low.
 A write that is not accepted ends with ERROR and changes nothing.
@@ -911,7 +912,7 @@ The subordinate passes an access to the core by raising its request at the end o
 Counting the data-phase cycles from 1 after the address phase, the request rises at the end of cycle ``k``:
 
 * ``k = 1`` when the address phase ends at the third ``hclk`` edge or later after the edge at which ``hreadyout`` rose to end the previous transfer,
-* ``k = 2`` when the address phase ends at the first edge after ``hresetn`` rises, because the acknowledge synchronizer reads high for one more edge, and ``k = 1`` when it ends at the second edge or later, provided that ``hresetn`` was low for at least two edges or no access was waiting on the core,
+* ``k = 2`` when the address phase ends at the first edge after ``hresetn`` rises, because the acknowledge synchronizer reads high for one more edge, and ``k = 1`` when it ends at the second edge or later, provided that ``hresetn`` was low for at least two edges, no access was waiting on the core, or ``clk`` runs at 800 ps,
 * after a one-edge ``hresetn`` that met an access waiting on the core, at 909 ps, ``k = 2`` or ``k = 3`` at the first edge after the release and ``k = 1`` or ``k = 2`` at the second, because the core can still hold the cut access's acknowledge, and ``k = 1`` from the third,
 * ``k = 2`` at 800 ps and ``k = 2`` or ``k = 3`` at 909 ps, as the phase of the two clocks falls, when the address phase ends at the edge that ends the previous transfer (back to back) and the core ended that transfer with OKAY, since the request waits until the subordinate sees the previous acknowledge low,
 * ``k = 1`` at 800 ps and ``k = 1`` or ``k = 2`` at 909 ps for a back-to-back transfer after one that the core ended with ERROR (a refused or read-only write, an unmapped address), because the ERROR's two cycles give the acknowledge one more cycle to be seen low,

@@ -302,7 +302,7 @@ Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
 
 Table, pattern, trigger-mask, ``MODE`` and ``INIT_STATE`` writes are accepted only while the sequencer is quiescent.
-Quiescent means not armed, arm request low, no live group in the pipeline, no record being written, no BIST running and no earlier configuration write in flight.
+Quiescence is defined in the Kintail-TSEQ interface, section "Accepted writes".
 ``DRAIN`` and ``BIST`` writes also need ``rec_valid`` low, because the head record on the stream would otherwise have no owner.
 A write that is not accepted ends with ERROR and changes nothing.
 Because a write needs the arm request low and an arm needs an empty broadcast pipeline, a write and an arm cannot meet in one cycle.
