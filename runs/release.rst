@@ -17,6 +17,7 @@ What has run, each on the development build in the project's folder unless named
 - CI on a clean clone of 3e64b0d: exit 0 after 3,359 s beside that run (``excerpts/ci_3e64b0d.txt``).
 - CI on a clean clone of e3a1c6f, which changes only documents and the pending list after af759ac: exit 0 after 1,353 s alone on the host (``excerpts/ci_e3a1c6f.txt``), with the same figures as at 3e64b0d (flat timing +13.42 ps and +9.96 ps, slack gate, SLVT 1.3%, arrival within 0.31 ps).
 - CI on a clean clone of d7c9f8b, which adds only records: exit 0 after 1,858 s alone on the host (``excerpts/ci_d7c9f8b.txt``), the mutants step 1,854 s against 1,348 s at e3a1c6f.
+- CI on a clean clone of 1a2be50, which changes only documents after 034b418: exit 0 after 1,853 s alone on the host (``excerpts/ci_1a2be50.txt``), the mutants step 1,849 s, with the same figures as at e3a1c6f.
 
 Not run: the top's whole sign-off after the tile's, the summed IR drop that reads it, the hand-off, and the release run.
 
